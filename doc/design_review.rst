@@ -1,0 +1,169 @@
+========================
+Auriga-UBD Design Review
+========================
+
+The table lists every fault that the two reviews of the plan showed with a failing case (O for ordinary
+operation, L for limits and resets, B for budgets, R for the second review), with its fix in the Auriga-UBD
+Specification and the bench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - O1
+     - The east port emitted at the input's clk_core phase, so the two hand-offs added 4 or 8 clk_core cycles
+       depending on the alignment of ``fe_valid`` to clk_quarter. The alignment changes at every core reset, so
+       the recorder's fixed delay was wrong after some resets.
+     - serious
+     - The last bin of a frame leaves exactly 108 clk_core cycles (27 clk_quarter) after the frame's last sample,
+       for every alignment.
+     - Every streaming run at all four alignments (``frame_latency``), ``+test=core_reset``, and the same runs on
+       the final netlist
+     - to be run
+   * - O2
+     - The DDC had no channel filter. The half-band still passes 7.8 MHz from center at -6 dB, so both
+       neighbours of a 6.4 MHz channel entered the capture at about the wanted level and QPSK was called 64-QAM.
+     - serious
+     - Channel filter after the half-band with one coefficient set per width, lengthened to 63 taps (R3).
+     - ``+test=neighbours``
+     - to be run
+   * - O3
+     - The 5.12 Msym/s line lies at bin 335.54, so the peak bin's phase was about a quarter symbol off and the
+       interpolated symbols carried ISI.
+     - serious
+     - The classifier snaps the peak to the nearest DOCSIS rate and removes the phase bias that the line's offset
+       from the peak bin implies.
+     - ``+test=rates``
+     - to be run
+   * - O4
+     - A bin holds up to three 6.4 MHz channels, so a start per bin either captured an idle channel or took every
+       lane.
+     - serious
+     - Start events per channel from the channel monitor (R1, R2). A lane whose own filtered power stays under
+       the confirm threshold releases itself and is counted as unconfirmed.
+     - ``+test=shared_bin``
+     - to be run
+   * - O5
+     - A start on a channel whose lane still waited for the engine was neither captured nor counted, and one
+       capture could hold the bursts of several modems.
+     - serious
+     - A capture ends 8 frames after its channel's end event or at 1,024 samples. A new start takes a free lane or
+       is counted as dropped, and is never merged.
+     - ``+test=busy``
+     - to be run
+   * - L1
+     - With the divider held in reset the divided clocks stopped, so their synchronous resets never acted. At the
+       release clk_core read stale clk_quarter data as a false report while the west port already took samples.
+     - serious
+     - The divider is cleared for two cycles and then runs through the reset. The three domain resets are
+       released together on a common edge at least eight clk_quarter cycles after the restart.
+     - ``+test=core_reset``, ``+test=resets``, sign-off gate-level runs from random and all-ones starts, the
+       four-state reset check
+     - to be run
+   * - L2
+     - The frame latency depended on the divider's restart phase. This is O1 found from the reset side.
+     - serious
+     - As O1.
+     - As O1
+     - to be run
+   * - L3
+     - Bursts on a busy channel vanished uncounted. This is O5 found from the side of all lanes busy.
+     - serious
+     - As O5, with COUNT_DROPPED read over AHB.
+     - ``+test=busy``
+     - to be run
+   * - L4
+     - With ``hresetn`` passed through a synchronizer, the master's first transfer after the release met a slave
+       still in reset and completed with OKAY, so a write was lost and a read returned 0.
+     - serious
+     - ``hresetn`` is the synchronous reset of the hclk domain, used directly and timed as an AHB input.
+     - ``+test=ahb_reset``
+     - to be run
+   * - L5
+     - After ``hresetn`` alone the registers showed every channel disabled while the core kept its old shadow and
+       went on reporting.
+     - medium
+     - A full shadow reload follows the end of either reset and every register write.
+     - ``+test=ahb_reset``
+     - to be run
+   * - B1
+     - The divider stage, estimated at 121 to 195 ps at SS, stood against 70 ps between the two insertion
+       limits, and 80 ps of skew in each domain allowed 150 ps between a late clk_quarter and an early clk_core
+       register.
+     - serious
+     - Every sink of the three synchronous clocks, SRAM clock pins included, lies in one 80 ps window at SS and FF,
+       with a matched stage on the clk_core path.
+     - Clock-tree script after CTS and after routing, at SS and FF
+     - to be run
+   * - B2
+     - The 205 x 120 um core left 2,060 um\ :sup:`2` for about 3,940 um\ :sup:`2` of halos and channels, so the
+       starting utilization was near 62%.
+     - serious
+     - The core is the cell area over 0.54 plus macros, halos and channels, about 212 x 125 um, recomputed from the
+       first synthesis.
+     - Floorplan check in CI
+     - to be run
+   * - B3
+     - With 80 ps of clk_core skew, port registers 205 um apart sat up to 62 ps from their mean, outside the
+       sign-off window for port registers.
+     - medium
+     - clk_core port registers within 25 ps of their mean at SS and FF.
+     - Clock-tree script after CTS and after routing, sign-off clocks check
+     - to be run
+   * - B4
+     - The AHB slave at the middle of the north edge sat over a burst buffer, so 86 AHB pins needed 84 um runs over
+       macros.
+     - medium
+     - The slave sits above the delay line, and the AHB and scan pins on the north edge between x = 30 and 70 um.
+     - Floorplan check in CI (pin sides, slave region)
+     - to be run
+   * - R1
+     - Start events per bin fired only when the bin became occupied, so a burst on a second channel of an
+       already occupied bin raised none and was lost uncounted.
+     - serious
+     - A monitor for each channel raises that channel's start and end events.
+     - ``+test=shared_bin``
+     - to be run
+   * - R2
+     - A start gave a lane to every enabled channel in the bin, so one burst in a bin of three channels took all
+       three lanes and starts elsewhere were dropped until the idle captures were released.
+     - serious
+     - Lanes go only to channels whose own monitored power rose.
+     - ``+test=shared_bin``
+     - to be run
+   * - R3
+     - One multiplier gives 64 products per 64-cycle frame, about ten for each output of each lane's I and Q, which
+       is too few taps to reject an adjacent channel at equal level.
+     - serious
+     - A symmetric 63-tap filter with up to four multipliers (192 products per frame). Channels narrower than
+       1.6 MHz share the 1.6 MHz set, so their neighbours within it are not rejected. That part stays open. It
+       affects the events, rate and phase of those channels only, since rates of 0.64 Msym/s and below never get
+       a constellation.
+     - ``+test=neighbours``
+     - to be run
+   * - R4
+     - A channel counted as captured until its delayed capture ended, so the next burst 1 us after the previous
+       one ended was ignored.
+     - serious
+     - The in-burst state is kept in undelayed time, so a start after an end takes another lane.
+     - ``+test=busy``
+     - to be run
+   * - R5
+     - After a short burst the engine's zero fill cut the envelope's DC level into a pulse whose spectrum hid the
+       rate line.
+     - serious
+     - The engine removes the mean before the load and searches the peak only near the allowed rate lines.
+     - ``+test=short_burst``
+     - to be run
+   * - R6
+     - The DDC read the live configuration, so a register write during a capture retuned the lane in mid-burst.
+     - medium
+     - The lane copies the frequency, width and confirm threshold at allocation and keeps them until released.
+     - ``+test=ahb_reset``
+     - to be run

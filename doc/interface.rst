@@ -1,0 +1,363 @@
+====================
+Auriga-UBD Interface
+====================
+
+1 Overview
+==========
+
+Auriga-UBD takes a 250 MS/s complex wideband stream at its west edge. At its east edge it sends the power of
+every FFT bin of every frame, and a 64-bit report for every burst that it captures and confirms. It is configured
+and observed through a 32-bit AHB-Lite slave at its north edge. This document gives what is seen at these ports
+for the default build, with LANES = 3 and eight channels. The design behind them is described in the Auriga-UBD
+Specification.
+
+Every value at the ports is specified exactly, except the timing phase of a report (section 7).
+
+2 Ports
+=======
+
+Budgets count from the mean clock arrival at the port registers. An input budget is the latest arrival after
+the clock edge, and an output budget is the delay outside the block. The minimum of both is 0. Inputs are driven
+by BUFx2_ASAP7_75t_R and clock inputs by BUFx4_ASAP7_75t_R, and every output drives 5 fF. Clock periods and reset
+lengths are given in the Auriga-UBD Specification, sections 4 and 5.
+
+The west ports are listed below.
+
+================= ===== ===== ========== ============ ===================================================
+Port              Dir   Bits  Clock      Budget (ns)  Function
+================= ===== ===== ========== ============ ===================================================
+``clk_core``      in    1                             Core clock
+``rst_core_n``    in    1                             Core reset, active low, asynchronous
+``fe_i``          in    12    clk_core   0.45         In-phase sample, two's complement
+``fe_q``          in    12    clk_core   0.45         Quadrature sample, two's complement
+``fe_valid``      in    1     clk_core   0.45         Sample strobe
+================= ===== ===== ========== ============ ===================================================
+
+The east ports are listed below.
+
+================= ===== ===== ========== ============ ===================================================
+Port              Dir   Bits  Clock      Budget (ns)  Function
+================= ===== ===== ========== ============ ===================================================
+``bp_power``      out   16    clk_core   0.50         Bin power
+``bp_bin``        out   4     clk_core   0.50         Bin index
+``bp_occupied``   out   1     clk_core   0.50         Bin occupancy flag
+``bp_valid``      out   1     clk_core   0.50         Bin strobe
+``rpt_data``      out   64    clk_core   0.55         Report word
+``rpt_valid``     out   1     clk_core   0.55         Report offered
+``rpt_ready``     in    1     clk_core   0.50         Report accepted by the consumer
+================= ===== ===== ========== ============ ===================================================
+
+The north ports are listed below. The scan ports are used in shift mode only. In functional mode ``scan_mode``
+and ``scan_en`` are 0.
+
+================= ===== ===== ========== ============ ===================================================
+Port              Dir   Bits  Clock      Budget (ns)  Function
+================= ===== ===== ========== ============ ===================================================
+``hclk``          in    1                             AHB clock
+``hresetn``       in    1     hclk       2.0          AHB reset, active low, synchronous to hclk
+``hsel``          in    1     hclk       2.0          AHB-Lite slave select
+``haddr``         in    12    hclk       2.0          Byte address
+``htrans``        in    2     hclk       2.0          Transfer type
+``hwrite``        in    1     hclk       2.0          Write
+``hsize``         in    3     hclk       2.0          Transfer size, 0 to 2
+``hwdata``        in    32    hclk       2.0          Write data
+``hready``        in    1     hclk       2.0          Bus ready
+``hreadyout``     out   1     hclk       2.25         Slave ready
+``hresp``         out   1     hclk       2.25         Response, always OKAY (0)
+``hrdata``        out   32    hclk       2.25         Read data
+``scan_clk``      in    1                             Scan clock
+``scan_mode``     in    1                             Test clocking, 1 in shift mode
+``scan_en``       in    1                             Scan shift enable, 1 in shift mode
+``scan_in``       in    16    scan_clk   4.0          Chain inputs
+``scan_out``      out   16    scan_clk   4.0          Chain outputs
+================= ===== ===== ========== ============ ===================================================
+
+3 Resets at the Ports
+=====================
+
+No port accepts a transfer while the logic behind it is in reset. The table gives what each reset does at the
+ports, whether it is asserted alone or with the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After the release
+   * - ``rst_core_n``
+     - ``fe_valid`` is ignored, and ``bp_valid`` and ``rpt_valid`` are 0. A report that was offered and not taken
+       is withdrawn, and the queued reports, the captures and the counts are lost. The AHB port keeps working
+       (section 9).
+     - The first ``fe_valid`` sample, even in the first cycle, is sample 0 of frame 0. Delayed samples from before
+       it read as zero. Registers keep their values and are reloaded into the core. The counters start from 0.
+   * - ``hresetn``
+     - ``hreadyout`` is 1 and the bus is ignored.
+     - A transfer in the first cycle is served. Registers read their defaults, and the core follows them once the
+       reload is acknowledged, so no new start is raised. Captures in progress are finished with their frozen
+       copies and reported. The counters keep their counts, which can be read after the first snapshot.
+
+.. admonition:: To be completed from the RTL
+
+   The number of clk_core cycles from the rise of ``rst_core_n`` to the release of the core, for a low time at
+   the minimum and for a longer one. The testbench needs it to place a sample in the first cycle after the
+   release.
+
+4 Wideband Input
+================
+
+``fe_valid`` must be high for exactly one clk_core cycle in four, at a phase that stays fixed from one core reset
+to the next. The phase is free and can differ after every core reset. Each strobe carries one complex sample on
+``fe_i`` and ``fe_q``. Frame k holds samples 16k to 16k + 15, counted from sample 0 after the release of the core
+reset. Frame numbers are 24 bits wide and wrap.
+
+5 Bin-Power Stream
+==================
+
+For every frame the block sends its 16 bins, one per ``bp_valid`` pulse. ``bp_valid`` is high for one clk_core
+cycle per bin, and in steady state the bins come one every four clk_core cycles, so a frame's bins take 64 cycles.
+The fields are listed below.
+
+=============== ==========================================================================================
+Field           Meaning
+=============== ==========================================================================================
+``bp_bin``      FFT bin index k. Bin k is centered at k x 15.625 MHz for k of 0 to 7 and at
+                (k - 16) x 15.625 MHz for k of 8 to 15.
+``bp_power``    Bin power, 16 bits unsigned
+``bp_occupied`` 1 while the bin is occupied. The flag is set when the bin's smoothed power rises through
+                the on threshold of BIN_THRESH and cleared when it falls through the off threshold.
+=============== ==========================================================================================
+
+The bins of a frame leave in the bit-reversed order below.
+
+============== == == == == == == == == == == == == == == == ==
+Position       1  2  3  4  5  6  7  8  9  10 11 12 13 14 15 16
+``bp_bin``     0  8  4  12 2  10 6  14 1  9  5  13 3  11 7  15
+============== == == == == == == == == == == == == == == == ==
+
+The frame latency is exactly 108 clk_core cycles (27 clk_quarter cycles), counted from the clk_core cycle in which
+``fe_valid`` carries a frame's sixteenth sample to the cycle in which ``bp_valid`` carries that frame's bin 15. It
+holds for every phase of ``fe_valid`` and after every core reset.
+
+.. admonition:: To be completed from the RTL
+
+   Whether ``bp_power`` is the smoothed or the instantaneous power, and its scaling. The detector's smoothing and
+   whether each threshold comparison includes equality.
+
+6 Channels, Lanes and Captures
+==============================
+
+6.1 Channel Monitor
+-------------------
+
+Each enabled channel n is watched in the bin b = ((CH_FREQ + 2\ :sup:`19`) >> 20) mod 16, computed on the 24-bit
+field modulo 2\ :sup:`24`. The channel's offset from that bin's center, o = CH_FREQ - b x 2\ :sup:`20` taken as a
+signed 20-bit value, is removed by a mixer that advances o / 2\ :sup:`20` cycles per frame. The smoothed result is
+compared with the on threshold CH_THRESH[15:0] and with the off threshold, which is half of it. A rise through the
+on threshold raises a start event and a fall through the off threshold raises an end event. Each event carries the
+channel and the frame Fs or Fe in which the crossing was computed. Within a frame, events are raised in channel
+order 0 to 7.
+
+While CTRL.enable is 0 no start event is raised. End events are still raised for channels that had started.
+
+6.2 Lane Allocation
+-------------------
+
+A start event for channel c takes the lowest-numbered free lane. The lane copies the channel's frequency
+(CH_FREQ), width (CH_CTRL[2:1]) and confirm threshold (CH_THRESH[31:16]) and keeps them until it is released. Each
+lane given adds one to COUNT_STARTS. A start that finds no free lane adds one to COUNT_DROPPED and does nothing
+else. A start is never merged into another lane's capture.
+
+A channel is in a burst from its start event to its end event, counted in undelayed frames. A lane is busy from
+its allocation to its release.
+
+6.3 Capture
+-----------
+
+For a start in frame Fs and an end in frame Fe, the lane stores the baseband samples of delayed frames Fs - 24 to
+Fe + 8 inclusive, one 16-bit I and Q sample per frame, and at most 1,024 samples. The length is therefore
+min(Fe - Fs + 33, 1024). A capture that reaches 1,024 samples stops there, and the channel's end event still ends
+its burst. Stored sample 0 is delayed frame Fs - 24, so stored sample 24 belongs to frame Fs.
+
+6.4 Confirmation
+----------------
+
+Each stored sample i gives a power word e\ :sub:`i` = (I\ :sub:`i`\ :sup:`2` + Q\ :sub:`i`\ :sup:`2`) >> 15, which
+is 17 bits unsigned. The sum of e\ :sub:`i` over stored samples 24 to 87, or to the end of a shorter capture, is
+shifted right by 6 and compared with the lane's confirm threshold. If it is below the threshold the capture is
+unconfirmed. The lane is then released as soon as the window is complete, without a report, and
+COUNT_UNCONFIRMED is increased by one. Otherwise the lane waits for the engine from the end of its capture.
+
+6.5 Analysis
+------------
+
+Confirmed captures are analysed in order of capture completion, and their reports leave in that order. The engine
+subtracts the mean of the power words, floor(sum / length), and fills the sequence with zeros beyond the capture.
+It searches for the peak bin among bins 1 to 511, within two bins of the lines of the rates that the lane's width
+allows. The classifier reports the nearest allowed rate, or code 7 when no allowed line is within two bins of the
+peak. A capture with fewer than 64 symbols gets constellation 0. Rates of 0.64 Msym/s and below give at most 42
+symbols in 1,024 samples, so they never get a constellation. The classifier releases the lane when it writes the
+report into the four-entry queue, and waits with the lane while the queue is full.
+
+.. admonition:: To be completed from the RTL
+
+   Whether a channel that is disabled during its burst raises an end event. The clk_core cycle, relative to the
+   frame, at which an unconfirmed lane is released.
+
+7 Report Link
+=============
+
+A report is transferred on a clk_core edge where ``rpt_valid`` and ``rpt_ready`` are both high. Once ``rpt_valid``
+is raised it stays high, and ``rpt_data`` stays stable, until the transfer. A core reset is the only exception.
+Each transfer adds one to COUNT_REPORTS. The report word is laid out as below.
+
+========== ===================== ============================================================================
+Bits       Field                 Meaning
+========== ===================== ============================================================================
+[63:61]    channel               Channel number, 0 to 7
+[60:59]    lane                  Lane that held the capture, 0 to 2
+[58:56]    rate                  Rate code (table below)
+[55:54]    constellation         0 undecided, 1 QPSK, 2 16-QAM, 3 64-QAM
+[53:46]    timing phase          Position of the first symbol center at or after stored sample 0, in 1/256
+                                 of a symbol
+[45:35]    length                Stored samples, 34 to 1,024
+[34:11]    start frame           Fs, the frame of the start event
+[10]       reserved              0
+[9:0]      peak bin              Bin of the envelope peak, 1 to 511
+========== ===================== ============================================================================
+
+The timing phase must lie within 16 (1/16 of a symbol), modulo 256, of the reference model's value. The rate
+codes are listed below. The line position of rate R is R / 15.625 MHz x 1,024
+bins.
+
+====== ================== =============== ==========================
+Code   Rate (Msym/s)      Line (bins)     Allowed for widths (MHz)
+====== ================== =============== ==========================
+0      0.16               10.49           1.6, 3.2, 6.4
+1      0.32               20.97           1.6, 3.2, 6.4
+2      0.64               41.94           1.6, 3.2, 6.4
+3      1.28               83.89           1.6, 3.2, 6.4
+4      2.56               167.77          3.2, 6.4
+5      5.12               335.54          6.4
+7      unknown
+====== ================== =============== ==========================
+
+8 Registers
+===========
+
+8.1 Access
+----------
+
+The slave answers every transfer with OKAY. Reads have no wait states. A write completes in its data phase,
+except while a shadow reload is in flight. The write's data phase is then extended, with ``hreadyout`` low, until
+the reload has been acknowledged, and the write then lands and starts a new reload. Byte and halfword writes change
+only the addressed bytes. Unmapped addresses read 0 and ignore writes. Reserved bits read 0, and writes to
+read-only registers are ignored.
+
+Every write, and the end of either reset, starts a full reload of the configuration into the core. STATUS[8] is 1
+while the reload is in flight. The core uses the new values from the acknowledge on, and busy lanes keep their
+frozen copies. The counters and STATUS[6:0] are read from a snapshot of the core's values that is at most 2 us old.
+The counters are 16 bits wide, wrap, and are cleared by the core reset only.
+
+8.2 Map
+-------
+
+The registers are listed below, with byte offsets in ``haddr[11:0]``. The channel registers repeat every 16 bytes
+for n = 0 to 7, and offset 0x10C + 16n is unmapped.
+
+=========== ===================== ====== ==============
+Offset      Name                  Access Reset value
+=========== ===================== ====== ==============
+0x000       ID                    RO     0x55424401
+0x004       CTRL                  RW     0x00000000
+0x008       STATUS                RO     0x00000000
+0x00C       BIN_THRESH            RW     0x02000400
+0x010       COUNT_DROPPED         RO     0x00000000
+0x014       COUNT_UNCONFIRMED     RO     0x00000000
+0x018       COUNT_REPORTS         RO     0x00000000
+0x01C       COUNT_STARTS          RO     0x00000000
+0x100 + 16n CH_CTRL n             RW     0x00000000
+0x104 + 16n CH_FREQ n             RW     0x00000000
+0x108 + 16n CH_THRESH n           RW     0x00400100
+=========== ===================== ====== ==============
+
+STATUS[8] is 1 right after either reset, while the reload that follows it is in flight. The fields are listed
+below.
+
+================= ======== ==================== =====================================================================
+Register          Bits     Field                Meaning
+================= ======== ==================== =====================================================================
+CTRL              [0]      enable               0 stops all start events
+STATUS            [2:0]    lane busy            One bit per lane
+STATUS            [6:4]    queue level          Reports waiting in the queue, 0 to 4
+STATUS            [8]      reload               Shadow reload in flight
+BIN_THRESH        [15:0]   on                   Occupancy on threshold
+BIN_THRESH        [31:16]  off                  Occupancy off threshold
+COUNT_DROPPED     [15:0]   count                Starts that found no free lane
+COUNT_UNCONFIRMED [15:0]   count                Captures released without a report
+COUNT_REPORTS     [15:0]   count                Reports transferred at the east port
+COUNT_STARTS      [15:0]   count                Starts that were given a lane
+CH_CTRL n         [0]      enable               Channel watched by its monitor
+CH_CTRL n         [2:1]    width                0 for 1.6 MHz, 1 for 3.2 MHz, 2 and 3 for 6.4 MHz
+CH_FREQ n         [23:0]   center               f / 250 MHz x 2\ :sup:`24`, two's complement
+CH_THRESH n       [15:0]   on                   Monitor on threshold, the off threshold being half of it
+CH_THRESH n       [31:16]  confirm              Confirm threshold
+================= ======== ==================== =====================================================================
+
+When no lane is busy and the queue is empty, COUNT_STARTS equals COUNT_REPORTS plus COUNT_UNCONFIRMED, modulo
+2\ :sup:`16`.
+
+9 Requests That Meet
+====================
+
+The table gives the outcome wherever two requests can meet on one address or resource, or states that their
+order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - AHB write while a shadow reload is in flight
+     - The write waits with ``hreadyout`` low until the reload is acknowledged, then lands and starts a new
+       reload. Reads are never held by a reload.
+   * - AHB writes during a core reset
+     - Writes land at once, and the reload that they need starts after the core has left reset. A reload that was
+       already in flight when the core reset began holds every write until the core has left reset and
+       acknowledged it.
+   * - Register write and a start of the same channel in the same frame
+     - The order is free. The lane copies either the old or the new values.
+   * - Register write during a capture
+     - The capture keeps its frozen copy, and the write takes effect at the channel's next capture. The
+       channel's monitor uses the new values from the acknowledge on, so its next end event can still end the
+       capture.
+   * - Start events in the same frame
+     - They reach the allocator in channel order, and each takes the lowest-numbered free lane. With lanes 0 and
+       2 free and starts on channels 2, 5 and 7, channel 2 gets lane 0, channel 5 gets lane 2, and channel 7 is
+       dropped.
+   * - Start event and a lane release in the same clk_core cycle
+     - The start does not get the released lane.
+   * - Start on a bin that holds several channels
+     - Each channel has its own monitor, so only a channel whose own power rose gets a lane. A neighbour in the
+       same bin whose monitor sees enough of the burst also gets one, and its capture is normally released as
+       unconfirmed.
+   * - Start that follows an end on the same channel while the first capture is still running
+     - The start takes another free lane, or is counted as dropped. Both captures can hold the same delayed
+       frames, and their reports leave in order of capture completion.
+   * - Captures that end in the same frame
+     - The engine takes them in lane order.
+   * - Report queue full
+     - The classifier waits with its report and keeps its lane. The engine holds its result, and confirmed
+       captures wait with their lanes, so starts find fewer free lanes and are counted as dropped when none is
+       free. No report is lost and the order is kept.
+   * - Engine and classifier on one burst buffer
+     - Never at once. The lane's state selects one user at a time, first the capture, then the engine, then the
+       classifier. The engine and the classifier can work on different lanes at the same time.
+   * - CTRL.enable cleared during bursts
+     - No start is raised once the reload is acknowledged. End events are still raised, and the captures are
+       finished and reported.
+   * - Counter event and a snapshot
+     - The order is free. The event is counted in that snapshot or the next.
+   * - Core reset while a report is offered
+     - ``rpt_valid`` falls without a transfer, and the report is not counted.
