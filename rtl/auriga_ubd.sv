@@ -92,13 +92,17 @@ module auriga_ubd #(
 
   // allocation
   logic [LANES-1:0]             alloc_valid;
-  logic [2:0]                   alloc_channel;
-  logic [23:0]                  alloc_freq;
-  logic [1:0]                   alloc_width;
-  logic [15:0]                  alloc_confirm;
-  logic [23:0]                  alloc_frame;
+  logic [LANES-1:0][23:0]       alloc_freq;
+  logic [LANES-1:0][1:0]        alloc_width;
+  logic [LANES-1:0][2:0]        alloc_channel;
+  logic [LANES-1:0][15:0]       alloc_confirm;
+  logic [LANES-1:0][23:0]       alloc_frame;
   logic [LANES-1:0]             end_valid;
   logic [23:0]                  end_frame;
+  logic [LANES-1:0]             queue_taken;
+  logic                         queue_valid;
+  logic [1:0]                   queue_lane;
+  logic                         queue_pop;
 
   // down-converter output
   logic [LANES-1:0]             ddc_valid;
@@ -108,9 +112,8 @@ module auriga_ubd #(
 
   // lanes
   logic [LANES-1:0]             lane_busy;
-  logic [LANES-1:0]             lane_clear;
+  logic [LANES-1:0]             lane_complete;
   logic [LANES-1:0][2:0]        lane_channel;
-  logic [LANES-1:0][23:0]       lane_freq;
   logic [LANES-1:0][1:0]        lane_width;
   logic [LANES-1:0]             lane_done;
   logic [LANES-1:0][10:0]       lane_length;
@@ -123,6 +126,7 @@ module auriga_ubd #(
   // buffer read ports
   logic [LANES-1:0]             engine_read;
   logic [7:0]                   engine_address;
+  logic [LANES-1:0]             engine_read_done;
   logic [LANES-1:0]             classifier_read;
   logic [7:0]                   classifier_address;
 
@@ -132,7 +136,11 @@ module auriga_ubd #(
   logic [1:0]                   result_lane;
   logic [9:0]                   result_peak_bin;
   logic [15:0]                  result_phase;
-  logic [2:0]                   result_rate;
+  logic [16:0]                  result_mean;
+  logic [10:0]                  result_length;
+  logic [2:0]                   result_channel;
+  logic [1:0]                   result_width;
+  logic [23:0]                  result_start_frame;
 
   // reports
   logic                         report_valid;
@@ -291,86 +299,91 @@ module auriga_ubd #(
   lane_allocator #(
     .LANES (LANES)
   ) u_lane_allocator (
-    .clk_core       (clk_core_tree),
-    .rst_core       (rst_core),
-    .core_phase     (core_phase),
-    .event_valid    (event_valid),
-    .event_start    (event_start),
-    .event_channel  (event_channel),
-    .event_frame    (event_frame),
-    .cfg_ch_width   (cfg_ch_width),
-    .cfg_ch_freq    (cfg_ch_freq),
-    .cfg_ch_confirm (cfg_ch_confirm),
-    .lane_busy      (lane_busy),
-    .alloc_valid    (alloc_valid),
-    .alloc_channel  (alloc_channel),
-    .alloc_freq     (alloc_freq),
-    .alloc_width    (alloc_width),
-    .alloc_confirm  (alloc_confirm),
-    .alloc_frame    (alloc_frame),
-    .end_valid      (end_valid),
-    .end_frame      (end_frame),
-    .count_dropped  (count_dropped),
-    .count_start    (count_start)
+    .clk_core         (clk_core_tree),
+    .rst_core         (rst_core),
+    .core_phase       (core_phase),
+    .event_valid      (event_valid),
+    .event_start      (event_start),
+    .event_channel    (event_channel),
+    .event_frame      (event_frame),
+    .cfg_ch_freq      (cfg_ch_freq),
+    .cfg_ch_width     (cfg_ch_width),
+    .cfg_ch_confirm   (cfg_ch_confirm),
+    .lane_busy        (lane_busy),
+    .lane_complete    (lane_complete),
+    .alloc_valid      (alloc_valid),
+    .lane_channel     (alloc_channel),
+    .lane_freq        (alloc_freq),
+    .lane_width       (alloc_width),
+    .lane_confirm     (alloc_confirm),
+    .lane_start_frame (alloc_frame),
+    .end_valid        (end_valid),
+    .end_frame        (end_frame),
+    .queue_taken      (queue_taken),
+    .eng_queue_valid  (queue_valid),
+    .eng_queue_lane   (queue_lane),
+    .eng_queue_pop    (queue_pop),
+    .count_dropped    (count_dropped),
+    .count_start      (count_start)
   );
 
   ddc #(
     .LANES (LANES)
   ) u_ddc (
-    .clk_core   (clk_core_tree),
-    .rst_core   (rst_core),
-    .core_phase (core_phase),
-    .dl_valid   (dl_valid),
-    .dl_i       (dl_i),
-    .dl_q       (dl_q),
-    .dl_frame   (dl_frame),
-    .dl_first   (dl_first),
-    .lane_freq  (lane_freq),
-    .lane_width (lane_width),
-    .lane_clear (lane_clear),
-    .out_valid  (ddc_valid),
-    .out_i      (ddc_i),
-    .out_q      (ddc_q),
-    .out_frame  (ddc_frame)
+    .clk_core         (clk_core_tree),
+    .rst_core         (rst_core),
+    .core_phase       (core_phase),
+    .dl_valid         (dl_valid),
+    .dl_i             (dl_i),
+    .dl_q             (dl_q),
+    .dl_frame         (dl_frame),
+    .dl_first         (dl_first),
+    .lane_freq        (alloc_freq),
+    .lane_width       (alloc_width),
+    .lane_start_frame (alloc_frame),
+    .lane_clear       (alloc_valid),
+    .out_valid        (ddc_valid),
+    .out_i            (ddc_i),
+    .out_q            (ddc_q),
+    .out_frame        (ddc_frame)
   );
 
   // An instance array rather than a generate loop, so that each buffer is
   // named u_lane[n].u_buffer. Vector nets are split one slice per lane,
   // lane n taking slice n; nets of one lane's width are shared by all.
   lane u_lane [LANES-1:0] (
-    .clk_core           (clk_core_tree),
-    .clk_half           (clk_half_tree),
-    .rst_core           (rst_core),
-    .rst_half           (rst_half),
-    .core_phase         (core_phase),
-    .alloc_valid        (alloc_valid),
-    .alloc_channel      (alloc_channel),
-    .alloc_freq         (alloc_freq),
-    .alloc_width        (alloc_width),
-    .alloc_confirm      (alloc_confirm),
-    .alloc_frame        (alloc_frame),
-    .end_valid          (end_valid),
-    .end_frame          (end_frame),
-    .ddc_valid          (ddc_valid),
-    .ddc_i              (ddc_i),
-    .ddc_q              (ddc_q),
-    .ddc_frame          (ddc_frame),
-    .engine_read        (engine_read),
-    .engine_address     (engine_address),
-    .classifier_read    (classifier_read),
-    .classifier_address (classifier_address),
-    .classifier_release (lane_release),
-    .busy               (lane_busy),
-    .clear              (lane_clear),
-    .channel            (lane_channel),
-    .freq               (lane_freq),
-    .width              (lane_width),
-    .done               (lane_done),
-    .length             (lane_length),
-    .power_sum          (lane_power_sum),
-    .start_frame        (lane_start_frame),
-    .read_data          (lane_read_data),
-    .unconfirmed        (lane_unconfirmed)
+    .clk_core         (clk_core_tree),
+    .clk_half         (clk_half_tree),
+    .rst_core         (rst_core),
+    .core_phase       (core_phase),
+    .alloc_valid      (alloc_valid),
+    .lane_channel     (alloc_channel),
+    .lane_width       (alloc_width),
+    .lane_confirm     (alloc_confirm),
+    .lane_start_frame (alloc_frame),
+    .end_valid        (end_valid),
+    .end_frame        (end_frame),
+    .queue_taken      (queue_taken),
+    .ddc_valid        (ddc_valid),
+    .ddc_i            (ddc_i),
+    .ddc_q            (ddc_q),
+    .ddc_frame        (ddc_frame),
+    .eng_rd_en        (engine_read),
+    .eng_rd_addr      (engine_address),
+    .eng_read_done    (engine_read_done),
+    .cls_rd_en        (classifier_read),
+    .cls_rd_addr      (classifier_address),
+    .cls_release      (lane_release),
+    .rd_data          (lane_read_data),
+    .busy             (lane_busy),
+    .complete         (lane_complete),
+    .unconfirmed      (lane_unconfirmed),
+    .done             (lane_done),
+    .length           (lane_length),
+    .power_sum        (lane_power_sum),
+    .channel          (lane_channel),
+    .width            (lane_width),
+    .start_frame      (lane_start_frame)
   );
 
   // One pulse per cycle reaches the counter, so each lane raises its
@@ -384,46 +397,55 @@ module auriga_ubd #(
   fft_engine #(
     .LANES (LANES)
   ) u_fft_engine (
-    .clk_core        (clk_core_tree),
-    .rst_core        (rst_core),
-    .core_phase      (core_phase),
-    .lane_done       (lane_done),
-    .lane_length     (lane_length),
-    .lane_power_sum  (lane_power_sum),
-    .lane_width      (lane_width),
-    .lane_read_data  (lane_read_data),
-    .lane_read       (engine_read),
-    .lane_address    (engine_address),
-    .result_valid    (result_valid),
-    .result_accept   (result_accept),
-    .result_lane     (result_lane),
-    .result_peak_bin (result_peak_bin),
-    .result_phase    (result_phase),
-    .result_rate     (result_rate)
+    .clk_core           (clk_core_tree),
+    .rst_core           (rst_core),
+    .core_phase         (core_phase),
+    .eng_queue_valid    (queue_valid),
+    .eng_queue_lane     (queue_lane),
+    .eng_queue_pop      (queue_pop),
+    .lane_length        (lane_length),
+    .lane_power_sum     (lane_power_sum),
+    .lane_channel       (lane_channel),
+    .lane_width         (lane_width),
+    .lane_start_frame   (lane_start_frame),
+    .eng_rd_en          (engine_read),
+    .eng_rd_addr        (engine_address),
+    .rd_data            (lane_read_data),
+    .eng_read_done      (engine_read_done),
+    .result_valid       (result_valid),
+    .result_accept      (result_accept),
+    .result_lane        (result_lane),
+    .result_peak_bin    (result_peak_bin),
+    .result_phase       (result_phase),
+    .result_mean        (result_mean),
+    .result_length      (result_length),
+    .result_channel     (result_channel),
+    .result_width       (result_width),
+    .result_start_frame (result_start_frame)
   );
 
   classifier #(
     .LANES (LANES)
   ) u_classifier (
-    .clk_quarter      (clk_quarter_tree),
-    .rst_quarter      (rst_quarter),
-    .result_valid     (result_valid),
-    .result_accept    (result_accept),
-    .result_lane      (result_lane),
-    .result_peak_bin  (result_peak_bin),
-    .result_phase     (result_phase),
-    .result_rate      (result_rate),
-    .lane_channel     (lane_channel),
-    .lane_width       (lane_width),
-    .lane_length      (lane_length),
-    .lane_start_frame (lane_start_frame),
-    .lane_read_data   (lane_read_data),
-    .lane_read        (classifier_read),
-    .lane_address     (classifier_address),
-    .lane_release     (lane_release),
-    .report_valid     (report_valid),
-    .report_data      (report_data),
-    .report_full      (report_full)
+    .clk_quarter        (clk_quarter_tree),
+    .rst_quarter        (rst_quarter),
+    .result_valid       (result_valid),
+    .result_accept      (result_accept),
+    .result_lane        (result_lane),
+    .result_peak_bin    (result_peak_bin),
+    .result_phase       (result_phase),
+    .result_mean        (result_mean),
+    .result_length      (result_length),
+    .result_channel     (result_channel),
+    .result_width       (result_width),
+    .result_start_frame (result_start_frame),
+    .cls_rd_en          (classifier_read),
+    .cls_rd_addr        (classifier_address),
+    .rd_data            (lane_read_data),
+    .cls_release        (lane_release),
+    .report_push        (report_valid),
+    .report_data        (report_data),
+    .report_full        (report_full)
   );
 
   report_link u_report_link (

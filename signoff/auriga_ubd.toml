@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# auriga_ubd.toml
+# Sign-off configuration for the flat Auriga-UBD block
+# ----------------------------------------------------------------------------
+
+include = "signoff/auriga_ubd.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/base/results/asap7/auriga_ubd/base/1_2_yosys.v"
+odb   = "build/flow/base/results/asap7/auriga_ubd/base/6_final.odb"
+gds   = "build/flow/base/results/asap7/auriga_ubd/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into sixteen chains after synthesis"
