@@ -16,12 +16,26 @@ MINIMUM_SYMBOLS  = 64
 SAMPLE_LIMIT     = 511
 SYMBOL_LIMIT     = 255
 FRACTION_BITS    = 6
-LEAD_SAMPLES     = 24       # capture starts 24 samples before the detected start
-TAIL_SAMPLES     = 8        # and runs 8 samples past the detected end
 METRIC_BITS      = 12
-METRIC_NOISE     = 256      # 0.25 in Q10: no constellation structure
-METRIC_QPSK      = 848      # 0.828
-METRIC_16QAM     = 660      # 0.645
+
+# Burst envelope: 16-sample power windows of the scaled samples, each sample
+# reduced to a 7-bit magnitude per part. A window belongs to the burst when it
+# exceeds a quarter of the window power at the capture's mean, which is
+# mean x 2^(15 - 2 shift); the threshold is therefore mean x 2^13 >> 2 shift.
+WORD_SAMPLES     = 4
+WINDOW_WORDS     = 4
+MAGNITUDE_SHIFT  = 2
+THRESHOLD_SHIFT  = 13
+
+# Decision levels of -C42 / C21^2 in Q10. Symbols taken from the unmatched
+# RRC waveform mix their neighbors, which scales every normalized cumulant by
+# sum h^4 / (sum h^2)^2 = 0.969 for roll-off 0.25 sampled on time. Synthetic
+# bursts of stimulus.py run through this model give 0.975 for all three
+# constellations, so the levels are the midpoints between the theoretical
+# values (QPSK 1, 16-QAM 0.68, 64-QAM 0.619) scaled by 0.975.
+METRIC_NOISE     = 256      # 0.25: no constellation structure
+METRIC_QPSK      = 839      # 0.975 x 0.84
+METRIC_16QAM     = 649      # 0.975 x 0.6495
 
 # line position of each rate in Q16 bins: 0.16 Msym/s x 2^c x 1024 / 15.625 MHz
 LINE_BASE   = 10.48576
@@ -44,7 +58,7 @@ def rate_code(peak_bin, width):
 
 
 def timing_phase(code, peak_bin, phase, length):
-    """First symbol centre at or after sample 0, in 1/256 symbol."""
+    """First symbol center at or after sample 0, in 1/256 symbol."""
     delta = LINE_Q16[code] - (peak_bin << 16)
     product = delta * (length - 1)
     magnitude = abs(product) + abs(delta)
@@ -78,28 +92,60 @@ def interpolate(before, current, after, later, fraction):
     return int(np.clip(value, -SYMBOL_LIMIT - 1, SYMBOL_LIMIT))
 
 
-def symbol_positions(code, phase_256, length):
-    """(sample index, fraction) of every symbol whose four samples lie inside the burst."""
+def envelope_threshold(mean):
+    return (int(mean) << THRESHOLD_SHIFT) >> (2 * sample_shift(mean))
+
+
+def envelope_span(samples_i, samples_q, length, mean):
+    """First and last buffer word whose window, ending with it, holds the burst.
+
+    A capture with no such window gives (0, 0), which admits no symbol.
+    """
+    shift = sample_shift(mean)
+    words = (length + WORD_SAMPLES - 1) // WORD_SAMPLES
+    magnitude_i = np.zeros(words * WORD_SAMPLES, dtype=np.int64)
+    magnitude_q = np.zeros(words * WORD_SAMPLES, dtype=np.int64)
+    for target, samples in ((magnitude_i, samples_i), (magnitude_q, samples_q)):
+        scaled = scale_samples(samples[:length], shift)
+        target[:length] = np.where(scaled < 0, ~scaled, scaled) >> MAGNITUDE_SHIFT
+    power = (magnitude_i * magnitude_i + magnitude_q * magnitude_q).reshape(words, WORD_SAMPLES).sum(axis=1)
+    window = np.convolve(power, np.ones(WINDOW_WORDS, dtype=np.int64))[:words]
+    above = np.nonzero(window > envelope_threshold(mean))[0]
+    if above.size == 0:
+        return 0, 0
+    return int(above[0]), int(above[-1])
+
+
+def symbol_positions(code, phase_256, span):
+    """(sample index, fraction) of every symbol whose four samples lie inside the burst.
+
+    The first window above threshold ends at sample 4 first + 3 and the last
+    one starts at sample 4 last - 12; a symbol's samples run from index - 1
+    to index + 2.
+    """
+    first, last = span
+    lowest = WORD_SAMPLES * first + WORD_SAMPLES
+    highest = WORD_SAMPLES * last - (WINDOW_WORDS - 1) * WORD_SAMPLES - 2
     base = PERIOD_BASE << (5 - code)
     position = base * phase_256
     step = base << 8
     positions = []
     while True:
         index = position >> 18
-        if index + 2 > length - 1 - TAIL_SAMPLES:
+        if index > highest:
             break
-        if index >= LEAD_SAMPLES + 1:
+        if index >= lowest:
             positions.append((index, (position >> 12) & ((1 << FRACTION_BITS) - 1)))
         position += step
     return positions
 
 
-def symbols(samples_i, samples_q, code, phase_256, length, mean):
+def symbols(samples_i, samples_q, code, phase_256, span, mean):
     shift = sample_shift(mean)
     scaled_i = scale_samples(samples_i, shift)
     scaled_q = scale_samples(samples_q, shift)
     result = []
-    for index, fraction in symbol_positions(code, phase_256, length):
+    for index, fraction in symbol_positions(code, phase_256, span):
         window_i = [int(v) for v in scaled_i[index - 1:index + 3]]
         window_q = [int(v) for v in scaled_q[index - 1:index + 3]]
         result.append((interpolate(*window_i, fraction), interpolate(*window_q, fraction)))
@@ -161,9 +207,11 @@ def classify(samples_i, samples_q, result, length, width, channel, lane, start_f
     code = rate_code(peak_bin, width)
     phase_256, constellation, value = 0, 0, 0
     sums = (0, 0, 0, 0, 0)
+    span = (0, 0)
     if code != RATE_UNKNOWN:
         phase_256 = timing_phase(code, peak_bin, phase, length)
-        symbol_list = symbols(samples_i, samples_q, code, phase_256, length, mean)
+        span = envelope_span(samples_i, samples_q, length, mean)
+        symbol_list = symbols(samples_i, samples_q, code, phase_256, span, mean)
         sums = accumulate(symbol_list)
         value = metric(*sums)
         constellation = decide(sums[0], sums[1], value)
@@ -176,4 +224,5 @@ def classify(samples_i, samples_q, result, length, width, channel, lane, start_f
         "symbols":       sums[0],
         "metric":        value,
         "sums":          sums,
+        "span":          span,
     }

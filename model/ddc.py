@@ -21,7 +21,7 @@ WORD_LIMIT      = 1 << 13     # mixer, CIC and half-band outputs are 14-bit
 OUTPUT_MAX      = 32767
 
 # Group delay of CIC, half-band and channel filter is 550 wideband samples, so
-# the output computed from the half-band sample of frame F is centred in
+# the output computed from the half-band sample of frame F is centered in
 # frame F - 34 and carries that frame as its label.
 OUTPUT_DELAY_FRAMES = 34
 
@@ -58,11 +58,11 @@ COSINE_TABLE = [
 # Filter coefficients
 # ----------------------------------------------------------------------------
 
-# Half-band, 11 taps over 4096: centre, then the taps 1, 3 and 5 samples away
-HALFBAND_CENTRE = 2048
+# Half-band, 11 taps over 4096: center, then the taps 1, 3 and 5 samples away
+HALFBAND_CENTER = 2048
 HALFBAND_TAPS   = (1226, -246, 44)
 
-# Channel filter, 63 symmetric taps over 8192, taps 0 to 31 (31 is the centre),
+# Channel filter, 63 symmetric taps over 8192, taps 0 to 31 (31 is the center),
 # one set per width code; code 3 uses the 6.4 MHz set
 CHANNEL_TAPS = {
     0: [  -128,    -93,    -32,     51,    150,    254,    349,    419,
@@ -144,7 +144,7 @@ def _halfband(cic):
     def tap(delay):
         return padded[newest - delay]
 
-    total = (HALFBAND_CENTRE * tap(5)
+    total = (HALFBAND_CENTER * tap(5)
              + HALFBAND_TAPS[0] * (tap(4) + tap(6))
              + HALFBAND_TAPS[1] * (tap(2) + tap(8))
              + HALFBAND_TAPS[2] * (tap(0) + tap(10))
@@ -210,13 +210,13 @@ def ddc(wideband_i, wideband_q, freq, width, clear_frame):
 # ----------------------------------------------------------------------------
 
 def response(width, offset_mhz):
-    """Gain from a wideband tone at offset_mhz from the lane centre to the output."""
+    """Gain from a wideband tone at offset_mhz from the lane center to the output."""
     f = np.asarray(offset_mhz, dtype=float)
     angle = np.pi * f / 250.0
     sine = np.sin(angle)
     safe = np.where(np.abs(sine) < 1e-12, 1.0, sine)
     cic = np.where(np.abs(sine) < 1e-12, 1.0, np.sin(8 * angle) / (8 * safe)) ** 4
-    halfband = (HALFBAND_CENTRE + 2 * sum(
+    halfband = (HALFBAND_CENTER + 2 * sum(
         c * np.cos(2 * np.pi * f * d / 31.25) for c, d in zip(HALFBAND_TAPS, (1, 3, 5)))) / 4096.0
     taps = channel_taps(width)
     channel = (taps[31] + 2 * sum(
@@ -232,26 +232,38 @@ def raised_cosine_psd(offset_mhz, rate_msym, rolloff=0.25):
     return np.where(a <= inner, 1.0, np.where(a >= outer, 0.0, edge))
 
 
-def adjacent_rejection_db(width):
-    """Output power of the wanted channel over that of one adjacent channel.
+def adjacent_rejection_db(width, both_sides=False):
+    """Output power of the wanted channel over that of its neighbours.
 
-    Both are SC-QAM at the widest rate of the width (roll-off 0.25) and at
-    equal level, the neighbour centred one channel width away.
+    All are SC-QAM at the widest rate of the width (roll-off 0.25) and at
+    equal level, centered one channel width apart; one neighbour, or one on
+    each side.
     """
     spacing = WIDTH_MHZ[width]
     rate = spacing / 1.25
-    f = np.linspace(-2.0 * spacing, 3.0 * spacing, 20001)
+    f = np.linspace(-3.0 * spacing, 3.0 * spacing, 30001)
     gain = response(width, f) ** 2
     wanted = np.sum(gain * raised_cosine_psd(f, rate))
-    neighbour = np.sum(gain * raised_cosine_psd(f - spacing, rate))
-    return 10 * np.log10(wanted / neighbour)
+    neighbours = np.sum(gain * raised_cosine_psd(f - spacing, rate))
+    if both_sides:
+        neighbours += np.sum(gain * raised_cosine_psd(f + spacing, rate))
+    return 10 * np.log10(wanted / neighbours)
 
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
 
 if __name__ == "__main__":
     for code in (0, 1, 2):
         spacing = WIDTH_MHZ[code]
         rate = spacing / 1.25
         band = np.linspace(-spacing / 2, spacing / 2, 2001)
-        print("width %.1f MHz  rejection %.1f dB  peak gain %.3f  gain at R/2 %.3f  gain at edge %.3f" % (
-            spacing, adjacent_rejection_db(code), np.max(np.abs(response(code, band))) / 15.0,
-            response(code, rate / 2) / 15.0, response(code, spacing / 2) / 15.0))
+        print("width %.1f MHz  rejection %.1f dB (both neighbours %.1f dB)  peak gain %.3f  "
+              "gain at R/2 %.3f  gain at edge %.3f" % (
+                  spacing, adjacent_rejection_db(code), adjacent_rejection_db(code, True),
+                  np.max(np.abs(response(code, band))) / 15.0,
+                  response(code, rate / 2) / 15.0, response(code, spacing / 2) / 15.0))
+    lanes = 3
+    print("channel filter store %d bits (%d lanes x I, Q x 64 words x 14 bits), taps %d bits" % (
+        lanes * 2 * 64 * 14, lanes, 3 * 32 * 16))

@@ -27,7 +27,7 @@ module channel_filter #(
 
   localparam int STAGES = 7;
 
-  // Taps 2s and 2s+1 of the 63 (31 is the centre) over 8192, by width code
+  // Taps 2s and 2s+1 of the 63 (31 is the center) over 8192, by width code
   // and visit s: 1.6 MHz, 3.2 MHz, then 6.4 MHz for codes 2 and 3.
   function automatic logic [31:0] tap_pair(input logic [1:0] set, input logic [3:0] visit);
     case ({set, visit})
@@ -116,24 +116,36 @@ module channel_filter #(
   // A visit reads positions 0 and 1 of both rings, which hold the symmetric
   // pairs 2s and 2s+1 at visit s. Visits 0 to 14 rotate the rings by two;
   // visit 15 rotates by one and inserts the new half-band sample, so that the
-  // next frame starts again at pairs 0 and 1.
+  // next frame starts again at pairs 0 and 1. The update is applied one cycle
+  // after the read from registered controls, well before the lane's next visit
+  // four cycles later, to keep the decode off the store's wide fanout.
   wire [LANES-1:0][1:0][1:0][13:0] a_taps;
   wire [LANES-1:0][1:0][1:0][13:0] b_taps;
-  wire [1:0][13:0]                 new_sample;
+  logic [1:0][13:0]                new_sample;
+  logic [LANES-1:0]                restart_lane;
+  logic [LANES-1:0]                insert_lane;
+  logic [LANES-1:0]                rotate_lane;
 
-  assign new_sample = {in_q, in_i};
+  always_ff @(posedge clk) begin
+    new_sample <= {in_q, in_i};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_lane <= '0;
+      insert_lane  <= '0;
+      rotate_lane  <= '0;
+    end
+    else begin
+      for (int l = 0; l < LANES; l++) begin
+        restart_lane[l] <= in_valid && (in_lane == 2'(l)) && in_restart;
+        insert_lane[l]  <= in_valid && (in_lane == 2'(l)) && !in_restart && (in_index == 4'd15);
+        rotate_lane[l]  <= in_valid && (in_lane == 2'(l)) && !in_restart && (in_index != 4'd15);
+      end
+    end
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic visit;
-    logic restart;
-    logic insert;
-    logic rotate;
-
-    assign visit   = in_valid && (in_lane == 2'(l));
-    assign restart = visit && in_restart;
-    assign insert  = visit && !in_restart && (in_index == 4'd15);
-    assign rotate  = visit && !in_restart && (in_index != 4'd15);
-
     for (genvar c = 0; c < 2; c++) begin : g_component
       logic [31:0][13:0] ring_a;
       logic [31:0][13:0] ring_b;
@@ -142,15 +154,15 @@ module channel_filter #(
       assign b_taps[l][c] = ring_b[1:0];
 
       always_ff @(posedge clk) begin
-        if (restart) begin
+        if (restart_lane[l]) begin
           ring_a <= '0;
           ring_b <= '0;
         end
-        else if (rotate) begin
+        else if (rotate_lane[l]) begin
           ring_a <= {ring_a[1:0], ring_a[31:2]};
           ring_b <= {ring_b[1:0], ring_b[31:2]};
         end
-        else if (insert) begin
+        else if (insert_lane[l]) begin
           ring_a <= {ring_a[0], ring_a[31:2], new_sample[c]};
           ring_b <= {14'd0, ring_a[1], ring_b[0], ring_b[31:3]};
         end

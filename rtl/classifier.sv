@@ -44,22 +44,27 @@ module classifier #(
   localparam int FIFO_DEPTH    = 4;
 
   localparam logic [2:0] RATE_UNKNOWN   = 3'd7;
-  localparam int         LEAD_SAMPLES   = 24;
-  localparam int         TAIL_SAMPLES   = 8;
   localparam int         DRAIN_CYCLES   = 12;
   localparam int         PRODUCT_BITS   = 26;
   localparam logic [9:0] MINIMUM_SYMBOLS = 10'd64;
 
-  // decision levels of -C42 / C21^2 in Q10
+  // A symbol's samples run from index - 1 to index + 2, and the last window
+  // above threshold starts 12 samples before the end of its last word.
+  localparam int         END_MARGIN     = 14;
+
+  // Decision levels of -C42 / C21^2 in Q10: midpoints between the
+  // theoretical values scaled by 0.975, the loss to neighboring symbols in
+  // the unmatched RRC waveform.
   localparam logic [11:0] METRIC_NOISE = 12'd256;
-  localparam logic [11:0] METRIC_QPSK  = 12'd848;
-  localparam logic [11:0] METRIC_16QAM = 12'd660;
+  localparam logic [11:0] METRIC_QPSK  = 12'd839;
+  localparam logic [11:0] METRIC_16QAM = 12'd649;
 
   typedef enum logic [3:0] {
     IDLE,
     RATE,
     PRODUCT,
     TIMING,
+    SCAN,
     SETUP,
     SYMBOLS,
     DRAIN,
@@ -104,6 +109,30 @@ module classifier #(
   logic                reader_inside;
   logic                consumer_inside;
   logic [3:0]          drain_count;
+
+  // burst envelope
+  logic [7:0]          last_word;
+  logic                scan_pending;
+  logic [7:0]          scan_address;
+  logic                scan_issue;
+  logic                scan_popped;
+  logic [7:0]          scan_popped_word;
+  logic [3:0][9:0]     scaled_real;
+  logic [3:0][9:0]     scaled_imag;
+  logic [3:0]          sample_inside;
+  logic [16:0]         word_power_next;
+  logic                word_power_valid;
+  logic [7:0]          word_power_word;
+  logic [16:0]         word_power;
+  logic [16:0]         power_history [3];
+  logic [18:0]         window_power;
+  logic [11:0]         threshold;
+  logic                scan_last;
+  logic                envelope_found;
+  logic [7:0]          envelope_first;
+  logic [7:0]          envelope_last;
+  logic [10:0]         symbol_lowest;
+  logic [9:0]          symbol_end;
 
   // reader
   logic                reader_active;
@@ -219,7 +248,12 @@ module classifier #(
         end
 
         TIMING: begin
-          state <= (rate == RATE_UNKNOWN) ? REPORT : SETUP;
+          state <= (rate == RATE_UNKNOWN) ? REPORT : SCAN;
+        end
+
+        SCAN: begin
+          if (scan_last)
+            state <= SETUP;
         end
 
         SETUP: begin
@@ -328,6 +362,14 @@ module classifier #(
     end
   end
 
+  // A quarter of a 16-sample window's power at the capture's mean, in the
+  // units of the envelope scan: mean x 2^13 >> 2 shift. The shift follows
+  // the mean's bit length, so the threshold stays below 4,096.
+  always_ff @(posedge clk_quarter) begin
+    if (state == PRODUCT)
+      threshold <= 12'({mean, 13'd0} >> {sample_shift, 1'b0});
+  end
+
   // --------------------------------------------------------------------------
   // Timing phase
   // --------------------------------------------------------------------------
@@ -375,9 +417,94 @@ module classifier #(
   assign consumer_first  = 8'((consumer_index - 11'd1) >> 2);
   assign consumer_second = 8'((consumer_index + 11'd2) >> 2);
 
-  // a symbol's four samples must end before the capture's tail
-  assign reader_inside   = 12'(reader_index) + 12'(3 + TAIL_SAMPLES) <= 12'(length);
-  assign consumer_inside = 12'(consumer_index) + 12'(3 + TAIL_SAMPLES) <= 12'(length);
+  // symbols lie between the first and last windows above threshold
+  assign symbol_lowest   = {1'b0, envelope_first, 2'b00} + 11'd4;
+  assign symbol_end      = {envelope_last, 2'b00};
+  assign reader_inside   = 12'(reader_index) + 12'(END_MARGIN) <= 12'(symbol_end);
+  assign consumer_inside = 12'(consumer_index) + 12'(END_MARGIN) <= 12'(symbol_end);
+
+  // --------------------------------------------------------------------------
+  // Burst envelope
+  // --------------------------------------------------------------------------
+
+  // Every word of the capture passes through the word queue and the
+  // interpolator's scaling stage. A sample's power is that of its scaled
+  // parts reduced to 7-bit magnitudes (one's complement, so -512 gives 127),
+  // and samples past the capture's length count as zero.
+  assign last_word  = 8'((length - 11'd1) >> 2);
+  assign scan_issue = (state == SCAN) && scan_pending && outstanding < 3'(FIFO_DEPTH);
+
+  always_ff @(posedge clk_quarter) begin
+    if (rst_quarter) begin
+      scan_pending     <= 1'b0;
+      scan_address     <= 8'd0;
+      scan_popped      <= 1'b0;
+      word_power_valid <= 1'b0;
+    end
+    else begin
+      if (state == TIMING) begin
+        scan_pending <= 1'b1;
+        scan_address <= 8'd0;
+      end
+      else if (scan_issue) begin
+        scan_pending <= (scan_address != last_word);
+        scan_address <= scan_address + 8'd1;
+      end
+      scan_popped      <= (state == SCAN) && fifo_pop;
+      word_power_valid <= scan_popped;
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    scan_popped_word <= head_word;
+    word_power_word  <= scan_popped_word;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      sample_inside[k] = (scan_popped_word != last_word) || (2'(k) <= 2'(length - 11'd1));
+  end
+
+  function automatic logic [13:0] part_power(input logic [9:0] part);
+    logic [6:0] magnitude;
+    magnitude = 7'((part ^ {10{part[9]}}) >> 2);
+    return magnitude * magnitude;
+  endfunction
+
+  always_comb begin
+    word_power_next = 17'd0;
+    for (int k = 0; k < 4; k++)
+      if (sample_inside[k])
+        word_power_next = word_power_next + 17'(part_power(scaled_real[k])) + 17'(part_power(scaled_imag[k]));
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    word_power <= word_power_next;
+  end
+
+  // window of the newest four words, zero before word 0
+  assign window_power = 19'(word_power) + 19'(power_history[0]) + 19'(power_history[1]) + 19'(power_history[2]);
+  assign scan_last    = word_power_valid && (word_power_word == last_word);
+
+  always_ff @(posedge clk_quarter) begin
+    if (rst_quarter || state == TIMING) begin
+      power_history  <= '{default: 17'd0};
+      envelope_found <= 1'b0;
+      envelope_first <= 8'd0;
+      envelope_last  <= 8'd0;
+    end
+    else if (word_power_valid) begin
+      power_history[0] <= word_power;
+      power_history[1] <= power_history[0];
+      power_history[2] <= power_history[1];
+      if (window_power > 19'(threshold)) begin
+        envelope_found <= 1'b1;
+        envelope_last  <= word_power_word;
+        if (!envelope_found)
+          envelope_first <= word_power_word;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Buffer reader
@@ -388,8 +515,12 @@ module classifier #(
   always_comb begin
     issue      = 1'b0;
     issue_word = reader_first;
-    if (reader_active && outstanding < 3'(FIFO_DEPTH) && reader_inside
-        && reader_index > 11'(LEAD_SAMPLES)) begin
+    if (scan_issue) begin
+      issue      = 1'b1;
+      issue_word = scan_address;
+    end
+    else if (reader_active && outstanding < 3'(FIFO_DEPTH) && reader_inside
+             && reader_index >= symbol_lowest) begin
       if (!reader_any || reader_first > reader_last) begin
         issue      = 1'b1;
         issue_word = reader_first;
@@ -435,7 +566,7 @@ module classifier #(
     if (state == SETUP)
       reader_position <= 30'(start_position);
     else if (reader_active && outstanding < 3'(FIFO_DEPTH)
-             && (reader_index <= 11'(LEAD_SAMPLES)
+             && (reader_index < symbol_lowest
                  || (issue && issue_word == reader_second)
                  || (!issue && reader_any && reader_second <= reader_last)))
       reader_position <= reader_position + step;
@@ -458,7 +589,7 @@ module classifier #(
   assign head_word = fifo_word[fifo_read];
 
   always_ff @(posedge clk_quarter) begin
-    if (rst_quarter || state == SETUP) begin
+    if (rst_quarter || state == TIMING || state == SETUP) begin
       fifo_read   <= 2'd0;
       fifo_write  <= 2'd0;
       fifo_count  <= 3'd0;
@@ -497,7 +628,11 @@ module classifier #(
     fifo_pop = 1'b0;
     emit     = 1'b0;
     window   = {high_data, low_data};
-    if (consumer_active && consumer_inside && consumer_index > 11'(LEAD_SAMPLES)) begin
+    if (state == SCAN) begin
+      fifo_pop = (fifo_count != 3'd0);
+      window   = {head_data, high_data};
+    end
+    else if (consumer_active && consumer_inside && consumer_index >= symbol_lowest) begin
       if (fits_now) begin
         emit = 1'b1;
       end
@@ -520,7 +655,8 @@ module classifier #(
     return {real_part, imag_part};
   endfunction
 
-  assign offset = (consumer_first == consumer_second) ? 3'd4 : 3'((consumer_index - 11'd1) & 11'd3);
+  assign offset = (state == SCAN || consumer_first == consumer_second) ? 3'd4
+                                                                      : 3'((consumer_index - 11'd1) & 11'd3);
 
   always_comb begin
     case (offset)
@@ -564,7 +700,7 @@ module classifier #(
   always_ff @(posedge clk_quarter) begin
     if (state == SETUP)
       consumer_position <= 30'(start_position);
-    else if (consumer_active && (emit || consumer_index <= 11'(LEAD_SAMPLES)))
+    else if (consumer_active && (emit || consumer_index < symbol_lowest))
       consumer_position <= consumer_position + step;
   end
 
@@ -573,16 +709,18 @@ module classifier #(
   // --------------------------------------------------------------------------
 
   symbol_interpolator u_interpolator (
-    .clk       (clk_quarter),
-    .rst       (rst_quarter),
-    .in_valid  (emit),
-    .in_real   (emit_real),
-    .in_imag   (emit_imag),
-    .fraction  (consumer_position[17:12]),
-    .shift     (sample_shift),
-    .out_valid (symbol_valid),
-    .out_real  (symbol_real),
-    .out_imag  (symbol_imag)
+    .clk             (clk_quarter),
+    .rst             (rst_quarter),
+    .in_valid        (emit),
+    .in_real         (emit_real),
+    .in_imag         (emit_imag),
+    .fraction        (consumer_position[17:12]),
+    .shift           (sample_shift),
+    .out_valid       (symbol_valid),
+    .out_real        (symbol_real),
+    .out_imag        (symbol_imag),
+    .out_scaled_real (scaled_real),
+    .out_scaled_imag (scaled_imag)
   );
 
   // --------------------------------------------------------------------------
@@ -627,7 +765,7 @@ module classifier #(
   end
 
   // --------------------------------------------------------------------------
-  // Normalised C42
+  // Normalized C42
   // --------------------------------------------------------------------------
 
   assign square_real_magnitude = sum_square_real[26] ? -sum_square_real : sum_square_real;

@@ -26,10 +26,6 @@ module halfband_decimator (
 
   localparam int STAGES = 4;
 
-  // Taps over 4096: centre 2048, then 1226, -246 and 44 at 1, 3 and 5
-  // samples from the centre. The products are sums of shifted pairs:
-  // 1226 = 1024 + 256 - 64 + 8 + 2, 246 = 256 - 8 - 2, 44 = 32 + 8 + 4.
-
   // --------------------------------------------------------------------------
   // Item tags
   // --------------------------------------------------------------------------
@@ -57,7 +53,7 @@ module halfband_decimator (
   assign out_index   = tag_index[STAGES];
   assign out_lane    = tag_lane[STAGES];
 
-  // Samples at index 7 feed only the centre tap and those at index 15 the
+  // Samples at index 7 feed only the center tap and those at index 15 the
   // outer taps, so the two phases keep separate delay lines.
   logic early_sample;
   logic late_sample;
@@ -122,20 +118,23 @@ module halfband_decimator (
     logic signed [14:0] pair_1;
     logic signed [14:0] pair_3;
     logic signed [14:0] pair_5;
-    logic signed [14:0] centre_rounded;
+    logic signed [14:0] center_rounded;
 
     always_ff @(posedge clk) begin
       pair_1         <= 15'(signed'(late_tap[2])) + 15'(signed'(late_tap[3]));
       pair_3         <= 15'(signed'(late_tap[1])) + 15'(signed'(late_tap[4]));
       pair_5         <= 15'(signed'(late_tap[0])) + 15'(signed'(late_tap[5]));
-      centre_rounded <= 15'(signed'(early_tap[3])) + 15'sd1;
+      center_rounded <= 15'(signed'(early_tap[3])) + 15'sd1;
     end
 
-    // shifted terms, three to a sum; (centre + 1) << 11 carries the rounding
+    // Taps over 4096 are 2048 at the center and 1226, -246 and 44 at 1, 3 and
+    // 5 samples from it, formed from shifted terms three to a sum:
+    // 1226 = 1024 + 256 - 64 + 8 + 2, 246 = 256 - 8 - 2, 44 = 32 + 8 + 4.
+    // (center + 1) << 11 carries the rounding.
     logic signed [26:0] term_1;
     logic signed [26:0] term_3;
     logic signed [26:0] term_5;
-    logic signed [26:0] centre_term;
+    logic signed [26:0] center_term;
     logic signed [26:0] partial_a;
     logic signed [26:0] partial_b;
     logic signed [26:0] partial_c;
@@ -144,13 +143,13 @@ module halfband_decimator (
     assign term_1      = 27'(pair_1);
     assign term_3      = 27'(pair_3);
     assign term_5      = 27'(pair_5);
-    assign centre_term = 27'(centre_rounded);
+    assign center_term = 27'(center_rounded);
 
     always_ff @(posedge clk) begin
       partial_a <= (term_1 <<< 10) + (term_1 <<< 8) - (term_1 <<< 6);
       partial_b <= (term_1 <<< 3) + (term_1 <<< 1) - (term_3 <<< 8);
       partial_c <= (term_3 <<< 3) + (term_3 <<< 1) + (term_5 <<< 5);
-      partial_d <= (term_5 <<< 3) + (term_5 <<< 2) + (centre_term <<< 11);
+      partial_d <= (term_5 <<< 3) + (term_5 <<< 2) + (center_term <<< 11);
     end
 
     logic signed [26:0] half_sum_a;

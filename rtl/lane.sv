@@ -82,17 +82,34 @@ module lane (
   logic [23:0] last_frame;
   logic [23:0] from_last;
   logic        end_seen;
+  logic        first_reached;
+  logic        last_reached;
   logic        accept;
   logic        last_sample;
 
-  assign first_frame = lane_start_frame - LEAD_FRAMES;
-  assign from_first  = ddc_frame - first_frame;
-  assign from_last   = ddc_frame - last_frame;
-
-  assign accept = ddc_valid && ((state == CAPTURING) || ((state == WAITING) && !from_first[23]));
-
   // Frames compare as 24-bit differences, so the window survives the wrap.
-  assign last_sample = (length == MAX_LENGTH - 11'd1) || (end_seen && !from_last[23]);
+  // The compares are registered: the DDC label changes some 25 cycles before
+  // the lane's sample, and a new allocation clears both results.
+  assign from_first = ddc_frame - first_frame;
+  assign from_last  = ddc_frame - last_frame;
+
+  always_ff @(posedge clk_core) begin
+    first_frame <= lane_start_frame - LEAD_FRAMES;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core || alloc_valid) begin
+      first_reached <= 1'b0;
+      last_reached  <= 1'b0;
+    end
+    else begin
+      first_reached <= !from_first[23];
+      last_reached  <= end_seen && !from_last[23];
+    end
+  end
+
+  assign accept      = ddc_valid && ((state == CAPTURING) || ((state == WAITING) && first_reached));
+  assign last_sample = (length == MAX_LENGTH - 11'd1) || last_reached;
 
   // --------------------------------------------------------------------------
   // Power words, one bit of I and Q per cycle

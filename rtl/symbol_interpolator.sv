@@ -7,15 +7,18 @@ module symbol_interpolator (
   input  logic              clk,
   input  logic              rst,
   input  logic              in_valid,
-  // four samples around the symbol: one before its left neighbour, the
-  // neighbour and the two after it
+  // four samples around the symbol: one before its left neighbor, the
+  // neighbor and the two after it
   input  logic [3:0][15:0]  in_real,
   input  logic [3:0][15:0]  in_imag,
   input  logic [5:0]        fraction,
   input  logic [3:0]        shift,
   output logic              out_valid,
   output logic [8:0]        out_real,
-  output logic [8:0]        out_imag
+  output logic [8:0]        out_imag,
+  // the four input samples after scaling, one cycle after the input
+  output logic [3:0][9:0]   out_scaled_real,
+  output logic [3:0][9:0]   out_scaled_imag
 );
 
   logic [4:0]               valid;
@@ -59,6 +62,13 @@ module symbol_interpolator (
     fraction_stage[0] <= fraction;
     for (int n = 1; n < 4; n++)
       fraction_stage[n] <= fraction_stage[n-1];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      out_scaled_real[k] = scaled_real[k];
+      out_scaled_imag[k] = scaled_imag[k];
+    end
   end
 
   // --------------------------------------------------------------------------
