@@ -249,7 +249,7 @@ def backpressure():
         burst(channels[6], 5.12, "qpsk",  1350, 1650, 0.40, 107),
     ]
     return Case("backpressure", 2, 1650 + TAIL_FRAMES, channels, planned, ready="low",
-                note="seven reports with rpt_ready low until the queue is full")
+                note="seven reports with rpt_ready low to the end of the stimulus")
 
 
 def resets():
@@ -342,6 +342,10 @@ def model_case(case):
     # same outputs at both bounds of the back-end timing
     variants = [("fast", auriga_ubd.FAST, case.ready), ("slow", auriga_ubd.SLOW, case.ready)]
     if case.ready != "high":
+        # the bench holds rpt_ready low to the end of the stimulus; a first
+        # pop no earlier than that stands for it
+        held = dataclasses.replace(auriga_ubd.NOMINAL, pop_interval=case.frames * auriga_ubd.FRAME_CYCLES)
+        variants.append(("held", held, case.ready))
         variants.append(("ready high", auriga_ubd.NOMINAL, "high"))
     for label, timing, ready in variants:
         other = auriga_ubd.back_end(front, timing=timing, ready=ready)
