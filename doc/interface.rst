@@ -8,7 +8,7 @@ Auriga-UBD Interface
 Auriga-UBD takes a 250 MS/s complex wideband stream at its west edge. At its east edge it sends the power of
 every FFT bin of every frame, and a 64-bit report for every burst that it captures and confirms. It is configured
 and observed through a 32-bit AHB-Lite slave at its north edge. This document gives what is seen at these ports
-for the default build, with LANES = 3 and eight channels. The design behind them is described in the Auriga-UBD
+for the default build, with LANES = 2 and eight channels. The design behind them is described in the Auriga-UBD
 Specification.
 
 Every value at the ports is specified exactly, except the timing phase of a report (section 7).
@@ -215,7 +215,7 @@ Each transfer adds one to COUNT_REPORTS. The report word is laid out as below.
 Bits       Field                 Meaning
 ========== ===================== ============================================================================
 [63:61]    channel               Channel number, 0 to 7
-[60:59]    lane                  Lane that held the capture, 0 to 2
+[60:59]    lane                  Lane that held the capture, 0 or 1
 [58:56]    rate                  Rate code (table below)
 [55:54]    constellation         0 undecided, 1 QPSK, 2 16-QAM, 3 64-QAM
 [53:46]    timing phase          Position of the first symbol center at or after stored sample 0, in 1/256
@@ -288,7 +288,7 @@ below.
 Register          Bits     Field                Meaning
 ================= ======== ==================== =====================================================================
 CTRL              [0]      enable               0 stops all start events
-STATUS            [2:0]    lane busy            One bit per lane
+STATUS            [2:0]    lane busy            One bit per lane in bits 0 and 1, bit 2 reads 0
 STATUS            [6:4]    queue level          Reports waiting in the queue, 0 to 4
 STATUS            [8]      reload               Shadow reload in flight
 BIN_THRESH        [15:0]   on                   Occupancy on threshold
@@ -334,7 +334,7 @@ order is free.
        capture.
    * - Start events in the same frame
      - They reach the allocator in channel order, and each takes the lowest-numbered free lane. With lanes 0 and
-       2 free and starts on channels 2, 5 and 7, channel 2 gets lane 0, channel 5 gets lane 2, and channel 7 is
+       1 free and starts on channels 2, 5 and 7, channel 2 gets lane 0, channel 5 gets lane 1, and channel 7 is
        dropped.
    * - Start event and a lane release in the same clk_core cycle
      - The start does not get the released lane.

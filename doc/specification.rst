@@ -16,8 +16,8 @@ wideband stream from a 2.048 us delay line so that the capture begins before the
 interpolates the symbols, decides the constellation from normalized C42 and \|C40\|, and sends a 64-bit report
 over a valid/ready link.
 
-The block is implemented flat in ASAP7 at 1.0 GHz as one level, ``auriga_ubd``, with eight SRAM macros. Its
-sizing parameter is ``LANES`` (default 3, accepted 2 to 3). Each lane adds one 256x128 burst buffer and one
+The block is implemented flat in ASAP7 at 1.0 GHz as one level, ``auriga_ubd``, with seven SRAM macros. Its
+sizing parameter is ``LANES`` (default 2, accepted 2 to 3). Each lane adds one 256x128 burst buffer and one
 concurrent capture. The planned size is about 52,000 cells, an estimate until the first synthesis.
 
 Everything seen at the ports and registers is specified in the Auriga-UBD Interface. The figures below are
@@ -59,6 +59,9 @@ Unit                 Clock                     Function                         
                                                counter and status snapshots
 ==================== ========================= ====================================================== ==============
 
+``LANES`` is 2 by default because the first synthesis gave 162,540 cells with three lanes and 147,458 with two, so
+two lanes come nearest the planned 52,000 cells.
+
 Macros, clock gates, clock multiplexers, clock buffers and synchronizers are used only through the wrappers
 ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``clock_mux``, ``clock_buffer`` and ``synchronizer``.
 
@@ -93,9 +96,9 @@ that follows an end on the same channel therefore takes another free lane, even 
 storing delayed samples.
 
 The delay line holds 512 samples (32 frames, 2.048 us), so a lane can store from 24 frames before the detected
-start. The DDC serves the lanes in a four-slot frame of clk_core cycles for each wideband sample. Slots 0 to 2
-carry lanes 0 to 2 and slot 3 is idle, so each integrator's feedback spans four cycles and every integrator stage
-can be a single register. Each slot has a 24-bit NCO phase accumulator and a complex mixer, a 4-stage CIC that
+start. The DDC serves the lanes in a four-slot frame of clk_core cycles for each wideband sample. Slot n carries
+lane n and the slots without a lane are idle, so each integrator's feedback spans four cycles and every integrator
+stage can be a single register. Each slot has a 24-bit NCO phase accumulator and a complex mixer, a 4-stage CIC that
 decimates by 8 to 31.25 MS/s, a compensating half-band that decimates by 2 to 15.625 MS/s, and a 63-tap channel
 filter with one coefficient set for each width (1.6, 3.2 and 6.4 MHz). A slot's state is cleared when its lane is
 allocated. Channels narrower than 1.6 MHz use the 1.6 MHz set, so their neighbours within that band are not
@@ -141,7 +144,7 @@ lane when its report enters the queue.
 3 Memories
 ==========
 
-The eight macros are the ASAP7 platform's fakeram views. They are placed unrotated (N or FN) because their pins
+The seven macros are the ASAP7 platform's fakeram views. They are placed unrotated (N or FN) because their pins
 are on M4 along one vertical edge. Sizes come from the abstract views, so every area, timing and power figure
 that rests on them is an estimate.
 
@@ -478,8 +481,8 @@ at the powers below.
 Macro              Count   Power each (mW)  Total (mW)
 ================== ======= ================ ==============
 fakeram_256x64     5       1.5              7.5
-fakeram_256x128    3       2.5              7.5
-Total                                       15.0
+fakeram_256x128    2       2.5              5.0
+Total                                       12.5
 ================== ======= ================ ==============
 
 The cells' share comes from the activity of the workload run. SLVT cells are at most 35% of all cells.
@@ -519,7 +522,7 @@ Item                            Name
 Level and top module            ``auriga_ubd``
 Modes                           ``func``, ``shift``
 SDC clock names                 ``clk_core``, ``clk_half``, ``clk_quarter``, ``hclk``, ``scan_clk``
-Sizing parameter                ``LANES``, default 3
+Sizing parameter                ``LANES``, default 2
 Bench workload run              ``+test=workload``
 =============================== ==========================================================
 

@@ -22,7 +22,7 @@ import lane
 # Constants
 # ----------------------------------------------------------------------------
 
-LANES          = 3
+LANES          = 2
 CHANNELS       = 8
 FRAME_CYCLES   = 64
 FRAME_MASK     = (1 << 24) - 1

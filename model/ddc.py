@@ -264,6 +264,6 @@ if __name__ == "__main__":
                   spacing, adjacent_rejection_db(code), adjacent_rejection_db(code, True),
                   np.max(np.abs(response(code, band))) / 15.0,
                   response(code, rate / 2) / 15.0, response(code, spacing / 2) / 15.0))
-    lanes = 3
+    lanes = 2
     print("channel filter store %d bits (%d lanes x I, Q x 64 words x 14 bits), taps %d bits" % (
         lanes * 2 * 64 * 14, lanes, 3 * 32 * 16))

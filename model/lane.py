@@ -141,7 +141,7 @@ class Allocator:
     dropped start leaves its channel without a lane.
     """
 
-    def __init__(self, lanes=3):
+    def __init__(self, lanes=2):
         self.busy = [False] * lanes
         self.held = {}
         self.starts = 0

@@ -121,27 +121,27 @@ def workload():
     channels = [Channel(0, 31.25, 6.4), Channel(1, 79.725, 6.4), Channel(2, -46.875, 3.2),
                 Channel(3, -96.75, 6.4), Channel(4, 111.0, 3.2), Channel(5, -15.625, 6.4)]
     planned = [
-        burst(channels[0], 5.12, "qpsk",  60,  560, 0.10, 11),
-        burst(channels[1], 5.12, "64qam", 60,  560, 0.35, 12),
-        burst(channels[2], 2.56, "16qam", 60,  560, 0.60, 13),
-        burst(channels[3], 5.12, "16qam", 900, 1330, 0.85, 14),
-        burst(channels[4], 2.56, "64qam", 920, 1380, 0.20, 15),
-        burst(channels[5], 5.12, "qpsk",  940, 1280, 0.45, 16),
+        burst(channels[0], 5.12, "qpsk",  60,   560,  0.10, 11),
+        burst(channels[1], 5.12, "64qam", 60,   560,  0.35, 12),
+        burst(channels[2], 2.56, "16qam", 860,  1270, 0.60, 13),
+        burst(channels[3], 5.12, "16qam", 860,  1300, 0.85, 14),
+        burst(channels[4], 2.56, "64qam", 1600, 2060, 0.20, 15),
+        burst(channels[5], 5.12, "qpsk",  1620, 2090, 0.45, 16),
     ]
-    return Case("workload", 0, 1380 + TAIL_FRAMES, channels, planned,
-                note="three simultaneous bursts, then three staggered ones")
+    return Case("workload", 0, 2090 + TAIL_FRAMES, channels, planned,
+                note="three pairs of captures that end together, so the second of each waits for the engine")
 
 
 def rates():
     channels = [Channel(0, 62.5, 6.4), Channel(1, -30.25, 3.2), Channel(2, 95.0, 1.6)]
     planned = [
-        burst(channels[0], 5.12, "qpsk",  60,  610,  0.125, 21),
-        burst(channels[1], 2.56, "16qam", 60,  660,  0.50,  22),
-        burst(channels[2], 1.28, "64qam", 60,  1020, 0.80,  23),
-        burst(channels[0], 5.12, "64qam", 900, 1450, 0.65,  24),
-        burst(channels[1], 2.56, "qpsk",  920, 1500, 0.30,  25),
+        burst(channels[0], 5.12, "qpsk",  60,   610,  0.125, 21),
+        burst(channels[2], 1.28, "64qam", 60,   1020, 0.80,  23),
+        burst(channels[1], 2.56, "16qam", 880,  1480, 0.50,  22),
+        burst(channels[0], 5.12, "64qam", 1300, 1850, 0.65,  24),
+        burst(channels[1], 2.56, "qpsk",  1720, 2300, 0.30,  25),
     ]
-    return Case("rates", 1, 1500 + TAIL_FRAMES, channels, planned,
+    return Case("rates", 1, 2300 + TAIL_FRAMES, channels, planned,
                 note="5.12, 2.56 and 1.28 Msym/s at known timing phases")
 
 
@@ -152,12 +152,13 @@ def neighbours():
         neighbour(40.475, 5.12, "64qam", 60, 700, 0.70, 31),
         neighbour(53.275, 5.12, "64qam", 60, 700, 0.15, 32),
         burst(channels[0], 5.12, "qpsk",  120, 620,  0.40, 33),
-        burst(channels[1], 5.12, "16qam", 850, 1350, 0.90, 34),
+        burst(channels[1], 5.12, "16qam", 850, 1350, 0.90, 34, outcome="dropped"),
         burst(channels[2], 5.12, "qpsk",  850, 1350, 0.55, 35),
         burst(channels[3], 5.12, "64qam", 850, 1350, 0.05, 36),
     ]
     return Case("neighbours", 2, 1350 + TAIL_FRAMES, channels, planned,
-                note="wanted channel between two unconfigured neighbours, then three adjacent channels")
+                note="wanted channel between two unconfigured neighbours, then three adjacent channels, "
+                     "the last to start finding no lane")
 
 
 def shared_bin():
@@ -167,7 +168,7 @@ def shared_bin():
         burst(channels[1], 2.56, "qpsk",  40,  500,  0.30, 41),
         burst(channels[0], 5.12, "16qam", 800, 1300, 0.75, 42),
         burst(channels[2], 5.12, "64qam", 980, 1480, 0.10, 43),
-        burst(channels[3], 2.56, "qpsk",  1020, 1370, 0.50, 44, outcome="unconfirmed"),
+        burst(channels[3], 2.56, "qpsk",  80,   430,  0.50, 44, outcome="unconfirmed"),
     ]
     return Case("shared_bin", 3, 1480 + TAIL_FRAMES, channels, planned,
                 note="three channels in one bin; a start while the bin is occupied; one unconfirmed")
@@ -179,13 +180,13 @@ def busy():
     planned = [
         burst(channels[1], 5.12, "16qam", 40,   600,  0.20, 51),
         burst(channels[2], 5.12, "qpsk",  50,   720,  0.45, 52),
-        burst(channels[3], 5.12, "64qam", 60,   560,  0.70, 53),
+        burst(channels[3], 5.12, "64qam", 60,   560,  0.70, 53, outcome="dropped"),
         burst(channels[0], 5.12, "qpsk",  100,  412,  0.95, 54, outcome="dropped"),
         burst(channels[0], 5.12, "16qam", 490,  802,  0.15, 55, outcome="dropped"),
         burst(channels[0], 5.12, "64qam", 880,  1192, 0.40, 56),
         burst(channels[0], 5.12, "qpsk",  1208, 1520, 0.65, 57),
         burst(channels[0], 5.12, "16qam", 1567, 1879, 0.90, 58),
-        burst(channels[3], 5.12, "qpsk",  1580, 1880, 0.05, 59),
+        burst(channels[3], 5.12, "qpsk",  1580, 1880, 0.05, 59, outcome="dropped"),
         burst(channels[2], 5.12, "64qam", 1600, 1880, 0.30, 60, outcome="dropped"),
     ]
     # four bursts overlap here, so each is 2 dB lower to keep clear of clipping
@@ -198,9 +199,9 @@ def short_burst():
     planned = [
         burst(channels[0], 5.12, "16qam", 60,  660, 0.35, 61),
         burst(channels[1], 5.12, "qpsk",  100, 400, 0.80, 62),
-        burst(channels[2], 5.12, "64qam", 150, 270, 0.55, 63, outcome="undecided"),
+        burst(channels[2], 5.12, "64qam", 650, 770, 0.55, 63, outcome="undecided"),
     ]
-    return Case("short_burst", 2, 660 + TAIL_FRAMES, channels, planned,
+    return Case("short_burst", 2, 770 + TAIL_FRAMES, channels, planned,
                 note="600 and 300 samples at 5.12 Msym/s; 120 samples hold fewer than 64 symbols")
 
 
@@ -242,10 +243,9 @@ def backpressure():
     planned = [
         burst(channels[0], 5.12, "qpsk",  60,   360,  0.10, 101),
         burst(channels[1], 5.12, "16qam", 60,   380,  0.30, 102),
-        burst(channels[2], 5.12, "64qam", 60,   400,  0.50, 103),
-        burst(channels[3], 5.12, "qpsk",  780,  1080, 0.70, 104),
-        burst(channels[4], 5.12, "16qam", 780,  1100, 0.90, 105),
-        burst(channels[5], 5.12, "64qam", 780,  1120, 0.20, 106),
+        burst(channels[3], 5.12, "qpsk",  700,  1000, 0.70, 104),
+        burst(channels[4], 5.12, "16qam", 700,  1020, 0.90, 105),
+        burst(channels[5], 5.12, "64qam", 1350, 1670, 0.20, 106),
         burst(channels[6], 5.12, "qpsk",  1350, 1650, 0.40, 107),
     ]
     return Case("backpressure", 2, 1650 + TAIL_FRAMES, channels, planned, ready="low",

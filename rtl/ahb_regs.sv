@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module ahb_regs #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic             hclk,
   input  logic             hresetn,

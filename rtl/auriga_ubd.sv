@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module auriga_ubd #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   // west
   input  logic        clk_core,

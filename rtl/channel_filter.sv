@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module channel_filter #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module classifier #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic                    clk_quarter,
   input  logic                    rst_quarter,
@@ -289,9 +289,12 @@ module classifier #(
 
         default: begin
           if (!report_full) begin
-            state             <= IDLE;
-            report_push       <= 1'b1;
-            cls_release[lane] <= 1'b1;
+            state       <= IDLE;
+            report_push <= 1'b1;
+            for (int l = 0; l < LANES; l++) begin
+              if (lane == 2'(l))
+                cls_release[l] <= 1'b1;
+            end
           end
         end
       endcase
@@ -544,8 +547,10 @@ module classifier #(
       read_valid[0] <= issue;
       for (int n = 1; n < READ_LATENCY; n++)
         read_valid[n] <= read_valid[n-1];
-      if (issue)
-        cls_rd_en[lane] <= 1'b1;
+      for (int l = 0; l < LANES; l++) begin
+        if (issue && lane == 2'(l))
+          cls_rd_en[l] <= 1'b1;
+      end
       if (state == SETUP) begin
         reader_active <= 1'b1;
         reader_any    <= 1'b0;

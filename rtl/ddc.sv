@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module ddc #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core,

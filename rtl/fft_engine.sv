@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module fft_engine #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic                    clk_core,
   input  logic                    rst_core,
@@ -378,15 +378,19 @@ module fft_engine #(
     else begin
       if (!core_phase[0]) begin
         eng_rd_en <= '0;
-        if (load_issue && load_slot < load_words)
-          eng_rd_en[lane] <= 1'b1;
+        for (int l = 0; l < LANES; l++) begin
+          if (load_issue && load_slot < load_words && lane == 2'(l))
+            eng_rd_en[l] <= 1'b1;
+        end
         eng_rd_addr <= load_slot[7:0];
       end
       load_request      <= {load_request[READ_LATENCY-2:0], load_issue};
       load_request_read <= {load_request_read[READ_LATENCY-2:0], load_issue && (load_slot < load_words)};
       eng_read_done     <= '0;
-      if (load_request[READ_LATENCY-1] && load_request_word[READ_LATENCY-1] == 8'd255)
-        eng_read_done[lane] <= 1'b1;
+      for (int l = 0; l < LANES; l++) begin
+        if (load_request[READ_LATENCY-1] && load_request_word[READ_LATENCY-1] == 8'd255 && lane == 2'(l))
+          eng_read_done[l] <= 1'b1;
+      end
     end
   end
 

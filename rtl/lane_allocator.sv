@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module lane_allocator #(
-  parameter int LANES        = 3,
+  parameter int LANES        = 2,
   parameter int NUM_CHANNELS = 8
 ) (
   input  logic                          clk_core,
@@ -112,8 +112,11 @@ module lane_allocator #(
 
       if (event_taken && taken_start) begin
         if (lane_found) begin
-          alloc_valid[free_lane] <= 1'b1;
-          count_start            <= 1'b1;
+          for (int l = 0; l < LANES; l++) begin
+            if (free_lane == 2'(l))
+              alloc_valid[l] <= 1'b1;
+          end
+          count_start <= 1'b1;
           // A lane given to a new burst ends any older association.
           for (int c = 0; c < NUM_CHANNELS; c++) begin
             if (channel_lane[c] == free_lane)
@@ -129,8 +132,10 @@ module lane_allocator #(
       end
 
       if (event_taken && !taken_start) begin
-        if (channel_held[taken_channel])
-          end_valid[channel_lane[taken_channel]] <= 1'b1;
+        for (int l = 0; l < LANES; l++) begin
+          if (channel_held[taken_channel] && channel_lane[taken_channel] == 2'(l))
+            end_valid[l] <= 1'b1;
+        end
         channel_held[taken_channel] <= 1'b0;
       end
     end
