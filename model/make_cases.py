@@ -249,7 +249,7 @@ def backpressure():
         burst(channels[6], 5.12, "qpsk",  1350, 1650, 0.40, 107),
     ]
     return Case("backpressure", 2, 1650 + TAIL_FRAMES, channels, planned, ready="low",
-                note="seven reports with rpt_ready low to the end of the stimulus")
+                note="six reports with rpt_ready low to the end of the stimulus")
 
 
 def resets():
