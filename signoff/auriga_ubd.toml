@@ -45,3 +45,19 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into sixteen chains after synthesis"
+
+# ----------------------------------------------------------------------------
+# Functional ports in shift mode
+# ----------------------------------------------------------------------------
+
+# In shift mode every port is timed against scan_clk; the specification budgets
+# the functional ports only in func, so they get the scan ports' 4 ns here.
+[[timing.port]]
+name     = ["rst_core_n", "fe_*", "rpt_ready", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["bp_*", "rpt_data*", "rpt_valid", "hreadyout", "hresp", "hrdata*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]

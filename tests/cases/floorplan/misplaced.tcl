@@ -24,20 +24,25 @@ foreach inst [$block getInsts] {
     break
   }
 }
-set pin [lindex [[$block findBTerm hsel] getBPins] 0]
-set box [lindex [$pin getBoxes] 0]
-set layer [$box getTechLayer]
-set width [[$box getBox] dx]
-set height [[$box getBox] dy]
-odb::dbBox_destroy $box
+set bterm  [$block findBTerm hsel]
+set pin    [lindex [$bterm getBPins] 0]
+set box    [lindex [$pin getBoxes] 0]
+set layer  [$box getTechLayer]
+set width  [$box getDX]
+set height [$box getDY]
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create $bterm]
 set y [[$block getDieArea] yMax]
 odb::dbBox_create $pin $layer [expr {$buffer_x - $width / 2}] [expr {$y - $height}] \
-  [expr {$buffer_x + $width / 2}] $y
+  [expr {$buffer_x - $width / 2 + $width}] $y
+$pin setPlacementStatus PLACED
 
 # one scan link cut
-set net [[$block findBTerm "scan_in\[3\]"] getNet]
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} { $iterm disconnect }
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    break
+  }
 }
 
 # pin channels no longer blocked
