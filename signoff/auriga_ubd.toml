@@ -61,3 +61,24 @@ input_ns = [0.0, 4.0]
 name      = ["bp_*", "rpt_data*", "rpt_valid", "hreadyout", "hresp", "hrdata*"]
 modes     = ["shift"]
 output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "asynchronous core reset pin, two-stage synchronizer in clkgen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.reload_request", "u_ahb_regs.u_config_shadow.reload_acknowledge", "u_clkgen.rst_core",
+          "u_ahb_regs.u_status_crossing.snapshot_request", "u_ahb_regs.u_status_crossing.snapshot_acknowledge"]
+reason = "four-phase request and acknowledge of the shadow reload and the status snapshot; core reset seen by hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.reg_*", "u_ahb_regs.u_status_crossing.snapshot"]
+reason = "register file held while a reload request is up; snapshot held while its request is up"
