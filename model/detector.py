@@ -55,7 +55,11 @@ TABLE = tuple((int(round(TABLE_SCALE * np.cos(2 * np.pi * k / (1 << TABLE_BITS))
 # ----------------------------------------------------------------------------
 
 def frame_config(cfg, frame):
-    # A list gives the settings in force for each frame; a dict holds for all
+    # A list gives the settings in force for each frame; a dict holds for all.
+    # The hardware reads a frame's settings from its first bin to its last
+    # channel's average, through copies one to three clk_quarter cycles behind
+    # the shadow, and in a steady stream these spans overlap: a change takes
+    # effect at a frame boundary only when it lands in a pause between frames.
     if isinstance(cfg, dict):
         merged = dict(DEFAULT_CONFIG)
         merged.update(cfg)

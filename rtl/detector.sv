@@ -22,11 +22,25 @@ module detector (
   localparam int SHIFT = 3;
   localparam int LEVEL = 16 + SHIFT;
 
+  logic [15:0]      config_bin_on;
+  logic [15:0]      config_bin_off;
   logic [LEVEL-1:0] level_ring    [16];
   logic             occupied_ring [16];
   logic [LEVEL-1:0] level_next;
   logic [15:0]      smoothed;
   logic             occupied_next;
+
+  // --------------------------------------------------------------------------
+  // Threshold copy
+  // --------------------------------------------------------------------------
+
+  // The thresholds are taken into clk_quarter registers every cycle, so that
+  // the clk_core shadow meets only a register here; a new threshold applies
+  // one clk_quarter cycle after the shadow changes.
+  always_ff @(posedge clk_quarter) begin
+    config_bin_on  <= cfg_bin_on;
+    config_bin_off <= cfg_bin_off;
+  end
 
   // --------------------------------------------------------------------------
   // One-pole smoothing
@@ -42,7 +56,7 @@ module detector (
   // Hysteresis
   // --------------------------------------------------------------------------
 
-  assign occupied_next = occupied_ring[0] ? (smoothed >= cfg_bin_off) : (smoothed >= cfg_bin_on);
+  assign occupied_next = occupied_ring[0] ? (smoothed >= config_bin_off) : (smoothed >= config_bin_on);
 
   always_ff @(posedge clk_quarter) begin
     if (rst_quarter) begin
