@@ -4,7 +4,13 @@ Auriga-UBD Design Review
 
 The table lists every fault that the two reviews of the plan showed with a failing case (O for ordinary
 operation, L for limits and resets, B for budgets, R for the second review), with its fix in the Auriga-UBD
-Specification and the bench run or flow run that covers it.
+Specification and the bench run or flow run that covers it. W rows are weaknesses found while the design was
+built, and row C1 is the change of lane count that followed the first synthesis.
+
+The status comes from the runs made so far. The eleven bench runs named ``+test=...`` all pass on the RTL under
+``signoff run --only bench``, with line coverage of 95.3%, branch coverage of 91.4%, and 86.7% of all mutants and
+75.0% of control mutants killed. Netlist runs, the clock-tree script and routing have not been run yet, and the
+floorplan check runs in CI.
 
 .. list-table::
    :header-rows: 1
@@ -25,14 +31,14 @@ Specification and the bench run or flow run that covers it.
        for every alignment.
      - Every streaming run at all four alignments (``frame_latency``), ``+test=core_reset``, and the same runs on
        the final netlist
-     - to be run
+     - Pass on the RTL, netlist not run yet
    * - O2
      - The DDC had no channel filter. The half-band still passes 7.8 MHz from center at -6 dB, so both
        neighbours of a 6.4 MHz channel entered the capture at about the wanted level and QPSK was called 64-QAM.
      - serious
      - Channel filter after the half-band with one coefficient set per width, lengthened to 63 taps (R3).
      - ``+test=neighbours``
-     - to be run
+     - Pass on the RTL
    * - O3
      - The 5.12 Msym/s line lies at bin 335.54, so the peak bin's phase was about a quarter symbol off and the
        interpolated symbols carried ISI.
@@ -40,7 +46,7 @@ Specification and the bench run or flow run that covers it.
      - The classifier snaps the peak to the nearest DOCSIS rate and removes the phase bias that the line's offset
        from the peak bin implies.
      - ``+test=rates``
-     - to be run
+     - Pass on the RTL
    * - O4
      - A bin holds up to three 6.4 MHz channels, so a start per bin either captured an idle channel or took every
        lane.
@@ -48,7 +54,7 @@ Specification and the bench run or flow run that covers it.
      - Start events per channel from the channel monitor (R1, R2). A lane whose own filtered power stays under
        the confirm threshold releases itself and is counted as unconfirmed.
      - ``+test=shared_bin``
-     - to be run
+     - Pass on the RTL
    * - O5
      - A start on a channel whose lane still waited for the engine was neither captured nor counted, and one
        capture could hold the bursts of several modems.
@@ -56,7 +62,7 @@ Specification and the bench run or flow run that covers it.
      - A capture ends 8 frames after its channel's end event or at 1,024 samples. A new start takes a free lane or
        is counted as dropped, and is never merged.
      - ``+test=busy``
-     - to be run
+     - Pass on the RTL
    * - L1
      - With the divider held in reset the divided clocks stopped, so their synchronous resets never acted. At the
        release clk_core read stale clk_quarter data as a false report while the west port already took samples.
@@ -65,33 +71,33 @@ Specification and the bench run or flow run that covers it.
        released together on a common edge at least eight clk_quarter cycles after the restart.
      - ``+test=core_reset``, ``+test=resets``, sign-off gate-level runs from random and all-ones starts, the
        four-state reset check
-     - to be run
+     - Bench runs pass on the RTL. Gate-level runs and the four-state check not run yet
    * - L2
      - The frame latency depended on the divider's restart phase. This is O1 found from the reset side.
      - serious
      - As O1.
      - As O1
-     - to be run
+     - As O1
    * - L3
      - Bursts on a busy channel vanished uncounted. This is O5 found from the side of all lanes busy.
      - serious
      - As O5, with COUNT_DROPPED read over AHB.
      - ``+test=busy``
-     - to be run
+     - Pass on the RTL
    * - L4
      - With ``hresetn`` passed through a synchronizer, the master's first transfer after the release met a slave
        still in reset and completed with OKAY, so a write was lost and a read returned 0.
      - serious
      - ``hresetn`` is the synchronous reset of the hclk domain, used directly and timed as an AHB input.
      - ``+test=ahb_reset``
-     - to be run
+     - Pass on the RTL
    * - L5
      - After ``hresetn`` alone the registers showed every channel disabled while the core kept its old shadow and
        went on reporting.
      - medium
      - A full shadow reload follows the end of either reset and every register write.
      - ``+test=ahb_reset``
-     - to be run
+     - Pass on the RTL
    * - B1
      - The divider stage, estimated at 121 to 195 ps at SS, stood against 70 ps between the two insertion
        limits, and 80 ps of skew in each domain allowed 150 ps between a late clk_quarter and an early clk_core
@@ -100,70 +106,106 @@ Specification and the bench run or flow run that covers it.
      - Every sink of the three synchronous clocks, SRAM clock pins included, lies in one 80 ps window at SS and FF,
        with a matched stage on the clk_core path.
      - Clock-tree script after CTS and after routing, at SS and FF
-     - to be run
+     - Not run yet
    * - B2
      - The 205 x 120 um core left 2,060 um\ :sup:`2` for about 3,940 um\ :sup:`2` of halos and channels, so the
        starting utilization was near 62%.
      - serious
-     - The core is the cell area over 0.54 plus macros, halos and channels, about 212 x 125 um, recomputed from the
-       first synthesis.
+     - The core is the cell area over 0.54 plus macros, halos and channels, recomputed from each synthesis
+       (282.7 x 166.3 um in Run 02).
      - Floorplan check in CI
-     - to be run
+     - In CI
    * - B3
      - With 80 ps of clk_core skew, port registers 205 um apart sat up to 62 ps from their mean, outside the
        sign-off window for port registers.
      - medium
      - clk_core port registers within 25 ps of their mean at SS and FF.
      - Clock-tree script after CTS and after routing, sign-off clocks check
-     - to be run
+     - Not run yet
    * - B4
      - The AHB slave at the middle of the north edge sat over a burst buffer, so 86 AHB pins needed 84 um runs over
        macros.
      - medium
      - The slave sits above the delay line, and the AHB and scan pins on the north edge between x = 30 and 70 um.
      - Floorplan check in CI (pin sides, slave region)
-     - to be run
+     - In CI
    * - R1
      - Start events per bin fired only when the bin became occupied, so a burst on a second channel of an
        already occupied bin raised none and was lost uncounted.
      - serious
      - A monitor for each channel raises that channel's start and end events.
      - ``+test=shared_bin``
-     - to be run
+     - Pass on the RTL
    * - R2
      - A start gave a lane to every enabled channel in the bin, so one burst in a bin of three channels took all
        three lanes and starts elsewhere were dropped until the idle captures were released.
      - serious
      - Lanes go only to channels whose own monitored power rose.
      - ``+test=shared_bin``
-     - to be run
+     - Pass on the RTL
    * - R3
      - One multiplier gives 64 products per 64-cycle frame, about ten for each output of each lane's I and Q, which
        is too few taps to reject an adjacent channel at equal level.
      - serious
-     - A symmetric 63-tap filter with up to four multipliers (192 products per frame). Channels narrower than
-       1.6 MHz share the 1.6 MHz set, so their neighbours within it are not rejected. That part stays open. It
+     - A symmetric 63-tap filter with four multipliers (128 products per frame with two lanes). The model gives an
+       equal-level neighbour's rejection as 27.5 dB at 1.6 MHz, 37.1 dB at 3.2 MHz and 44.0 dB at 6.4 MHz, and
+       24.5, 34.1 and 41.0 dB with a neighbour on each side (``python3 model/ddc.py``). Channels narrower than
+       1.6 MHz share the 1.6 MHz set, so their neighbours within it are not separated. That part stays open. It
        affects the events, rate and phase of those channels only, since rates of 0.64 Msym/s and below never get
        a constellation.
-     - ``+test=neighbours``
-     - to be run
+     - ``+test=neighbours``, the model's rejection figures
+     - Pass on the RTL. Narrow channels open, listed in the Auriga-UBD Specification, section 12
    * - R4
      - A channel counted as captured until its delayed capture ended, so the next burst 1 us after the previous
        one ended was ignored.
      - serious
      - The in-burst state is kept in undelayed time, so a start after an end takes another lane.
      - ``+test=busy``
-     - to be run
+     - Pass on the RTL
    * - R5
      - After a short burst the engine's zero fill cut the envelope's DC level into a pulse whose spectrum hid the
        rate line.
      - serious
-     - The engine removes the mean before the load and searches the peak only near the allowed rate lines.
+     - The engine removes the mean before the load and scores only the windows around the allowed rate lines,
+       each line against its own floor.
      - ``+test=short_burst``
-     - to be run
+     - Pass on the RTL
    * - R6
      - The DDC read the live configuration, so a register write during a capture retuned the lane in mid-burst.
      - medium
      - The lane copies the frequency, width and confirm threshold at allocation and keeps them until released.
      - ``+test=ahb_reset``
-     - to be run
+     - Pass on the RTL
+   * - W1
+     - A channel about one bin (15.625 MHz) from an active burst can raise a false start. The monitor samples each
+       bin once per frame, so the burst's leakage into the channel's bin aliases onto the channel.
+     - medium
+     - None yet. The lane's confirmation, with the DDC's channel filter, releases the capture as unconfirmed, but
+       the lane is busy for about 131 frames and further starts can be dropped.
+     - No bench case, because the cases keep channel centers away from this spacing. The unconfirmed release is
+       covered by ``+test=shared_bin``.
+     - Open
+   * - W2
+     - The C42 metrics of 16-QAM and 64-QAM overlap for bursts of 70 to 200 symbols, so some of them are
+       reported with the other constellation.
+     - medium
+     - None yet.
+     - No bench case. The case generator only checks that each case burst is read correctly.
+     - Open
+   * - W3
+     - In short bursts the engine can take a peak of the envelope floor over a weak 5.12 Msym/s line and report a
+       wrong rate.
+     - medium
+     - None yet.
+     - No bench case. ``+test=short_burst`` covers short bursts whose rate is read correctly.
+     - Open
+   * - C1
+     - With three lanes the first synthesis gave 162,540 cells against the planned 52,000 (Run 01). The
+       requirements ask for the lane count nearest the planned size, within the accepted 2 to 3.
+     - serious
+     - ``LANES`` = 2, which gave 147,458 cells (Run 01). A third burst that starts while both lanes are busy is now
+       counted as dropped. The count is still 2.8 times the plan, and that stays open. This change had no
+       independent review.
+     - Run 01, and every bench run at ``LANES`` = 2 (in ``+test=neighbours`` the last of three starts finds no
+       lane)
+     - Done, not reviewed independently. Size open

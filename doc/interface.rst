@@ -11,7 +11,8 @@ and observed through a 32-bit AHB-Lite slave at its north edge. This document gi
 for the default build, with LANES = 2 and eight channels. The design behind them is described in the Auriga-UBD
 Specification.
 
-Every value at the ports is specified exactly, except the timing phase of a report (section 7).
+Every value at the ports is specified exactly, except the timing phase of a report (section 7) and the cycle in
+which an unconfirmed lane is released (section 6.4).
 
 2 Ports
 =======
@@ -94,14 +95,22 @@ ports, whether it is asserted alone or with the other.
    * - ``hresetn``
      - ``hreadyout`` is 1 and the bus is ignored.
      - A transfer in the first cycle is served. Registers read their defaults, and the core follows them once the
-       reload is acknowledged, so no new start is raised. Captures in progress are finished with their frozen
-       copies and reported. The counters keep their counts, which can be read after the first snapshot.
+       reload is acknowledged. No new start is raised, and every channel in a burst raises its end event in some
+       frame Fe, so a capture in progress stops at frame Fe + 8 and is reported if confirmed. The counters keep
+       their counts.
 
-.. admonition:: To be completed from the RTL
+The core leaves reset after a delay that depends only on how long ``rst_core_n`` was low. Let L be the number of
+rising edges of ``clk_core`` that sample ``rst_core_n`` low (at least 8). Counted from the first edge that samples
+it high, the first ``fe_valid`` sample is taken D = 37 + 4 ceil((L - 2) / 4) - L edges later, and samples offered
+before that edge are ignored. D is listed below for the minimum and the next four lengths.
 
-   The number of clk_core cycles from the rise of ``rst_core_n`` to the release of the core, for a low time at
-   the minimum and for a longer one. The testbench needs it to place a sample in the first cycle after the
-   release.
+============================== ===== ===== ===== ===== =====
+L (edges low)                  8     9     10    11    12
+D (edges to the first sample)  37    36    35    38    37
+============================== ===== ===== ===== ===== =====
+
+The counter and STATUS[6:0] registers read an unknown value after power-up until the first snapshot, which is
+taken once both resets have been released.
 
 4 Wideband Input
 ================
@@ -123,9 +132,10 @@ Field           Meaning
 =============== ==========================================================================================
 ``bp_bin``      FFT bin index k. Bin k is centered at k x 15.625 MHz for k of 0 to 7 and at
                 (k - 16) x 15.625 MHz for k of 8 to 15.
-``bp_power``    Bin power, 16 bits unsigned
-``bp_occupied`` 1 while the bin is occupied. The flag is set when the bin's smoothed power rises through
-                the on threshold of BIN_THRESH and cleared when it falls through the off threshold.
+``bp_power``    Bin power of this frame, not smoothed, min(65,535, (re\ :sup:`2` + im\ :sup:`2`) >> 12),
+                where re + j im is the 16-point DFT of the frame's samples times the Hann window of the
+                Auriga-UBD Specification, section 2.1 (the window sums to 8)
+``bp_occupied`` The bin's occupancy after this frame, from its smoothed power S (below)
 =============== ==========================================================================================
 
 The bins of a frame leave in the bit-reversed order below.
@@ -139,10 +149,10 @@ The frame latency is exactly 108 clk_core cycles (27 clk_quarter cycles), counte
 ``fe_valid`` carries a frame's sixteenth sample to the cycle in which ``bp_valid`` carries that frame's bin 15. It
 holds for every phase of ``fe_valid`` and after every core reset.
 
-.. admonition:: To be completed from the RTL
-
-   Whether ``bp_power`` is the smoothed or the instantaneous power, and its scaling. The detector's smoothing and
-   whether each threshold comparison includes equality.
+Each bin keeps a level T, 0 after a core reset, that every frame updates with the bin's power P as
+T = T - (T >> 3) + P. The smoothed power is S = T >> 3 of the updated level. A free bin becomes occupied when
+S >= BIN_THRESH[15:0], and an occupied bin becomes free when S < BIN_THRESH[31:16]. Both comparisons use the
+values in force when the frame's bin is computed.
 
 6 Channels, Lanes and Captures
 ==============================
@@ -152,13 +162,17 @@ holds for every phase of ``fe_valid`` and after every core reset.
 
 Each enabled channel n is watched in the bin b = ((CH_FREQ + 2\ :sup:`19`) >> 20) mod 16, computed on the 24-bit
 field modulo 2\ :sup:`24`. The channel's offset from that bin's center, o = CH_FREQ - b x 2\ :sup:`20` taken as a
-signed 20-bit value, is removed by a mixer that advances o / 2\ :sup:`20` cycles per frame. The smoothed result is
-compared with the on threshold CH_THRESH[15:0] and with the off threshold, which is half of it. A rise through the
-on threshold raises a start event and a fall through the off threshold raises an end event. Each event carries the
-channel and the frame Fs or Fe in which the crossing was computed. Within a frame, events are raised in channel
-order 0 to 7.
+signed 20-bit value, is removed by a mixer that advances o / 2\ :sup:`20` cycles per frame. Two one-pole filters
+and a power average, set by the channel's width, smooth the result into a level. The filters and the rounding are
+given in the Auriga-UBD Specification, section 2.1. A channel that is not in a burst raises a start event when its
+level is at or above the on threshold CH_THRESH[15:0]. A channel in a burst raises an end event when its level is
+below the off threshold, CH_THRESH[15:0] >> 1. Each event carries the channel and the frame Fs or Fe in which the
+level was computed. Within a frame, events are raised in channel order 0 to 7.
 
-While CTRL.enable is 0 no start event is raised. End events are still raised for channels that had started.
+While CTRL.enable is 0 no start event is raised. End events are still raised for channels that had started. A
+channel whose CH_CTRL.enable is 0 raises no start, and a channel that is disabled during its burst raises its end
+event in the first frame computed with the new setting. The filters and the average run for every channel,
+enabled or not. A change of CH_FREQ or width keeps their state, and a burst then ends on its level.
 
 6.2 Lane Allocation
 -------------------
@@ -188,21 +202,29 @@ shifted right by 6 and compared with the lane's confirm threshold. If it is belo
 unconfirmed. The lane is then released as soon as the window is complete, without a report, and
 COUNT_UNCONFIRMED is increased by one. Otherwise the lane waits for the engine from the end of its capture.
 
+The window closes with stored sample 87, delayed frame Fs + 63. That sample leaves the DDC about 66 frames after
+frame Fs + 63 entered the west port, 32 for the delay line and 34 for the filters' group delay, so an unconfirmed
+lane is released about 131 frames (8.4 us) after its start frame. The exact clk_core cycle is not specified. A
+start that arrives within a few frames of the release may or may not find the lane free. The testbench's cases
+are built so that their outputs do not depend on it.
+
 6.5 Analysis
 ------------
 
-Confirmed captures are analysed in order of capture completion, and their reports leave in that order. The engine
-subtracts the mean of the power words, floor(sum / length), and fills the sequence with zeros beyond the capture.
-It searches for the peak bin among bins 1 to 511, within two bins of the lines of the rates that the lane's width
-allows. The classifier reports the nearest allowed rate, or code 7 when no allowed line is within two bins of the
-peak. A capture with fewer than 64 symbols gets constellation 0. Rates of 0.64 Msym/s and below give at most 42
-symbols in 1,024 samples, so they never get a constellation. The classifier releases the lane when it writes the
-report into the four-entry queue, and waits with the lane while the queue is full.
+Confirmed captures are analysed in order of capture completion, and their reports leave in that order. Captures
+that end in the same frame are taken in lane order. The engine subtracts the mean of the power words,
+floor(sum / length), and fills the sequence with zeros beyond the capture. For each rate that the lane's width
+allows it scores the four bins within two bins of the rate's line against eight floor bins beside them, and the
+peak bin is the largest line bin of the best-scoring window. The windows and the score are given in the
+Auriga-UBD Specification, section 2.3. The classifier reports the rate whose window holds the peak. Code 7 is
+reported only when every score is 0, with peak bin 0, timing phase 0 and constellation 0.
 
-.. admonition:: To be completed from the RTL
-
-   Whether a channel that is disabled during its burst raises an end event. The clk_core cycle, relative to the
-   frame, at which an unconfirmed lane is released.
+The classifier trims the capture to the burst and takes symbols only between the first and last 16-sample windows
+whose power exceeds a quarter of the window power at the capture's mean. It decides the constellation from
+normalized C42 alone (Auriga-UBD Specification, section 2.3). Fewer than 64 symbols between those windows, or a
+metric below 0.25, give constellation 0. Rates of 0.64 Msym/s and below give at most 42 symbols in 1,024 samples,
+so they never get a constellation. The classifier releases the lane when it writes the report into the four-entry
+queue, and waits with the lane while the queue is full.
 
 7 Report Link
 =============
@@ -223,24 +245,23 @@ Bits       Field                 Meaning
 [45:35]    length                Stored samples, 34 to 1,024
 [34:11]    start frame           Fs, the frame of the start event
 [10]       reserved              0
-[9:0]      peak bin              Bin of the envelope peak, 1 to 511
+[9:0]      peak bin              Bin of the envelope peak, a line bin of the table below, or 0 with rate 7
 ========== ===================== ============================================================================
 
 The timing phase must lie within 16 (1/16 of a symbol), modulo 256, of the reference model's value. The rate
-codes are listed below. The line position of rate R is R / 15.625 MHz x 1,024
-bins.
+codes are listed below. The line position of rate R is R / 15.625 MHz x 1,024 bins.
 
-====== ================== =============== ==========================
-Code   Rate (Msym/s)      Line (bins)     Allowed for widths (MHz)
-====== ================== =============== ==========================
-0      0.16               10.49           1.6, 3.2, 6.4
-1      0.32               20.97           1.6, 3.2, 6.4
-2      0.64               41.94           1.6, 3.2, 6.4
-3      1.28               83.89           1.6, 3.2, 6.4
-4      2.56               167.77          3.2, 6.4
-5      5.12               335.54          6.4
+====== ================== =============== ============ ==========================
+Code   Rate (Msym/s)      Line (bins)     Line bins    Allowed for widths (MHz)
+====== ================== =============== ============ ==========================
+0      0.16               10.49           9 to 12      1.6, 3.2, 6.4
+1      0.32               20.97           19 to 22     1.6, 3.2, 6.4
+2      0.64               41.94           40 to 43     1.6, 3.2, 6.4
+3      1.28               83.89           82 to 85     1.6, 3.2, 6.4
+4      2.56               167.77          166 to 169   3.2, 6.4
+5      5.12               335.54          334 to 337   6.4
 7      unknown
-====== ================== =============== ==========================
+====== ================== =============== ============ ==========================
 
 8 Registers
 ===========
@@ -255,9 +276,24 @@ only the addressed bytes. Unmapped addresses read 0 and ignore writes. Reserved 
 read-only registers are ignored.
 
 Every write, and the end of either reset, starts a full reload of the configuration into the core. STATUS[8] is 1
-while the reload is in flight. The core uses the new values from the acknowledge on, and busy lanes keep their
-frozen copies. The counters and STATUS[6:0] are read from a snapshot of the core's values that is at most 2 us old.
-The counters are 16 bits wide, wrap, and are cleared by the core reset only.
+while a reload is pending or in flight. The core uses the new values from the acknowledge on, and busy lanes keep
+their frozen copies.
+
+The counters and STATUS[6:0] are read from a snapshot of the core's values. The slave requests a snapshot, copies
+it when the core acknowledges, and requests the next one when the acknowledge has fallen. With hclk at 200 MHz and
+clk_core at 1 GHz this four-phase handshake takes a snapshot every six hclk cycles, so a value read is at most
+about nine hclk cycles old. No snapshot is taken while the core is in reset, and reads then return the last one.
+The snapshot registers have no reset. The counters are 16 bits wide, wrap, and are cleared by the core reset only.
+Each counts one event, as below.
+
+=================== ==================================================================================
+Counter             Event
+=================== ==================================================================================
+COUNT_STARTS        A start event that was given a lane
+COUNT_DROPPED       A start event that found no free lane
+COUNT_UNCONFIRMED   A lane released without a report because its confirmation window was low
+COUNT_REPORTS       A report transferred at the east port
+=================== ==================================================================================
 
 8.2 Map
 -------
@@ -322,6 +358,12 @@ order is free.
    * - AHB write while a shadow reload is in flight
      - The write waits with ``hreadyout`` low until the reload is acknowledged, then lands and starts a new
        reload. Reads are never held by a reload.
+   * - AHB read pipelined directly behind a write to the same address
+     - The read returns the written value, with only the addressed bytes changed for a byte or halfword write.
+       The write lands at the end of its data phase, which is the read's address phase, and the read data comes
+       from the updated register in the next cycle. The same holds when a reload holds the write, because the
+       read's address phase waits with it. A read-only or unmapped address reads as it would without the write,
+       and a STATUS read behind any write returns bit 8 as 1.
    * - AHB writes during a core reset
      - Writes land at once, and the reload that they need starts after the core has left reset. A reload that was
        already in flight when the core reset began holds every write until the core has left reset and
@@ -342,6 +384,12 @@ order is free.
      - Each channel has its own monitor, so only a channel whose own power rose gets a lane. A neighbour in the
        same bin whose monitor sees enough of the burst also gets one, and its capture is normally released as
        unconfirmed.
+   * - Burst about one bin (15.625 MHz) from an enabled channel
+     - The burst aliases onto the channel's monitor and can raise false starts on it. Each takes a lane, or is
+       counted as dropped, and a capture is released as unconfirmed (Auriga-UBD Specification, section 12).
+   * - Channel disabled during its capture, by CH_CTRL.enable or by ``hresetn``
+     - The channel raises its end event in the first frame Fe computed with the new setting, so the capture stops
+       at frame Fe + 8, keeps its frozen copy, and is reported if confirmed.
    * - Start that follows an end on the same channel while the first capture is still running
      - The start takes another free lane, or is counted as dropped. Both captures can hold the same delayed
        frames, and their reports leave in order of capture completion.

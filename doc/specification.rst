@@ -13,15 +13,17 @@ whose power rises is given a capture lane. The lane tunes a time-shared DDC to t
 wideband stream from a 2.048 us delay line so that the capture begins before the detected start, and stores up to
 1,024 baseband samples at 15.625 MS/s. A shared engine removes the mean of the burst's squared envelope, takes its
 1,024-point FFT and finds the symbol-rate line and its phase. The classifier snaps the line to a DOCSIS rate,
-interpolates the symbols, decides the constellation from normalized C42 and \|C40\|, and sends a 64-bit report
-over a valid/ready link.
+interpolates the symbols, decides the constellation from normalized C42, and sends a 64-bit report over a
+valid/ready link.
 
 The block is implemented flat in ASAP7 at 1.0 GHz as one level, ``auriga_ubd``, with seven SRAM macros. Its
 sizing parameter is ``LANES`` (default 2, accepted 2 to 3). Each lane adds one 256x128 burst buffer and one
-concurrent capture. The planned size is about 52,000 cells, an estimate until the first synthesis.
+concurrent capture. The plan estimated about 52,000 cells. The first synthesis gave 147,458 cells with two lanes
+(Run 01: First Synthesis and Lane Count).
 
 Everything seen at the ports and registers is specified in the Auriga-UBD Interface. The figures below are
-targets, budgets derived from them, or estimates.
+targets, budgets derived from them, estimates, figures of the reference model, or results of named runs, and each
+says which.
 
 2 Units and Pipeline
 ====================
@@ -59,8 +61,9 @@ Unit                 Clock                     Function                         
                                                counter and status snapshots
 ==================== ========================= ====================================================== ==============
 
-``LANES`` is 2 by default because the first synthesis gave 162,540 cells with three lanes and 147,458 with two, so
-two lanes come nearest the planned 52,000 cells.
+``LANES`` is 2 by default. The first synthesis gave 162,540 cells with three lanes and 147,458 with two (Run 01),
+and two lanes come nearest the planned 52,000 cells. A third burst that starts while both lanes are busy is
+counted as dropped.
 
 Macros, clock gates, clock multiplexers, clock buffers and synchronizers are used only through the wrappers
 ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``clock_mux``, ``clock_buffer`` and ``synchronizer``.
@@ -73,18 +76,57 @@ of the core reset and wraps. The channelizer windows each frame, transforms it i
 FFT and forms the power of each bin, one bin per clk_quarter cycle in bit-reversed order. The detector smooths
 each bin's power and flags the bin occupied, with hysteresis between the two levels of BIN_THRESH.
 
-The channel monitor serves channels 0 to 7 in order in every frame. For an enabled channel it takes the FFT output
-of the bin nearest to the channel's center, mixes it by the channel's offset from that bin's center, and smooths
-its power with two cascaded one-pole filters whose shift depends on the channel width. The result is compared with
-the channel's on threshold and with half of it. An upward crossing raises a start event and a downward crossing an
-end event, each carrying the channel and the frame number. A 15.625 MHz bin can hold three 6.4 MHz channels, and
-each of them is watched on its own, so a burst raises a start only on a channel whose own power rose.
+The channelizer's number formats are listed below. Every rounding adds half an LSB and truncates.
 
-.. admonition:: To be completed from the RTL
+=========================== ==========================================================================================
+Step                        Format
+=========================== ==========================================================================================
+Window                      Periodic Hann, 0.5 - 0.5 cos(2 pi n / 16), as 11-bit unsigned coefficients with
+                            1024 = 1.0 (0, 39, 150, 316, 512, 708, 874, 985, 1024, then mirrored). They sum to 8.
+Windowed sample             14 bits, of which 2 are fraction bits, rounded
+FFT stages                  Radix-2\ :sup:`2` decimation in frequency with full bit growth, 14 to 15 and 16 bits,
+                            17 after the twiddles, then 18 and 19
+Twiddles                    Constant 12-bit products with 1024 = 1.0, rounded
+Bin word                    (x + 2) >> 2, saturated to +-32,767, so a bin is the plain DFT of the windowed frame
+Bin power                   min(65,535, (re\ :sup:`2` + im\ :sup:`2`) >> 12)
+=========================== ==========================================================================================
 
-   Window coefficients and their width. FFT scaling per stage and the bin power's scaling to 16 bits. The
-   detector's smoothing constant and its comparisons with BIN_THRESH. The monitor's smoothing shift for each
-   width, the width of its offset mixer, and its comparisons.
+A 12-bit frame gives \|X\| of at most 8 x 2,048 x 2\ :sup:`1/2` = 23,170, so the bin word never saturates. A
+full-scale tone at a bin center gives a bin power of about 65,450 (model, ``channelizer.transform``). A stage
+empties its stored differences in the cycles after a frame's last input, so each frame's last bin leaves a fixed
+number of cycles after its last sample.
+
+The detector keeps a 19-bit level T for each bin and updates it with each new bin power P as
+T = T - (T >> 3) + P. The smoothed power is the new T >> 3. A free bin becomes occupied when the smoothed power is
+at or above the on threshold, and an occupied bin stays occupied while it is at or above the off threshold. The
+bin-power stream carries P, not the smoothed power.
+
+The channel monitor serves channels 0 to 7 in order in every frame, two clk_quarter cycles each, with one mixer,
+one squarer and filter states kept in rings. Each channel takes the steps below.
+
+1. It takes the FFT output of the bin nearest its center, b = ((CH_FREQ + 2\ :sup:`19`) >> 20) mod 16, without
+   the 2 lowest bits of re and im.
+2. A mixer removes the channel's offset from that bin's center. Its 20-bit phase accumulator advances by
+   CH_FREQ[19:0] every frame. The top 6 bits address a 64-entry cosine and sine table (a 16-entry quarter wave
+   with 128 = 1.0), and the product (re + j im)(cos - j sin) is rounded to 15 bits (>> 7).
+3. Two cascaded complex one-pole filters smooth the result, y\ :sub:`1` = y\ :sub:`1` - (y\ :sub:`1` >> k) + x
+   and y\ :sub:`2` = y\ :sub:`2` - (y\ :sub:`2` >> k) + (y\ :sub:`1` >> k), with output y\ :sub:`2` >> k and
+   unity gain at DC. The shift k is 4, 3 and 2 for the 1.6, 3.2 and 6.4 MHz widths.
+4. The power is (re\ :sup:`2` + im\ :sup:`2`) >> 5 of the filter output, limited to 65,535.
+5. A power average A = A - (A >> m) + power, with m = k + 1 (5, 4 and 3), gives the level A >> m.
+6. The level is compared with CH_THRESH[15:0] for a start and with half of it (shifted right by one) for an end.
+
+A start event is raised when a channel that is not in a burst, with CTRL.enable and its CH_CTRL.enable set, has
+a level at or above its threshold. An end event is raised when a channel in a burst has a level below half its
+threshold, or when its CH_CTRL.enable is 0. The filters and averages run for every channel, enabled or not, and a
+change of CH_FREQ or width keeps their state. Each event carries the channel and the frame number.
+
+A 15.625 MHz bin can hold three 6.4 MHz channels, and each of them is watched on its own, so a burst raises a
+start only on a channel whose own power rose. In the model an SC-QAM burst of mean power P (in squared input
+LSB) gives a level of about P/40 to P/60, depending on the channel's place in its bin, so the default threshold
+of 0x0100 is reached by bursts of about -26 to -24 dBFS (model, ``detector.channel_power`` on bursts from
+``stimulus.py``). The bin is sampled once per frame (15.625 MS/s), so a burst about one bin away from a channel
+aliases onto it (section 12).
 
 2.2 Capture
 -----------
@@ -96,50 +138,132 @@ that follows an end on the same channel therefore takes another free lane, even 
 storing delayed samples.
 
 The delay line holds 512 samples (32 frames, 2.048 us), so a lane can store from 24 frames before the detected
-start. The DDC serves the lanes in a four-slot frame of clk_core cycles for each wideband sample. Slot n carries
-lane n and the slots without a lane are idle, so each integrator's feedback spans four cycles and every integrator
-stage can be a single register. Each slot has a 24-bit NCO phase accumulator and a complex mixer, a 4-stage CIC that
-decimates by 8 to 31.25 MS/s, a compensating half-band that decimates by 2 to 15.625 MS/s, and a 63-tap channel
-filter with one coefficient set for each width (1.6, 3.2 and 6.4 MHz). A slot's state is cleared when its lane is
-allocated. Channels narrower than 1.6 MHz use the 1.6 MHz set, so their neighbours within that band are not
-rejected.
+start. The DDC serves the lanes in a four-slot frame of clk_core cycles for each wideband sample. Lane n is issued
+in the cycle with ``core_phase`` n + 1 and the other slots are idle, so each integrator's feedback spans four
+cycles and every integrator stage can be a single register. A slot's state is cleared when its lane is allocated,
+and it restarts at the first sample of delayed frame Fs - 24, or of the next frame if the allocation arrives
+later. The chain of each slot is listed below.
+
+=========================== ==========================================================================================
+Step                        Implementation
+=========================== ==========================================================================================
+NCO                         24-bit phase accumulator, advanced by CH_FREQ per wideband sample. The top 10 bits
+                            address a 128-entry first-octant table that holds odd 13-bit values (amplitude 4,095),
+                            so the other octants follow by swap and bit inversion.
+Mixer                       Input times (cos - j sin), rounded to 14 bits (>> 11), a gain of about 2
+CIC                         4 stages, decimation by 8 to 31.25 MS/s, 26-bit registers, rounded to 14 bits (>> 12)
+Half-band                   11 taps (2048 at the center, then 1226, -246 and 44 at 1, 3 and 5 samples, over 4096),
+                            decimation by 2 to 15.625 MS/s, rounded to 14 bits
+Channel filter              63 symmetric taps, 16-bit signed over 8192, one set for each width (code 3 uses the
+                            6.4 MHz set), rounded (>> 13) and saturated to 16 bits
+=========================== ==========================================================================================
+
+The channel filter has four multipliers, a pair for I and a pair for Q. In each of a lane's 16 slots per frame a
+pair forms the products of two symmetric tap pairs, so a frame covers the 32 distinct coefficients. Each lane
+keeps its last 63 half-band samples for I and for Q in two rings of 32 words of 14 bits.
+
+The output is labelled with the frame at its center, so the group delay of 34 frames is compensated and stored
+sample i of a capture is delayed frame Fs - 24 + i. The gain from input to output is about 15 at the center, so a
+full-scale tone at the peak of the passband gives about 31,600 and stays inside 16 bits (model). The model gives the
+figures below for the whole chain (``python3 model/ddc.py``). The rejection is the output power of the wanted
+channel over that of a neighbour one channel width away, both SC-QAM at the widest rate of the width (roll-off
+0.25) and at equal level.
+
+========== ==================== =========================== ======================== ==================
+Width      Rejection, one       Rejection, one neighbour    Peak gain over 15        Gain at the band
+(MHz)      neighbour (dB)       on each side (dB)                                    edge over 15
+========== ==================== =========================== ======================== ==================
+1.6        27.5                 24.5                        1.025                    0.556
+3.2        37.1                 34.1                        1.025                    0.513
+6.4        44.0                 41.0                        1.030                    0.540
+========== ==================== =========================== ======================== ==================
+
+Channels narrower than 1.6 MHz use the 1.6 MHz set, so their neighbours within that band are not separated.
 
 The lane stores one 16-bit I and Q sample per delayed frame, forms each sample's power word, accumulates the
 power sum and decides confirmation. The capture and confirmation rules are given in the Auriga-UBD Interface,
-section 6.
-
-.. admonition:: To be completed from the RTL
-
-   NCO phase-to-amplitude method and widths. CIC and half-band word widths and scaling. Half-band and channel
-   filter coefficients and their quantization. The number of channel-filter multipliers (at most four) and their
-   schedule. The delayed frame, relative to the start frame, at which a slot is cleared.
+section 6. A confirmed capture joins the engine's queue once its last sample is stored, and captures that end in
+the same frame join it in lane order.
 
 2.3 Analysis
 ------------
 
-The engine takes confirmed lanes in order of capture completion. It divides the lane's power sum by its length
-to get the mean, and loads the power words less the mean as a 1,024-point real sequence, packed into 512 complex
-points with even samples real and odd samples imaginary. Points beyond the capture are zero. Without the mean
-removal, the zero fill after a short capture turns the envelope's DC term into a pulse whose spectrum hides the
-rate line. Nine radix-2 passes and the real split give 1,024 bins, and the peak of \|X[k]\|\ :sup:`2` is searched
-only within two bins of the rate lines that the lane's width allows. A CORDIC gives the peak's phase.
+The engine takes confirmed lanes in order of capture completion. A serial divider gives the mean of the power
+words, floor(power sum / length), limited to 2\ :sup:`17` - 1. The engine loads (e\ :sub:`i` - mean) >> 2,
+wrapped to 16 bits, as a 1,024-point real sequence packed into 512 complex points with even samples real and odd
+samples imaginary. Points beyond the capture are zero. Without the mean removal, the zero fill after a short
+capture turns the envelope's DC term into a pulse whose spectrum hides the rate line.
 
 The engine's store holds 512 complex points of 16-bit I and Q, two points to a 64-bit word. Banks A (stores 0 and
 1) and B (stores 2 and 3) alternate as source and destination, so every pass reads one bank and writes the
-other. One radix-2 butterfly issues each clk_core cycle. The complex multiplier is pipelined so that an operand's
-SRAM read and its write-back are at most 9 clk_core cycles apart, with 8 as the design target.
+other. Butterfly k of a pass takes points k and k + 256, which lie at one address of the source bank's two
+stores, so each store uses 128 of its 256 words. One radix-2 butterfly issues each clk_core cycle. Each pass
+halves its outputs, (a + b + 1) >> 1 and ((a - b) W) >> 16 rounded with Q15 twiddles from a 256-entry quarter-wave
+table. The complex multiplier is pipelined so that an operand's SRAM read and its write-back are at most 9
+clk_core cycles apart, with 8 as the design target.
 
-A rate line generally falls between FFT bins (5.12 Msym/s lies at bin 335.54), so the phase of the peak bin is
-biased by up to half a bin. The classifier snaps the peak to the nearest allowed DOCSIS rate, removes the phase
-bias that the line's offset from the peak bin implies, and interpolates the symbols from the lane's buffer. It
-accumulates C20, C21, C40 and C42, decides the constellation from normalized C42 and \|C40\|, and releases the
-lane when its report enters the queue.
+After nine passes the engine forms the bins X[k] of the real sequence (18-bit parts) only where the peak search
+needs them. It scores one window for each rate that the lane's width allows (codes 0 to 3 for 1.6 MHz, 0 to 4
+for 3.2 MHz, 0 to 5 for 6.4 MHz). A window holds the four line bins within two bins of the rate's line and
+eight floor bins, 4 to 7 bins either side of the bin nearest the line, as listed below.
 
-.. admonition:: To be completed from the RTL
+====== =============== ================= =========================================
+Code   Line (bins)     Line bins         Floor bins
+====== =============== ================= =========================================
+0      10.49           9 to 12           3 to 6, 14 to 17
+1      20.97           19 to 22          14 to 17, 25 to 28
+2      41.94           40 to 43          35 to 38, 46 to 49
+3      83.89           82 to 85          77 to 80, 88 to 91
+4      167.77          166 to 169        161 to 164, 172 to 175
+5      335.54          334 to 337        329 to 332, 340 to 343
+====== =============== ================= =========================================
 
-   Scaling of the loaded sequence to 16 bits and of each FFT pass. The mean division and its cycle count. CORDIC
-   iterations and phase width. The phase-bias correction, the interpolator, the cumulant widths, the normalization
-   and the decision thresholds.
+The score of a window is min(65,535, 8 P / (1 + F)), where P is the largest \|X[k]\|\ :sup:`2` of its line
+bins and F the sum of \|X[k]\|\ :sup:`2` over its floor bins, so each line is measured against its own
+surroundings rather than by its level. The window with the highest score wins, a tie going to the lower rate, and
+its largest line bin is the peak. When every score is 0 the peak is bin 0. A vectoring CORDIC of 16 steps, with 2
+guard bits and a first rotation by 90 degrees for a negative real part, gives the phase of X[peak] in 1/65,536 of
+a turn.
+
+A rate line generally falls between FFT bins (5.12 Msym/s lies at bin 335.54). The peak's phase is then biased by
+pi d (L - 1) / 1,024, where d is the line's offset from the peak bin and L the capture length, plus pi where
+1,024 <= \|d\| L < 2,048 because the window's response changes sign there. The classifier takes the rate whose
+window holds the peak (code 7 only for bin 0), removes this bias, and turns the phase into the timing phase, the
+position of the first symbol center at or after stored sample 0 in 1/256 of a symbol.
+
+The classifier then works in the steps below.
+
+1. Samples are scaled by 2\ :sup:`-s`, with s = (bit length of the mean + 2) >> 1, rounded and limited to
+   10 bits. This puts the burst's RMS between about 45 and 90.
+2. A first pass over the buffer trims the capture to the burst. It sums the power of 16-sample windows, each
+   part reduced to a 7-bit magnitude, and finds the first and last windows above a quarter of the window power at
+   the capture's mean, (mean << 13) >> 2s. Symbols are taken only from sample 4f + 4 to sample 4g - 14, where f
+   and g are the last words of those two windows.
+3. Each symbol is interpolated from four samples (index - 1 to index + 2) by cubic convolution (Catmull-Rom) in
+   Farrow form with a 6-bit fraction, and limited to 9 bits. Symbol n lies at the timing phase plus n symbol
+   periods of 3,125 x 2\ :sup:`5 - c` / 1,024 samples for rate code c.
+4. The sums N, S21 = sum \|x\|\ :sup:`2`, sum (x\ :sub:`r`\ :sup:`2` - x\ :sub:`i`\ :sup:`2`),
+   sum x\ :sub:`r` x\ :sub:`i` and S42 = sum \|x\|\ :sup:`4` are accumulated.
+5. The metric -C42 / C21\ :sup:`2` is formed as (2 S21\ :sup:`2` + \|S20\|\ :sup:`2` - N S42) x 1,024 /
+   S21\ :sup:`2`, with S20 = sum (x\ :sub:`r`\ :sup:`2` - x\ :sub:`i`\ :sup:`2`) + j 2 sum x\ :sub:`r`
+   x\ :sub:`i`, floored and limited to the range 0 to 4,095 (1,024 = 1.0).
+6. The constellation is decided from the metric alone, by the levels below. \|C40\| is not used.
+
+========================================================= ===============================
+Condition                                                 Constellation
+========================================================= ===============================
+Fewer than 64 symbols, S21 = 0 or metric below 256        0, undecided
+Metric at or above 839                                    1, QPSK
+Metric from 649 to 838                                    2, 16-QAM
+Metric below 649                                          3, 64-QAM
+========================================================= ===============================
+
+The levels are the midpoints between the theoretical values of \|C42\| / C21\ :sup:`2` (1 for QPSK, 0.68 for
+16-QAM, 0.619 for 64-QAM), that is 0.84 and 0.6495, scaled by 0.975. Symbols taken from the unmatched RRC
+waveform mix in their neighbours, which scales every normalized cumulant by sum h\ :sup:`4` / (sum
+h\ :sup:`2`)\ :sup:`2` = 0.969 for roll-off 0.25, and synthetic bursts from the model's stimulus generator run
+through the model give 0.975 for all three constellations. Gaussian noise has C42 = 0, so a metric below 256
+(0.25) is taken as no constellation. The classifier releases the lane when its report enters the queue.
 
 3 Memories
 ==========
@@ -167,7 +291,9 @@ A burst buffer holds 1,024 samples. Sample i is in word i/4 at position j = i mo
 [32j+31:32j+16] and Q in bits [32j+15:32j]. The buffer has one port. It is written during the capture, then read
 by the engine at one word per clk_half cycle, then read by the classifier at no more than one word per clk_quarter
 cycle. Its read data is launched by clk_half and captured by clk_core or clk_quarter registers, as synchronous
-crossings (section 4.1).
+crossings (section 4.1). The engine loads a request on a clk_core edge that ends phase 0 or 2 and captures the
+word 4 clk_core cycles later. The classifier loads a request on a clk_quarter edge and captures the word on the
+next one, 1 clk_quarter cycle later.
 
 4 Clocks
 ========
@@ -256,9 +382,16 @@ controls behaviour is reset. Wide data registers without reset are qualified by 
 2. In the first two cycles of the synchronized reset the divider is cleared. The divider then runs for the rest
    of the reset, so the divided domains see their synchronous resets on live clocks.
 3. The domain resets ``rst_core``, ``rst_half`` and ``rst_quarter`` stay asserted while the synchronized reset is
-   asserted and for at least eight clk_quarter cycles after the divider restarts. They are released together, on
-   a clk_core edge where clk_half and clk_quarter rise.
+   asserted and for eight more clk_quarter cycles, counted from the end of the synchronized reset, which always
+   follows the divider restart. They are released together, on a clk_core edge where clk_half and clk_quarter
+   rise.
 4. The first fe_valid sample after the release is sample 0 of frame 0, and a full shadow reload follows.
+
+Let F be the first clk_core edge that samples ``rst_core_n`` low and L the number of edges that sample it low.
+The domain resets are released at clk_core edge E = F + 36 + 4 ceil((L - 2) / 4), and the first sample taken is
+the one that ``fe_valid`` presents at edge E + 1. Counted from the first edge that samples ``rst_core_n`` high,
+that sample is taken 37 + 4 ceil((L - 2) / 4) - L edges later, which is 37 for L = 8 and 36, 35, 38 and 37 for
+L = 9 to 12. Every bench run checks these figures.
 
 ``hresetn`` follows AHB-Lite, which releases it synchronously to hclk. It is used directly as the synchronous
 reset of the hclk domain and is timed as an AHB input. No synchronizer is placed on it, so the master's first
@@ -273,11 +406,12 @@ Each reset must be held for the length below. The reasons refer to the handshake
 Reset          Minimum                          Reason it is long enough
 ============== ================================ ===================================================================
 ``rst_core_n`` 8 clk_core cycles low            Two synchronizer stages, one cycle of sampling uncertainty and the
-                                                two divider-clear cycles need five. The stretcher then holds the
-                                                domain resets for at least 34 clk_core cycles, which are 16 clk_half
-                                                and 8 clk_quarter edges on running clocks. One edge clears every
+                                                two divider-clear cycles need five. The domain resets are then
+                                                asserted from edge F + 3 to edge E (section 5.1), at least 41
+                                                clk_core cycles, and the divider runs for the last 40 of them, which
+                                                are 20 clk_half and 10 clk_quarter edges. One edge clears every
                                                 control register, and registers without reset are qualified by
-                                                reset valid bits, so every pipeline is cleared. The 34 ns also
+                                                reset valid bits, so every pipeline is cleared. The 41 ns also
                                                 exceed one round trip (20 ns), so a request or acknowledge that
                                                 either side launched before the assertion has arrived, and has
                                                 been discarded, before the release. They also exceed the three
@@ -299,17 +433,20 @@ the ports are listed in the Auriga-UBD Interface, section 3.
 Reset          Own side                                                 Other side
 ============== ======================================================== =============================================
 ``rst_core_n`` Captures, the engine, the classifier, the report queue,  The register file keeps its values and the
-               the counters and the frame count are cleared. The delay  AHB port keeps working. Writes land, and no
-               line restarts empty.                                     reload starts until the core has left reset.
-                                                                        Counter and STATUS reads return the last
-                                                                        snapshot until the first one after the
-                                                                        release. A full reload follows the
-                                                                        release.
-``hresetn``    The register file returns to its defaults. A full        The core follows the defaults once the reload
-               reload follows the release.                              is acknowledged, so no new start is raised.
-                                                                        Captures in progress finish with their
-                                                                        frozen copies and are reported. Counters
-                                                                        keep counting.
+               the monitor and detector states, the counters and the    AHB port keeps working. Writes land, and no
+               frame count are cleared. The delay line restarts empty.  reload starts until the core has left reset.
+               The configuration shadow returns to the defaults until   A write that meets a reload already in
+               the reload that follows the release is acknowledged.     flight waits until the core has left reset
+                                                                        and acknowledged it. Counter and STATUS
+                                                                        reads return the last snapshot until the
+                                                                        first one after the release.
+``hresetn``    The register file returns to its defaults and the        The core follows the defaults once the reload
+               snapshot handshake restarts. The snapshot copy keeps     is acknowledged. No start is raised, and each
+               its value. A full reload follows the release.            channel in a burst raises its end event
+                                                                        because it is now disabled, so a capture in
+                                                                        progress stops at its frame Fe + 8 and is
+                                                                        reported if confirmed. Counters keep
+                                                                        counting.
 ============== ======================================================== =============================================
 
 6 Modes
@@ -386,38 +523,50 @@ must fit in the remaining 7 frames (448 clk_core cycles).
 ------------------
 
 Each lane needs one filtered I and Q sample per frame of 64 clk_core cycles. A symmetric 63-tap set has 32 distinct
-coefficients, so three lanes need 3 x 2 x 32 = 192 multiplications per frame. Three multipliers are then fully
-used and four leave a quarter free. Without folding, the 378 multiplications would exceed the 256 that four
-multipliers give, so the filter must use the symmetry of its coefficients.
+coefficients, so a lane needs 2 x 32 = 64 multiplications per frame. Each lane has 16 slots per frame, so the filter
+needs four multipliers, two products for I and two for Q in each slot, and uses 128 of their 256 products per frame
+with two lanes (192 with three). Without folding, a lane would need 126 multiplications in its 16 slots, so the
+filter must use the symmetry of its coefficients.
 
 8.4 Engine
 ----------
 
-The engine must finish a burst within 4,096 clk_core cycles, sustained. Its steps take the cycles below.
+The engine must finish a burst within 4,096 clk_core cycles, sustained. Its steps are budgeted as below.
 
 =============================================================================== =================
 Step                                                                            clk_core cycles
 =============================================================================== =================
 Load 256 buffer words, one each clk_half cycle, as mean-free squared envelope    512
 Nine passes of 256 butterflies, each drained (at most 9 cycles)                  2,385
-Real split to 1,024 bins with peak search, drained                               265
+Real split of the 12 bins of each window, two reads a bin, and scores, drained   265
 CORDIC phase and hand-off                                                        64
 Total, before the mean division                                                 3,226
 =============================================================================== =================
 
-The remaining 870 cycles must hold the mean division and any wait for the classifier to take the result.
+The remaining 870 cycles must hold the mean division and any wait for the classifier to take the result. The
+workload run measures the sustained figure as ``burst_cycles`` (section 11).
 
 8.5 Classifier
 --------------
 
-The classifier must take less than 1,024 clk_quarter cycles a burst to keep up with the engine. Reading a full
-buffer at one word per clk_quarter cycle takes 256 of them. A capture holds at most 336 symbols (5.12 Msym/s over
-1,024 samples at 15.625 MS/s). The interpolation, the cumulants, the decision and the report must fit in the other
-767 cycles.
+The classifier must take less than 1,024 clk_quarter cycles a burst to keep up with the engine. A capture holds
+at most 336 symbols (5.12 Msym/s over 1,024 samples at 15.625 MS/s). The steps take the clk_quarter cycles below,
+counted from the classifier's sequencer for a full 1,024-sample capture.
 
-.. admonition:: To be completed from the RTL
+======================================================================== ======================
+Step                                                                     clk_quarter cycles
+======================================================================== ======================
+Accept, rate, bias product and timing phase                              4
+Envelope scan, one buffer word per cycle, and its pipeline               about 260
+Symbols, one in most cycles, each buffer word read once                  about 340
+Drain of the interpolator and the sums                                   13
+C42 numerator, four shift-and-add products of 27 cycles                  108
+Division of the metric, 13 steps                                         14
+Decision and report                                                      2
+Total                                                                    about 740
+======================================================================== ======================
 
-   The classifier's cycle count per step.
+A report waits in the classifier, and its lane stays busy, while the report queue is full.
 
 9 Floorplan and Power Grid
 ==========================
@@ -428,27 +577,27 @@ buffer at one word per clk_quarter cycle takes 256 of them. A capture holds at m
 The core is a rectangle of about 1.7:1, wider from west to east, sized for 54% starting utilization.
 Utilization is the standard-cell area of the synthesized netlist, scan flops included, over the placeable area,
 which is the core less the macros, their halos and the blocked pin channels. The core area is therefore the cell
-area divided by 0.54, plus the macros, halos and channels. The planned figures give the outline below, an
-estimate until the first synthesis. The outline is recomputed by the same formula from that synthesis and fixed at
-RTL freeze.
+area divided by 0.54, plus the macros, halos and channels. The plan estimated 8,000 um\ :sup:`2` of cells and a
+core of 212 x 125 um. The outline script applies the formula to the synthesized netlist, measuring the halos and
+channels on a trial floorplan, and the outline is fixed at RTL freeze. The synthesis of Run 02 gave the figures
+below.
 
-=============================================================== ==================
+=============================================================== ======================
 Item                                                            Area (um\ :sup:`2`)
-=============================================================== ==================
-Standard cells, planned                                         8,000
-Placeable area at 54%                                           14,815
-Five 256x64 macros at 702.24 and three 256x128 at 1,404.48      7,725
-Halos and pin channels                                          about 4,000
-Core                                                            about 26,540
-=============================================================== ==================
-
-At 1.7:1 this gives 212.4 x 124.9 um, taken as 212 x 125 um.
+=============================================================== ======================
+Standard cells, 146,964 with 20,180 scan flops                  20,014.8
+Placeable area at 54%                                           37,064.4
+Five 256x64 macros at 702.24 and two 256x128 at 1,404.48        6,320.2
+Halos and pin channels                                          3,636.8
+Core, 282.744 x 166.320 um (1.70:1)                             47,026.0
+=============================================================== ======================
 
 9.2 Placement
 -------------
 
 Macros are placed by a script that finds them by query, in data-flow order from west to east, flush with a core
-edge, with their pins facing the logic that drives their address. The regions are listed below.
+edge, with their pins facing the logic that drives their address. The regions are listed below for a 212 um core.
+The script stretches them with the core width, by 1.334 for the outline of section 9.1.
 
 =================== =========================================================================================
 Region (x, um)      Contents
@@ -456,7 +605,7 @@ Region (x, um)      Contents
 0 to 40             ``fe_port``, ``clkgen`` near the west clock pin, ``channelizer``, ``detector``,
                     ``channel_monitor``
 40 to 65            Delay line against the south edge with pins facing east to the DDC, ``ahb_regs`` above it
-65 to 150           ``ddc``, ``lane_allocator`` and lane control in the southern band, three burst buffers
+65 to 150           ``ddc``, ``lane_allocator`` and lane control in the southern band, the burst buffers
                     against the north edge with 8 um pin channels
 150 to 195          ``fft_engine`` with its four stores as a 2 x 2 block against the south edge, pins facing a
                     shared channel
@@ -464,10 +613,11 @@ Region (x, um)      Contents
                     east edge
 =================== =========================================================================================
 
-The three burst buffers with their channels take 3 x (16.72 + 8) = 74.2 um of the 85 um band. The 84 um
-buffers and the 84 um store block leave a 41 um band for the logic beside them. The AHB and scan pins sit on the
-north edge between x = 30 and 70 um, above the AHB slave, which puts 123 pins in 40 um. No pin faces the burst
-buffers. Soft blockages keep logic out of the channels between macros.
+The two burst buffers with their channels take 2 x (16.72 + 8) = 49.4 um of the band, three would take 74.2 um.
+The 84 um buffers and the 84 um store block leave an 82 um band for the logic beside them. The AHB and scan pins
+sit on the north edge between x = 30 and 70 um, which is not stretched, above the AHB slave and the delay line.
+This puts 123 pins in 40 um. No pin faces the burst buffers. Soft blockages keep logic out of the channels
+between macros.
 
 9.3 Power Grid and IR Drop
 --------------------------
@@ -508,8 +658,8 @@ clk_core port registers, west and east, from their mean arrival              25
 
 The window bounds the skew within each domain and the arrival difference of every register pair between the
 three clocks. It also bounds hold repair at FF, where the divided trees run late, to 80 ps plus the 8 ps hold
-uncertainty on a crossing path. The west and east port registers are 212 um apart, and the 25 ps target keeps
-them inside the sign-off window for port registers with margin.
+uncertainty on a crossing path. The west and east port registers are about 283 um apart, and the 25 ps target
+keeps them inside the sign-off window for port registers with margin.
 
 11 Sign-off Names and Measurements
 ==================================
@@ -528,11 +678,43 @@ Bench workload run              ``+test=workload``
 
 The corners are SS for setup and hold, and TT and FF for hold, with 5% OCV. The testbench prints two figures.
 ``FIGURE burst_cycles N`` comes from the workload run, where N is the longest interval in clk_core cycles between
-consecutive report transfers while further captured bursts wait for the engine and ``rpt_ready`` is high.
+consecutive report transfers with ``rpt_ready`` high, counted only where the second capture ended within 1,024
+clk_core cycles of the first and so waited for the engine.
 ``FIGURE frame_latency N`` comes from every run that streams frames, with N in clk_quarter cycles, and a run fails
 if any frame differs from 27. The runs cover all four alignments of ``fe_valid`` and a core reset in mid-stream.
 
 The project's own scripts measure utilization, skew, insertion delay and the cross-clock window, the SLVT share,
 the engine's read-to-write-back latency on the netlist, the scan shift through every chain, and the four-state
-reset check. No synthesis, bench or layout run has yet been made for this revision. Results are entered in the
-run table as they are made.
+reset check.
+
+The runs made so far are listed below. Flow results are entered in the run table as they are made.
+
+================================================ ===================================================================
+Run                                              Result
+================================================ ===================================================================
+``signoff run --only bench``, eleven runs        All pass on the RTL, every frame latency 27
+``signoff run --only coverage``                  95.3% of lines and 91.4% of branches
+``signoff run --only mutants``                   86.7% of all mutants and 75.0% of control mutants killed
+First synthesis (Run 01)                         162,540 cells with three lanes, 147,458 with two
+First placement (Run 02)                         Placed with WNS of -378 ps on clk_core and -585 ps on clk_quarter
+                                                 at SS
+Floorplan check                                  Runs in CI on the placed block
+Clock-tree script, routing, netlist runs         Not run yet
+================================================ ===================================================================
+
+12 Known Limitations
+====================
+
+The weaknesses below were found while the design was built. Each is open, and none has a fix yet.
+
+* Channels narrower than 1.6 MHz use the 1.6 MHz filter set, so neighbours within 1.6 MHz are not separated.
+  This affects the events, rate and phase of those channels only, since rates of 0.64 Msym/s and below never get
+  a constellation.
+* The monitor samples each bin once per frame, so a burst about one bin (15.625 MHz) from an enabled channel
+  aliases onto that channel and can raise a false start. The lane's confirmation, which uses the DDC's channel
+  filter, then releases the capture as unconfirmed. Meanwhile the lane is busy for about 131 frames, and further
+  starts can be dropped.
+* The C42 metrics of 16-QAM and 64-QAM overlap for bursts of 70 to 200 symbols, so some of those bursts are
+  reported with the other constellation.
+* In short bursts the engine can take a peak of the envelope floor over a weak 5.12 Msym/s line, so the rate is
+  reported wrong.
