@@ -20,6 +20,7 @@ module ahb_regs #(
   output logic [31:0]      hrdata,
   input  logic             clk_core,
   input  logic             rst_core,
+  input  logic [1:0]       core_phase,
   output logic             cfg_enable,
   output logic [15:0]      cfg_bin_on,
   output logic [15:0]      cfg_bin_off,
@@ -236,6 +237,7 @@ module ahb_regs #(
   config_shadow u_config_shadow (
     .clk_core           (clk_core),
     .rst_core           (rst_core),
+    .core_phase         (core_phase),
     .reload_request     (reload_request),
     .reload_acknowledge (reload_acknowledge),
     .reg_enable         (reg_enable),

@@ -483,6 +483,7 @@ module auriga_ubd #(
     .hrdata            (hrdata),
     .clk_core          (clk_core_tree),
     .rst_core          (rst_core),
+    .core_phase        (core_phase),
     .cfg_enable        (cfg_enable),
     .cfg_bin_on        (cfg_bin_on),
     .cfg_bin_off       (cfg_bin_off),

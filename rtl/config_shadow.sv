@@ -6,6 +6,7 @@
 module config_shadow (
   input  logic             clk_core,
   input  logic             rst_core,
+  input  logic [1:0]       core_phase,
   input  logic             reload_request,
   output logic             reload_acknowledge,
   input  logic             reg_enable,
@@ -38,14 +39,18 @@ module config_shadow (
   );
 
   // The register file holds still from the request until the acknowledge is
-  // seen in hclk, so every bit is taken from one stable image.
-  assign load = request_sync && !reload_acknowledge;
+  // seen in hclk, so every bit is taken from one stable image. The load skips
+  // the edge that ends phase 3, where clk_quarter copies would take the new
+  // value in zero-delay simulation one clk_quarter cycle before the silicon.
+  assign load = request_sync && !reload_acknowledge && core_phase != 2'd3;
 
   always_ff @(posedge clk_core) begin
     if (rst_core)
       reload_acknowledge <= 1'b0;
-    else
-      reload_acknowledge <= request_sync;
+    else if (!request_sync)
+      reload_acknowledge <= 1'b0;
+    else if (load)
+      reload_acknowledge <= 1'b1;
   end
 
   // --------------------------------------------------------------------------
