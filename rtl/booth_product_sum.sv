@@ -1,22 +1,23 @@
 // ----------------------------------------------------------------------------
 // booth_product_sum.sv
-// Pipelined sum of two signed products and an addend
+// Pipelined sum of signed products and addends
 // ----------------------------------------------------------------------------
 
 module booth_product_sum #(
   parameter int MULTIPLICAND_WIDTH = 17,
   parameter int MULTIPLIER_WIDTH   = 16,
   parameter int RESULT_WIDTH       = 34,
-  parameter int FIRST_LEVELS       = 2
+  parameter int PRODUCTS           = 2,
+  parameter int ADDENDS            = 1,
+  parameter int FIRST_LEVELS       = 2,
+  parameter int FINAL_SEGMENTS     = 1
 ) (
-  input  logic                                 clk,
-  input  logic signed [MULTIPLICAND_WIDTH-1:0] multiplicand_first,
-  input  logic signed [MULTIPLIER_WIDTH-1:0]   multiplier_first,
-  input  logic signed [MULTIPLICAND_WIDTH-1:0] multiplicand_second,
-  input  logic signed [MULTIPLIER_WIDTH-1:0]   multiplier_second,
-  input  logic        [RESULT_WIDTH-1:0]       addend,
-  input  logic                                 round_half,
-  output logic        [RESULT_WIDTH-1:0]       result
+  input  logic                                        clk,
+  input  logic [PRODUCTS-1:0][MULTIPLICAND_WIDTH-1:0] multiplicand,
+  input  logic [PRODUCTS-1:0][MULTIPLIER_WIDTH-1:0]   multiplier,
+  input  logic [ADDENDS-1:0][RESULT_WIDTH-1:0]        addend,
+  input  logic [PRODUCTS-1:0]                         round_half,
+  output logic [RESULT_WIDTH-1:0]                     result
 );
 
   // --------------------------------------------------------------------------
@@ -24,7 +25,7 @@ module booth_product_sum #(
   // --------------------------------------------------------------------------
 
   localparam int DIGITS = MULTIPLIER_WIDTH / 2;
-  localparam int ROWS   = 2 * DIGITS + 4;
+  localparam int ROWS   = PRODUCTS * (DIGITS + 1) + ADDENDS + 1;
 
   function automatic int rows_at(input int level);
     int count;
@@ -59,75 +60,60 @@ module booth_product_sum #(
   // Each row is its multiple with the sign bit inverted, so no row needs sign
   // extension; the -2^(MULTIPLICAND_WIDTH + 2i) that this leaves for every
   // row is summed into one constant row. Negative digits invert their
-  // multiple, and the missing +1 of each goes into a separate row at the
-  // digit's even position. Bit MULTIPLIER_WIDTH-1 of the first of these rows
-  // is free and carries the rounding half.
+  // multiple, and the missing +1 of each goes into a row of the product's
+  // own at the digit's even position. Bit MULTIPLIER_WIDTH-1 of that row is
+  // free and carries the product's rounding half.
   function automatic logic [RESULT_WIDTH-1:0] sign_constant();
     logic [RESULT_WIDTH-1:0] total;
     total = '0;
-    for (int digit = 0; digit < DIGITS; digit++)
-      total = total - (RESULT_WIDTH'(2) << (MULTIPLICAND_WIDTH + 2 * digit - 1));
+    for (int product = 0; product < PRODUCTS; product++)
+      for (int digit = 0; digit < DIGITS; digit++)
+        total = total - (RESULT_WIDTH'(2) << (MULTIPLICAND_WIDTH + 2 * digit - 1));
     return total;
   endfunction
 
-  logic [MULTIPLIER_WIDTH:0]   extended_first;
-  logic [MULTIPLIER_WIDTH:0]   extended_second;
-  logic [MULTIPLICAND_WIDTH:0] single_first;
-  logic [MULTIPLICAND_WIDTH:0] single_second;
-  logic [RESULT_WIDTH-1:0]     negate_first;
-  logic [RESULT_WIDTH-1:0]     negate_second;
+  for (genvar product = 0; product < PRODUCTS; product++) begin : g_product
+    logic [MULTIPLIER_WIDTH:0]   extended;
+    logic [MULTIPLICAND_WIDTH:0] single;
+    logic [RESULT_WIDTH-1:0]     negate;
 
-  assign extended_first  = {multiplier_first, 1'b0};
-  assign extended_second = {multiplier_second, 1'b0};
-  assign single_first    = {multiplicand_first[MULTIPLICAND_WIDTH-1], multiplicand_first};
-  assign single_second   = {multiplicand_second[MULTIPLICAND_WIDTH-1], multiplicand_second};
+    assign extended = {multiplier[product], 1'b0};
+    assign single   = {multiplicand[product][MULTIPLICAND_WIDTH-1], multiplicand[product]};
 
-  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-    logic [2:0]                  bits_first;
-    logic [2:0]                  bits_second;
-    logic                        one_first;
-    logic                        two_first;
-    logic                        one_second;
-    logic                        two_second;
-    logic [MULTIPLICAND_WIDTH:0] multiple_first;
-    logic [MULTIPLICAND_WIDTH:0] multiple_second;
-    logic [MULTIPLICAND_WIDTH:0] signed_first;
-    logic [MULTIPLICAND_WIDTH:0] signed_second;
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+      logic [2:0]                  bits;
+      logic                        one;
+      logic                        two;
+      logic [MULTIPLICAND_WIDTH:0] multiple;
+      logic [MULTIPLICAND_WIDTH:0] signed_multiple;
 
-    assign bits_first      = extended_first[2*digit +: 3];
-    assign bits_second     = extended_second[2*digit +: 3];
-    assign one_first       = bits_first[1] ^ bits_first[0];
-    assign two_first       = (bits_first == 3'b100) || (bits_first == 3'b011);
-    assign one_second      = bits_second[1] ^ bits_second[0];
-    assign two_second      = (bits_second == 3'b100) || (bits_second == 3'b011);
-    assign multiple_first  = ({(MULTIPLICAND_WIDTH+1){one_first}} & single_first)
-                           | ({(MULTIPLICAND_WIDTH+1){two_first}} & (single_first << 1));
-    assign multiple_second = ({(MULTIPLICAND_WIDTH+1){one_second}} & single_second)
-                           | ({(MULTIPLICAND_WIDTH+1){two_second}} & (single_second << 1));
-    assign signed_first    = multiple_first ^ {(MULTIPLICAND_WIDTH+1){bits_first[2]}};
-    assign signed_second   = multiple_second ^ {(MULTIPLICAND_WIDTH+1){bits_second[2]}};
+      assign bits            = extended[2*digit +: 3];
+      assign one             = bits[1] ^ bits[0];
+      assign two             = (bits == 3'b100) || (bits == 3'b011);
+      assign multiple        = ({(MULTIPLICAND_WIDTH+1){one}} & single)
+                             | ({(MULTIPLICAND_WIDTH+1){two}} & (single << 1));
+      assign signed_multiple = multiple ^ {(MULTIPLICAND_WIDTH+1){bits[2]}};
 
-    assign tree[0][digit]          = RESULT_WIDTH'({~signed_first[MULTIPLICAND_WIDTH],
-                                                    signed_first[MULTIPLICAND_WIDTH-1:0]}) << (2 * digit);
-    assign tree[0][DIGITS + digit] = RESULT_WIDTH'({~signed_second[MULTIPLICAND_WIDTH],
-                                                    signed_second[MULTIPLICAND_WIDTH-1:0]}) << (2 * digit);
-    assign negate_first[2*digit]   = bits_first[2];
-    assign negate_second[2*digit]  = bits_second[2];
+      assign tree[0][product*DIGITS + digit] = RESULT_WIDTH'({~signed_multiple[MULTIPLICAND_WIDTH],
+                                                              signed_multiple[MULTIPLICAND_WIDTH-1:0]}) << (2 * digit);
+      assign negate[2*digit] = bits[2];
 
-    if (2 * digit + 1 != MULTIPLIER_WIDTH - 1) begin : g_gap
-      assign negate_first[2*digit+1] = 1'b0;
+      if (2 * digit + 1 != MULTIPLIER_WIDTH - 1) begin : g_gap
+        assign negate[2*digit+1] = 1'b0;
+      end
     end
-    assign negate_second[2*digit+1] = 1'b0;
+
+    assign negate[MULTIPLIER_WIDTH-1]             = round_half[product];
+    assign negate[RESULT_WIDTH-1:MULTIPLIER_WIDTH] = '0;
+
+    assign tree[0][PRODUCTS*DIGITS + product] = negate;
   end
 
-  assign negate_first[MULTIPLIER_WIDTH-1]              = round_half;
-  assign negate_first[RESULT_WIDTH-1:MULTIPLIER_WIDTH]  = '0;
-  assign negate_second[RESULT_WIDTH-1:MULTIPLIER_WIDTH] = '0;
+  for (genvar row = 0; row < ADDENDS; row++) begin : g_addend
+    assign tree[0][PRODUCTS*(DIGITS+1) + row] = addend[row];
+  end
 
-  assign tree[0][2*DIGITS]     = negate_first;
-  assign tree[0][2*DIGITS + 1] = negate_second;
-  assign tree[0][2*DIGITS + 2] = addend;
-  assign tree[0][2*DIGITS + 3] = sign_constant() + sign_constant();
+  assign tree[0][ROWS-1] = sign_constant();
 
   // --------------------------------------------------------------------------
   // Carry-save reduction
@@ -179,13 +165,43 @@ module booth_product_sum #(
   // Final addition
   // --------------------------------------------------------------------------
 
+  // The carry-propagate addition is cut into FINAL_SEGMENTS pieces, one per
+  // cycle from the low end, with the carry between them registered.
+  localparam int SEGMENT_WIDTH = (RESULT_WIDTH + FINAL_SEGMENTS - 1) / FINAL_SEGMENTS;
+
+  logic [RESULT_WIDTH-1:0] pending_sum   [FINAL_SEGMENTS+1];
+  logic [RESULT_WIDTH-1:0] pending_carry [FINAL_SEGMENTS+1];
+  logic [RESULT_WIDTH-1:0] resolved      [FINAL_SEGMENTS+1];
+  logic                    segment_carry [FINAL_SEGMENTS+1];
+
   always_ff @(posedge clk) begin
     sum_row   <= tree[LEVELS][0];
     carry_row <= tree[LEVELS][1];
   end
 
-  always_ff @(posedge clk) begin
-    result <= sum_row + carry_row;
+  assign pending_sum[0]   = sum_row;
+  assign pending_carry[0] = carry_row;
+  assign resolved[0]      = '0;
+  assign segment_carry[0] = 1'b0;
+
+  for (genvar segment = 0; segment < FINAL_SEGMENTS; segment++) begin : g_final
+    localparam int LOW  = segment * SEGMENT_WIDTH;
+    localparam int HIGH = (LOW + SEGMENT_WIDTH < RESULT_WIDTH) ? LOW + SEGMENT_WIDTH : RESULT_WIDTH;
+
+    logic [HIGH-LOW:0] total;
+
+    assign total = {1'b0, pending_sum[segment][HIGH-1:LOW]} + {1'b0, pending_carry[segment][HIGH-1:LOW]}
+                 + (HIGH-LOW+1)'(segment_carry[segment]);
+
+    always_ff @(posedge clk) begin
+      pending_sum[segment+1]             <= pending_sum[segment];
+      pending_carry[segment+1]           <= pending_carry[segment];
+      resolved[segment+1]                <= resolved[segment];
+      resolved[segment+1][HIGH-1:LOW]    <= total[HIGH-LOW-1:0];
+      segment_carry[segment+1]           <= total[HIGH-LOW];
+    end
   end
+
+  assign result = resolved[FINAL_SEGMENTS];
 
 endmodule

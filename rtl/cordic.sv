@@ -15,13 +15,18 @@ module cordic (
 
   // Two guard bits below the input and the CORDIC gain of 1.647 above it fit
   // in 22 bits for any 18-bit input vector.
-  localparam int WIDTH = 22;
-  localparam int STEPS = 16;
+  localparam int WIDTH      = 22;
+  localparam int STEPS      = 16;
+  localparam int MIDDLE     = 8;
+  localparam int HIGH       = 15;
+  localparam int ANGLE_HIGH = 8;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     SHIFT,
-    ROTATE
+    ROTATE_LOW,
+    ROTATE_MIDDLE,
+    ROTATE_HIGH
   } state_t;
 
   state_t                   state;
@@ -34,9 +39,17 @@ module cordic (
   logic [WIDTH-1:0]         y_term;
   logic [15:0]              angle_term;
   logic                     subtract;
-  logic [WIDTH:0]           x_sum;
-  logic [WIDTH:0]           y_sum;
-  logic [16:0]              angle_sum;
+  logic [MIDDLE:0]          x_low;
+  logic [MIDDLE:0]          y_low;
+  logic [HIGH-MIDDLE:0]     x_middle;
+  logic [HIGH-MIDDLE:0]     y_middle;
+  logic [WIDTH-HIGH-1:0]    x_high;
+  logic [WIDTH-HIGH-1:0]    y_high;
+  logic [ANGLE_HIGH:0]      angle_low;
+  logic [15-ANGLE_HIGH:0]   angle_high;
+  logic                     x_carry;
+  logic                     y_carry;
+  logic                     angle_carry;
   logic [15:0]              angle;
   logic [15:0]              step_angle;
   logic signed [WIDTH-1:0]  x_start;
@@ -83,9 +96,10 @@ module cordic (
   // Iterations
   // --------------------------------------------------------------------------
 
-  // Each step takes two cycles, a barrel shift and then the additions, to
-  // keep the shifter out of the adder path. Subtraction is an inverted term
-  // plus a carry, which enters below an extra low bit of each adder.
+  // Each step takes four cycles: a barrel shift, then the additions in three
+  // segments from the low end with the carries registered between them, to
+  // keep the shifter and the full carry chains out of one cycle. Subtraction
+  // is an inverted term plus a carry into the low segment.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -102,7 +116,13 @@ module cordic (
           end
         end
         SHIFT: begin
-          state <= ROTATE;
+          state <= ROTATE_LOW;
+        end
+        ROTATE_LOW: begin
+          state <= ROTATE_MIDDLE;
+        end
+        ROTATE_MIDDLE: begin
+          state <= ROTATE_HIGH;
         end
         default: begin
           step <= step + 4'd1;
@@ -142,18 +162,37 @@ module cordic (
       y_term     <= x_shifted ^ {WIDTH{!y[WIDTH-1]}};
       angle_term <= step_angle ^ {16{y[WIDTH-1]}};
     end
-    else if (state == ROTATE) begin
-      x     <= x_sum[WIDTH:1];
-      y     <= y_sum[WIDTH:1];
-      angle <= angle_sum[16:1];
+    else if (state == ROTATE_LOW) begin
+      x[MIDDLE-1:0]         <= x_low[MIDDLE-1:0];
+      y[MIDDLE-1:0]         <= y_low[MIDDLE-1:0];
+      angle[ANGLE_HIGH-1:0] <= angle_low[ANGLE_HIGH-1:0];
+      x_carry               <= x_low[MIDDLE];
+      y_carry               <= y_low[MIDDLE];
+      angle_carry           <= angle_low[ANGLE_HIGH];
+    end
+    else if (state == ROTATE_MIDDLE) begin
+      x[HIGH-1:MIDDLE]      <= x_middle[HIGH-MIDDLE-1:0];
+      y[HIGH-1:MIDDLE]      <= y_middle[HIGH-MIDDLE-1:0];
+      angle[15:ANGLE_HIGH]  <= angle_high;
+      x_carry               <= x_middle[HIGH-MIDDLE];
+      y_carry               <= y_middle[HIGH-MIDDLE];
+    end
+    else if (state == ROTATE_HIGH) begin
+      x[WIDTH-1:HIGH]       <= x_high;
+      y[WIDTH-1:HIGH]       <= y_high;
     end
   end
 
-  assign x_shifted = x >>> step;
-  assign y_shifted = y >>> step;
-  assign x_sum     = {x, 1'b1} + {x_term, subtract};
-  assign y_sum     = {y, 1'b1} + {y_term, !subtract};
-  assign angle_sum = {angle, 1'b1} + {angle_term, subtract};
+  assign x_shifted  = x >>> step;
+  assign y_shifted  = y >>> step;
+  assign x_low      = {1'b0, x[MIDDLE-1:0]} + {1'b0, x_term[MIDDLE-1:0]} + (MIDDLE+1)'(subtract);
+  assign y_low      = {1'b0, y[MIDDLE-1:0]} + {1'b0, y_term[MIDDLE-1:0]} + (MIDDLE+1)'(!subtract);
+  assign x_middle   = {1'b0, x[HIGH-1:MIDDLE]} + {1'b0, x_term[HIGH-1:MIDDLE]} + (HIGH-MIDDLE+1)'(x_carry);
+  assign y_middle   = {1'b0, y[HIGH-1:MIDDLE]} + {1'b0, y_term[HIGH-1:MIDDLE]} + (HIGH-MIDDLE+1)'(y_carry);
+  assign x_high     = x[WIDTH-1:HIGH] + x_term[WIDTH-1:HIGH] + (WIDTH-HIGH)'(x_carry);
+  assign y_high     = y[WIDTH-1:HIGH] + y_term[WIDTH-1:HIGH] + (WIDTH-HIGH)'(y_carry);
+  assign angle_low  = {1'b0, angle[ANGLE_HIGH-1:0]} + {1'b0, angle_term[ANGLE_HIGH-1:0]} + (ANGLE_HIGH+1)'(subtract);
+  assign angle_high = angle[15:ANGLE_HIGH] + angle_term[15:ANGLE_HIGH] + (16-ANGLE_HIGH)'(angle_carry);
 
   assign phase = angle;
 

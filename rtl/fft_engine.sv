@@ -52,12 +52,34 @@ module fft_engine #(
   localparam int READ_LATENCY = 4;
 
   // pipeline stages after issue, and sequence limits
-  localparam int WRITE_STAGE  = 6;
-  localparam int POWER_STAGE  = 10;
-  localparam int DRAIN_SLOTS  = 8;
+  localparam int WRITE_STAGE  = 7;
+  localparam int POWER_STAGE  = 13;
+  localparam int SQUARE_DELAY = 6;
+  localparam int DRAIN_SLOTS  = WRITE_STAGE + 2;
   localparam int LAST_PASS    = 8;
   localparam int LAST_SLOT    = 11;
   localparam int LINE_SLOTS   = 4;
+
+  // load stages after the envelope operands: square, then the mean removed
+  // in two halves
+  localparam int LOAD_STAGES  = 8;
+  localparam int CENTRE_STAGE = LOAD_STAGES - 1;
+
+  // floor sum and line compare in carry-registered segments
+  localparam int SUM_SEGMENTS      = 4;
+  localparam int SUM_SEGMENT_WIDTH = 10;
+  localparam int SUM_WIDTH         = SUM_SEGMENTS * SUM_SEGMENT_WIDTH;
+  localparam int COMPARE_SEGMENTS  = 4;
+  localparam int COMPARE_WIDTH     = 9;
+
+  // A window's score is divided while the next window is searched. The
+  // search waits between windows so that each window completes only after
+  // the divider has finished the one before it.
+  localparam int DIVIDER_SEGMENTS = 4;
+  localparam int DIVIDE_CYCLES    = 18 * DIVIDER_SEGMENTS + 1;
+  localparam int WINDOW_CYCLES    = 2 * (LAST_SLOT + 1);
+  localparam int WINDOW_GAP       = DIVIDE_CYCLES + 2 - WINDOW_CYCLES;
+  localparam int WINDOW_WAIT      = (WINDOW_GAP > 6) ? WINDOW_GAP : 6;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -125,7 +147,7 @@ module fft_engine #(
   logic [7:0]         capture_word;
   logic [127:0]       capture_data;
   logic [3:0]         capture_present;
-  load_tag_t          load_tag [4];
+  load_tag_t          load_tag [LOAD_STAGES];
   logic [15:0]        envelope_i [2];
   logic [15:0]        envelope_q [2];
   logic [33:0]        envelope_total [2];
@@ -139,7 +161,6 @@ module fft_engine #(
   logic [6:0]         issue_read_address;
   logic [9:0]         issue_twiddle;
   tag_t               tag_pipe [POWER_STAGE + 1];
-  logic [9:0]         twiddle_index;
 
   // stores
   logic [3:0]         store_ce;
@@ -150,13 +171,18 @@ module fft_engine #(
   logic [3:0]         write_mask;
   logic [6:0]         write_address;
   logic [63:0]        write_data;
-  logic [63:0]        capture_first;
-  logic [63:0]        capture_second;
+  logic [63:0]        first_word;
+  logic [63:0]        second_word;
+  logic [31:0]        capture_first;
+  logic [31:0]        capture_second;
 
   // butterfly
   logic [15:0]        twiddle_real;
   logic [15:0]        twiddle_imag;
+  logic [15:0]        twiddle_real_negated;
   logic [15:0]        twiddle_imag_negated;
+  logic [15:0]        conjugate_real;
+  logic [15:0]        conjugate_imag;
   logic [63:0]        result_word;
   logic [17:0]        bin_real;
   logic [17:0]        bin_imag;
@@ -166,6 +192,7 @@ module fft_engine #(
   logic               search_half;
   logic [2:0]         search_window;
   logic [3:0]         search_slot;
+  logic [6:0]         search_wait;
   logic [9:0]         search_bin;
   logic               bin_stage_valid;
   logic               bin_stage_half;
@@ -180,20 +207,24 @@ module fft_engine #(
   logic [8:0]         position_first;
   logic [8:0]         position_second;
   logic [9:0]         position_twiddle;
-  logic [17:0]        square_real [4];
-  logic [17:0]        square_imag [4];
+  logic [17:0]        square_real [SQUARE_DELAY];
+  logic [17:0]        square_imag [SQUARE_DELAY];
   logic [35:0]        power;
   tag_t               power_tag;
   logic [35:0]        power_hold;
   logic [35:0]        power_value;
-  logic               power_high_larger;
-  logic               power_high_equal;
-  logic               power_low_larger;
+  logic [COMPARE_SEGMENTS-1:0] segment_larger;
+  logic [COMPARE_SEGMENTS-1:0] segment_equal;
   logic               power_larger;
   logic [35:0]        line_power;
   logic [9:0]         line_bin;
   logic [35:0]        line_value;
-  logic [38:0]        reference_sum;
+  logic               window_last;
+  logic               floor_add [SUM_SEGMENTS];
+  logic [35:0]        floor_power [SUM_SEGMENTS];
+  logic               floor_carry [SUM_SEGMENTS+1];
+  logic [SUM_WIDTH-1:0] reference_sum;
+  logic [SUM_SEGMENTS-2:0] complete_delay;
   logic               window_complete;
   logic [2:0]         window_done;
   logic [9:0]         candidate_bin;
@@ -235,6 +266,7 @@ module fft_engine #(
       search_half   <= 1'b0;
       search_window <= 3'd0;
       search_slot   <= 4'd0;
+      search_wait   <= 7'd0;
     end
     else begin
       eng_queue_pop <= 1'b0;
@@ -295,6 +327,7 @@ module fft_engine #(
               search_half   <= 1'b0;
               search_window <= 3'd0;
               search_slot   <= 4'd0;
+              search_wait   <= 7'd0;
             end
             else begin
               state      <= PASS;
@@ -304,20 +337,28 @@ module fft_engine #(
         end
 
         SEARCH: begin
-          search_half <= !search_half;
-          if (search_half) begin
-            if (search_slot == 4'(LAST_SLOT)) begin
-              search_slot <= 4'd0;
-              if (search_window == last_window) begin
+          if (search_wait != 7'd0) begin
+            search_wait <= search_wait - 7'd1;
+            if (search_wait == 7'd1)
+              search_active <= 1'b1;
+          end
+          else begin
+            search_half <= !search_half;
+            if (search_half) begin
+              if (search_slot == 4'(LAST_SLOT)) begin
+                search_slot   <= 4'd0;
                 search_active <= 1'b0;
-                state         <= SEARCH_DRAIN;
+                if (search_window == last_window) begin
+                  state <= SEARCH_DRAIN;
+                end
+                else begin
+                  search_window <= search_window + 3'd1;
+                  search_wait   <= 7'(WINDOW_WAIT);
+                end
               end
               else begin
-                search_window <= search_window + 3'd1;
+                search_slot <= search_slot + 4'd1;
               end
-            end
-            else begin
-              search_slot <= search_slot + 4'd1;
             end
           end
         end
@@ -444,39 +485,45 @@ module fft_engine #(
     booth_product_sum #(
       .MULTIPLICAND_WIDTH (17),
       .MULTIPLIER_WIDTH   (16),
-      .RESULT_WIDTH       (34)
+      .RESULT_WIDTH       (34),
+      .FINAL_SEGMENTS     (3)
     ) u_square (
-      .clk                 (clk_core),
-      .multiplicand_first  (17'($signed(envelope_i[j]))),
-      .multiplier_first    (envelope_i[j]),
-      .multiplicand_second (17'($signed(envelope_q[j]))),
-      .multiplier_second   (envelope_q[j]),
-      .addend              (34'd0),
-      .round_half          (1'b0),
-      .result              (envelope_total[j])
+      .clk          (clk_core),
+      .multiplicand ({17'($signed(envelope_q[j])), 17'($signed(envelope_i[j]))}),
+      .multiplier   ({envelope_q[j], envelope_i[j]}),
+      .addend       (34'd0),
+      .round_half   (2'b00),
+      .result       (envelope_total[j])
     );
 
+    logic [9:0]  low_difference;
+    logic [7:0]  high_power;
     logic [17:0] centred;
 
-    assign centred           = {1'b0, envelope_total[j][31:15]} - {1'b0, mean};
-    assign envelope_value[j] = load_tag[3].present[j] ? centred[17:2] : 16'd0;
+    // power minus mean, low half first with its borrow registered
+    always_ff @(posedge clk_core) begin
+      low_difference <= {1'b0, envelope_total[j][23:15]} - {1'b0, mean[8:0]};
+      high_power     <= envelope_total[j][31:24];
+      centred[8:0]   <= low_difference[8:0];
+      centred[17:9]  <= {1'b0, high_power} - {1'b0, mean[16:9]} - 9'(low_difference[9]);
+    end
+
+    assign envelope_value[j] = load_tag[CENTRE_STAGE].present[j] ? centred[17:2] : 16'd0;
   end
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      load_tag[1] <= '0;
-      load_tag[2] <= '0;
-      load_tag[3] <= '0;
+      for (int n = 1; n < LOAD_STAGES; n++)
+        load_tag[n] <= '0;
     end
     else begin
-      load_tag[1] <= load_tag[0];
-      load_tag[2] <= load_tag[1];
-      load_tag[3] <= load_tag[2];
+      for (int n = 1; n < LOAD_STAGES; n++)
+        load_tag[n] <= load_tag[n-1];
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (load_tag[3].valid && !load_tag[3].second)
+    if (load_tag[CENTRE_STAGE].valid && !load_tag[CENTRE_STAGE].second)
       point_low <= {envelope_value[0], envelope_value[1]};
   end
 
@@ -484,7 +531,8 @@ module fft_engine #(
     if (rst_core)
       load_written <= 1'b0;
     else
-      load_written <= load_tag[3].valid && load_tag[3].second && (load_tag[3].word == 8'd255);
+      load_written <= load_tag[CENTRE_STAGE].valid && load_tag[CENTRE_STAGE].second
+                   && (load_tag[CENTRE_STAGE].word == 8'd255);
   end
 
   // --------------------------------------------------------------------------
@@ -493,8 +541,9 @@ module fft_engine #(
 
   // Constant-geometry passes: butterfly k takes points k and k + 256, which
   // sit at one address in the two stores of the source bank, and writes
-  // points 2k and 2k + 1 as one word. Even butterflies read, odd ones reuse
-  // the captured pair.
+  // points 2k and 2k + 1 as one word. Each butterfly reads its own pair, so
+  // an odd butterfly reads the word its even neighbour read, and every
+  // butterfly is written back the same number of cycles after its read.
   always_comb begin
     issue              = '0;
     issue_read_mask    = 4'd0;
@@ -502,15 +551,15 @@ module fft_engine #(
     issue_twiddle      = 10'd0;
     if (state == PASS) begin
       issue.valid        = 1'b1;
-      issue.load_first   = !butterfly[0];
-      issue.load_second  = !butterfly[0];
+      issue.load_first   = 1'b1;
+      issue.load_second  = 1'b1;
       issue.first_store  = {pass_index[0], 1'b0};
       issue.second_store = {pass_index[0], 1'b1};
       issue.first_lane   = butterfly[0];
       issue.second_lane  = butterfly[0];
       issue.dest_bank    = !pass_index[0];
       issue.index        = butterfly;
-      issue_read_mask    = butterfly[0] ? 4'b0000 : (pass_index[0] ? 4'b1100 : 4'b0011);
+      issue_read_mask    = pass_index[0] ? 4'b1100 : 4'b0011;
       issue_read_address = butterfly[7:1];
       issue_twiddle      = {1'b0, butterfly & (8'hFF << pass_index), 1'b0};
     end
@@ -544,10 +593,6 @@ module fft_engine #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    twiddle_index <= issue_twiddle;
-  end
-
   // --------------------------------------------------------------------------
   // Ping-pong stores
   // --------------------------------------------------------------------------
@@ -562,9 +607,9 @@ module fft_engine #(
       write_mask[{tag_pipe[WRITE_STAGE].dest_bank, tag_pipe[WRITE_STAGE].index[7]}] = 1'b1;
       write_address = tag_pipe[WRITE_STAGE].index[6:0];
     end
-    else if (load_tag[3].valid && load_tag[3].second) begin
-      write_mask[{1'b0, load_tag[3].word[7]}] = 1'b1;
-      write_address = load_tag[3].word[6:0];
+    else if (load_tag[CENTRE_STAGE].valid && load_tag[CENTRE_STAGE].second) begin
+      write_mask[{1'b0, load_tag[CENTRE_STAGE].word[7]}] = 1'b1;
+      write_address = load_tag[CENTRE_STAGE].word[6:0];
       write_data    = {envelope_value[0], envelope_value[1], point_low};
     end
   end
@@ -600,35 +645,46 @@ module fft_engine #(
     );
   end
 
+  // the half of each word is chosen on capture
+  assign first_word  = store_rdata[tag_pipe[1].first_store];
+  assign second_word = store_rdata[tag_pipe[1].second_store];
+
   always_ff @(posedge clk_core) begin
     if (tag_pipe[1].load_first)
-      capture_first <= store_rdata[tag_pipe[1].first_store];
+      capture_first <= tag_pipe[1].first_lane ? first_word[63:32] : first_word[31:0];
     if (tag_pipe[1].load_second)
-      capture_second <= store_rdata[tag_pipe[1].second_store];
+      capture_second <= tag_pipe[1].second_lane ? second_word[63:32] : second_word[31:0];
   end
 
   // --------------------------------------------------------------------------
   // Butterfly
   // --------------------------------------------------------------------------
 
+  // The table takes the index in the issue cycle, so its weights are
+  // registered with the captured operands.
   twiddle_rom u_twiddle_rom (
     .clk                  (clk_core),
-    .index                (twiddle_index),
+    .index                (issue_twiddle),
+    .conjugate            (tag_pipe[1].split),
     .twiddle_real         (twiddle_real),
     .twiddle_imag         (twiddle_imag),
-    .twiddle_imag_negated (twiddle_imag_negated)
+    .twiddle_real_negated (twiddle_real_negated),
+    .twiddle_imag_negated (twiddle_imag_negated),
+    .conjugate_real       (conjugate_real),
+    .conjugate_imag       (conjugate_imag)
   );
 
   butterfly u_butterfly (
     .clk                  (clk_core),
-    .first_word           (capture_first),
-    .second_word          (capture_second),
-    .first_lane           (tag_pipe[2].first_lane),
-    .second_lane          (tag_pipe[2].second_lane),
+    .first_operand        (capture_first),
+    .second_operand       (capture_second),
     .split                (tag_pipe[2].split),
     .twiddle_real         (twiddle_real),
     .twiddle_imag         (twiddle_imag),
+    .twiddle_real_negated (twiddle_real_negated),
     .twiddle_imag_negated (twiddle_imag_negated),
+    .conjugate_real       (conjugate_real),
+    .conjugate_imag       (conjugate_imag),
     .result_word          (result_word),
     .bin_real             (bin_real),
     .bin_imag             (bin_imag)
@@ -751,7 +807,7 @@ module fft_engine #(
   always_ff @(posedge clk_core) begin
     square_real[0] <= bin_real;
     square_imag[0] <= bin_imag;
-    for (int n = 1; n < 4; n++) begin
+    for (int n = 1; n < SQUARE_DELAY; n++) begin
       square_real[n] <= square_real[n-1];
       square_imag[n] <= square_imag[n-1];
     end
@@ -760,20 +816,17 @@ module fft_engine #(
   booth_product_sum #(
     .MULTIPLICAND_WIDTH (18),
     .MULTIPLIER_WIDTH   (18),
-    .RESULT_WIDTH       (36)
+    .RESULT_WIDTH       (36),
+    .FINAL_SEGMENTS     (3)
   ) u_power (
-    .clk                 (clk_core),
-    .multiplicand_first  (square_real[0]),
-    .multiplier_first    (square_real[0]),
-    .multiplicand_second (square_imag[0]),
-    .multiplier_second   (square_imag[0]),
-    .addend              (36'd0),
-    .round_half          (1'b0),
-    .result              (power)
+    .clk          (clk_core),
+    .multiplicand ({square_imag[0], square_real[0]}),
+    .multiplier   ({square_imag[0], square_real[0]}),
+    .addend       (36'd0),
+    .round_half   (2'b00),
+    .result       (power)
   );
 
-  // Bins arrive every other cycle, so the compare with the line maximum is
-  // split in halves and finished in the cycle of the update.
   always_ff @(posedge clk_core) begin
     if (rst_core)
       power_tag <= '0;
@@ -781,41 +834,74 @@ module fft_engine #(
       power_tag <= tag_pipe[POWER_STAGE];
   end
 
+  // Bins arrive every other cycle, so the compare with the line maximum is
+  // made in segments and finished in the cycle of the update.
   always_ff @(posedge clk_core) begin
-    power_hold   <= power;
-    power_value  <= {square_real[3], square_imag[3]};
-    power_high_larger <= power[35:18] > line_power[35:18];
-    power_high_equal  <= power[35:18] == line_power[35:18];
-    power_low_larger  <= power[17:0] > line_power[17:0];
+    power_hold  <= power;
+    power_value <= {square_real[SQUARE_DELAY-1], square_imag[SQUARE_DELAY-1]};
+    for (int k = 0; k < COMPARE_SEGMENTS; k++) begin
+      segment_larger[k] <= power[COMPARE_WIDTH*k +: COMPARE_WIDTH] > line_power[COMPARE_WIDTH*k +: COMPARE_WIDTH];
+      segment_equal[k]  <= power[COMPARE_WIDTH*k +: COMPARE_WIDTH] == line_power[COMPARE_WIDTH*k +: COMPARE_WIDTH];
+    end
   end
 
-  assign power_larger = power_high_larger || (power_high_equal && power_low_larger);
+  always_comb begin
+    power_larger = 1'b0;
+    for (int k = 0; k < COMPARE_SEGMENTS; k++)
+      power_larger = segment_larger[k] || (segment_equal[k] && power_larger);
+  end
+
+  // Floor bins are summed one segment a cycle, each segment taking the
+  // carry that the one below registered in the cycle before. The window is
+  // complete once the last floor bin has reached the top segment.
+  assign window_last  = power_tag.valid && power_tag.split && (power_tag.slot == 4'(LAST_SLOT));
+  assign floor_add[0] = power_tag.valid && power_tag.split && (power_tag.slot >= 4'(LINE_SLOTS));
+  assign floor_power[0] = power_hold;
+  assign floor_carry[0] = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 1; k < SUM_SEGMENTS; k++) begin
+      if (rst_core)
+        floor_add[k] <= 1'b0;
+      else
+        floor_add[k] <= floor_add[k-1];
+      floor_power[k] <= floor_power[k-1];
+    end
+  end
 
   // The floor sum starts at one, so a silent floor still divides.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
+      complete_delay  <= '0;
       window_complete <= 1'b0;
       window_done     <= 3'd0;
       line_power      <= 36'd0;
-      reference_sum   <= 39'd1;
+      reference_sum   <= SUM_WIDTH'(1);
+      for (int k = 1; k <= SUM_SEGMENTS; k++)
+        floor_carry[k] <= 1'b0;
     end
     else begin
-      window_complete <= 1'b0;
+      complete_delay  <= {complete_delay[SUM_SEGMENTS-3:0], window_last};
+      window_complete <= complete_delay[SUM_SEGMENTS-2];
+      if (window_last)
+        window_done <= power_tag.window;
       if (window_complete) begin
         line_power    <= 36'd0;
-        reference_sum <= 39'd1;
+        reference_sum <= SUM_WIDTH'(1);
+        for (int k = 1; k <= SUM_SEGMENTS; k++)
+          floor_carry[k] <= 1'b0;
       end
-      else if (power_tag.valid && power_tag.split) begin
-        if (power_tag.slot < 4'(LINE_SLOTS)) begin
-          if (power_larger)
-            line_power <= power_hold;
-        end
-        else begin
-          reference_sum <= reference_sum + 39'(power_hold);
-        end
-        if (power_tag.slot == 4'(LAST_SLOT)) begin
-          window_complete <= 1'b1;
-          window_done     <= power_tag.window;
+      else begin
+        if (power_tag.valid && power_tag.split && power_tag.slot < 4'(LINE_SLOTS) && power_larger)
+          line_power <= power_hold;
+        for (int k = 0; k < SUM_SEGMENTS; k++) begin
+          if (floor_add[k])
+            {floor_carry[k+1], reference_sum[SUM_SEGMENT_WIDTH*k +: SUM_SEGMENT_WIDTH]} <=
+                (SUM_SEGMENT_WIDTH+1)'(reference_sum[SUM_SEGMENT_WIDTH*k +: SUM_SEGMENT_WIDTH])
+              + {1'b0, SUM_SEGMENT_WIDTH'(SUM_WIDTH'(floor_power[k]) >> (SUM_SEGMENT_WIDTH*k))}
+              + (SUM_SEGMENT_WIDTH+1)'(floor_carry[k]);
+          else
+            floor_carry[k+1] <= 1'b0;
         end
       end
     end
@@ -878,12 +964,13 @@ module fft_engine #(
 
   assign divider_start    = (state == DESCRIBE) || window_complete;
   assign divider_dividend = (state == DESCRIBE) ? 39'(power_sum) : {line_power, 3'd0};
-  assign divider_divisor  = (state == DESCRIBE) ? 39'(length) : reference_sum;
+  assign divider_divisor  = (state == DESCRIBE) ? 39'(length) : reference_sum[38:0];
 
   serial_divider #(
     .DIVIDEND_WIDTH (39),
     .DIVISOR_WIDTH  (39),
-    .QUOTIENT_WIDTH (17)
+    .QUOTIENT_WIDTH (17),
+    .SEGMENTS       (DIVIDER_SEGMENTS)
   ) u_divider (
     .clk      (clk_core),
     .rst      (rst_core),

@@ -6,9 +6,13 @@
 module twiddle_rom (
   input  logic        clk,
   input  logic [9:0]  index,
+  input  logic        conjugate,
   output logic [15:0] twiddle_real,
   output logic [15:0] twiddle_imag,
-  output logic [15:0] twiddle_imag_negated
+  output logic [15:0] twiddle_real_negated,
+  output logic [15:0] twiddle_imag_negated,
+  output logic [15:0] conjugate_real,
+  output logic [15:0] conjugate_imag
 );
 
   logic [31:0] table_word;
@@ -18,6 +22,10 @@ module twiddle_rom (
   logic [15:0] cosine_negated;
   logic [15:0] sine_negated;
   logic [1:0]  quadrant;
+  logic [15:0] angle_real;
+  logic [15:0] angle_imag;
+  logic [15:0] angle_real_negated;
+  logic [15:0] angle_imag_negated;
 
   // --------------------------------------------------------------------------
   // Quarter-wave lookup
@@ -303,29 +311,44 @@ module twiddle_rom (
   // --------------------------------------------------------------------------
 
   // W = exp(-j 2 pi index / 1024): real part cos, imaginary part -sin
-  always_ff @(posedge clk) begin
+  always_comb begin
     case (quadrant)
       2'd0: begin
-        twiddle_real         <= cosine;
-        twiddle_imag         <= sine_negated;
-        twiddle_imag_negated <= sine;
+        angle_real         = cosine;
+        angle_imag         = sine_negated;
+        angle_real_negated = cosine_negated;
+        angle_imag_negated = sine;
       end
       2'd1: begin
-        twiddle_real         <= sine_negated;
-        twiddle_imag         <= cosine_negated;
-        twiddle_imag_negated <= cosine;
+        angle_real         = sine_negated;
+        angle_imag         = cosine_negated;
+        angle_real_negated = sine;
+        angle_imag_negated = cosine;
       end
       2'd2: begin
-        twiddle_real         <= cosine_negated;
-        twiddle_imag         <= sine;
-        twiddle_imag_negated <= sine_negated;
+        angle_real         = cosine_negated;
+        angle_imag         = sine;
+        angle_real_negated = cosine;
+        angle_imag_negated = sine_negated;
       end
       default: begin
-        twiddle_real         <= sine;
-        twiddle_imag         <= cosine;
-        twiddle_imag_negated <= cosine_negated;
+        angle_real         = sine;
+        angle_imag         = cosine;
+        angle_real_negated = sine_negated;
+        angle_imag_negated = cosine_negated;
       end
     endcase
+  end
+
+  // The weights of the second operand's imaginary part change sign when it
+  // is used conjugated, in the real split.
+  always_ff @(posedge clk) begin
+    twiddle_real         <= angle_real;
+    twiddle_imag         <= angle_imag;
+    twiddle_real_negated <= angle_real_negated;
+    twiddle_imag_negated <= angle_imag_negated;
+    conjugate_real       <= conjugate ? angle_real : angle_real_negated;
+    conjugate_imag       <= conjugate ? angle_imag_negated : angle_imag;
   end
 
 endmodule
