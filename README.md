@@ -61,6 +61,7 @@ platform in `$FLOW_HOME`, Yosys with the slang front end, OpenROAD, Verilator an
 
 ## Documents
 
-- `doc/specification.rst`: units, memories, clocks, resets, budgets, floorplan and clocking.
-- `doc/interface.rst`: ports, registers, report word, bin stream, lane allocation and ordering rules.
-- `doc/design_review.rst`: the plan's review findings with their fixes and covering runs.
+The Auriga-UBD Specification gives the units, memories, clocks, resets, budgets, floorplan and clocking. The
+Auriga-UBD Interface gives the ports, registers, report word, bin stream, lane allocation and ordering rules. The
+Auriga-UBD Design Review gives the plan's review findings with their fixes and covering runs. All three are in
+`doc/`, and the run records are in `runs/`.
