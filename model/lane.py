@@ -25,13 +25,14 @@ POWER_SUM_BITS = 27
 # ----------------------------------------------------------------------------
 
 # The slot of a lane restarts with delayed frame Fs - 24 when the allocation
-# reaches the DDC before that frame's first sample; otherwise with the first
-# frame that follows the allocation.
+# reaches the DDC at least three cycles before the issue of that frame's
+# first sample; otherwise with the first frame whose first sample is issued
+# that late or later.
 RESTART_LEAD = 24
 
-# Lane n receives the output labelled X in the cycle 87 + n cycles after the
+# Lane n receives the output labelled X in the cycle 91 + n cycles after the
 # phase-0 cycle that presents the first delayed sample of frame X + 35.
-OUTPUT_CYCLE = 87
+OUTPUT_CYCLE = 91
 
 # Counted from the cycle of that output: a capture that ends with sample X
 # pushes its lane into the engine queue COMPLETE_CYCLES later (one more when
@@ -39,8 +40,8 @@ OUTPUT_CYCLE = 87
 # sample), and a window that closes low with sample X frees the lane (busy
 # falls) RELEASE_CYCLES later. Captures that end in the same frame therefore
 # enter the queue in lane order.
-COMPLETE_CYCLES = 20
-RELEASE_CYCLES  = 20
+COMPLETE_CYCLES = 25
+RELEASE_CYCLES  = 25
 
 
 def clear_frame(start_frame):

@@ -36,49 +36,38 @@ module carry_save_tree #(
 
   localparam int LEVELS = level_count();
 
-  logic [WIDTH-1:0] level_rows [LEVELS+1][ROWS_IN];
-
-  for (genvar r = 0; r < ROWS_IN; r++) begin : g_input
-    assign level_rows[0][r] = rows_in[r];
-  end
-
   // --------------------------------------------------------------------------
   // Counter levels
   // --------------------------------------------------------------------------
 
-  for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int COUNT  = rows_at(l);
-    localparam int GROUPS = COUNT / 3;
+  // One procedure with a row array per level, so a simulator evaluates the
+  // tree in a single pass.
+  logic [WIDTH-1:0] level_rows [LEVELS+1][ROWS_IN];
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      logic [WIDTH-1:0] a;
-      logic [WIDTH-1:0] b;
-      logic [WIDTH-1:0] c;
-      logic [WIDTH-1:0] majority;
-
-      assign a        = level_rows[l][3*g];
-      assign b        = level_rows[l][3*g+1];
-      assign c        = level_rows[l][3*g+2];
-      assign majority = (a & b) | (a & c) | (b & c);
-
-      assign level_rows[l+1][2*g]   = a ^ b ^ c;
-      assign level_rows[l+1][2*g+1] = {majority[WIDTH-2:0], 1'b0};
+  always_comb begin
+    for (int r = 0; r < ROWS_IN; r++) begin
+      level_rows[0][r] = rows_in[r];
     end
 
-    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-      assign level_rows[l+1][r-GROUPS] = level_rows[l][r];
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int r = 0; r < ROWS_IN; r++) begin
+        level_rows[l+1][r] = '0;
+      end
+
+      for (int g = 0; g < rows_at(l) / 3; g++) begin
+        level_rows[l+1][2*g]   = level_rows[l][3*g] ^ level_rows[l][3*g+1] ^ level_rows[l][3*g+2];
+        level_rows[l+1][2*g+1] = ((level_rows[l][3*g] & level_rows[l][3*g+1])
+                                | (level_rows[l][3*g] & level_rows[l][3*g+2])
+                                | (level_rows[l][3*g+1] & level_rows[l][3*g+2])) << 1;
+      end
+
+      for (int r = 3 * (rows_at(l) / 3); r < rows_at(l); r++) begin
+        level_rows[l+1][r-rows_at(l)/3] = level_rows[l][r];
+      end
     end
 
-    for (genvar r = COUNT - GROUPS; r < ROWS_IN; r++) begin : g_unused
-      assign level_rows[l+1][r] = '0;
-    end
-  end
-
-  for (genvar r = 0; r < ROWS_OUT; r++) begin : g_output
-    if (r < rows_at(LEVELS)) begin : g_row
-      assign rows_out[r] = level_rows[LEVELS][r];
-    end else begin : g_zero
-      assign rows_out[r] = '0;
+    for (int r = 0; r < ROWS_OUT; r++) begin
+      rows_out[r] = (r < rows_at(LEVELS)) ? level_rows[LEVELS][r] : '0;
     end
   end
 

@@ -19,13 +19,13 @@ module channel_filter #(
 
   input  logic [LANES-1:0][1:0] lane_width,
 
-  // one sample per lane and frame, seven cycles after the item of index 15
+  // one sample per lane and frame, eight cycles after the item of index 15
   output logic [LANES-1:0]      out_valid,
   output logic [15:0]           out_i,
   output logic [15:0]           out_q
 );
 
-  localparam int STAGES = 7;
+  localparam int STAGES = 8;
 
   // Taps 2s and 2s+1 of the 63 (31 is the center) over 8192, by width code
   // and visit s: 1.6 MHz, 3.2 MHz, then 6.4 MHz for codes 2 and 3.
@@ -223,7 +223,7 @@ module channel_filter #(
   // --------------------------------------------------------------------------
 
   // Visit 0 starts a new sum and an idle item adds zero, so the accumulator
-  // has only gates ahead of its adder. The gates are decoded a stage early.
+  // has only gates ahead of its counters. The gates are decoded a stage early.
   logic sum_keep;
   logic sum_add;
 
@@ -244,13 +244,10 @@ module channel_filter #(
   for (genvar c = 0; c < 2; c++) begin : g_multiply
     logic [31:0]      sum_row;
     logic [31:0]      carry_row;
-    logic [3:0][31:0] accumulator;
-    logic [31:0]      base;
-    logic [31:0]      sum_addend;
-    logic [31:0]      carry_addend;
-    logic [31:0]      rounding_sum;
-    logic [18:0]      rounded;
-    logic [15:0]      result;
+    logic [3:0][31:0] accumulator_sum;
+    logic [3:0][31:0] accumulator_carry;
+    logic [3:0][31:0] next_rows;
+    logic [1:0][31:0] reduced_rows;
 
     product_pair #(
       .A_WIDTH   (15),
@@ -266,23 +263,63 @@ module channel_filter #(
       .carry_row (carry_row)
     );
 
-    // one entry per slot
-    assign base         = sum_keep ? accumulator[3] : 32'd0;
-    assign sum_addend   = sum_add ? sum_row : 32'd0;
-    assign carry_addend = sum_add ? carry_row : 32'd0;
+    // One entry per slot, held as a sum and a carry row. A new sum starts
+    // from the rounding 2^12, so the result needs no adder before its shift.
+    assign next_rows[0] = sum_keep ? accumulator_sum[3] : 32'd4096;
+    assign next_rows[1] = sum_keep ? accumulator_carry[3] : 32'd0;
+    assign next_rows[2] = sum_add ? sum_row : 32'd0;
+    assign next_rows[3] = sum_add ? carry_row : 32'd0;
+
+    carry_save_tree #(
+      .WIDTH    (32),
+      .ROWS_IN  (4),
+      .ROWS_OUT (2)
+    ) u_accumulate (
+      .rows_in  (next_rows),
+      .rows_out (reduced_rows)
+    );
 
     always_ff @(posedge clk) begin
-      accumulator[0]   <= base + sum_addend + carry_addend;
-      accumulator[3:1] <= accumulator[2:0];
+      accumulator_sum[0]     <= reduced_rows[0];
+      accumulator_carry[0]   <= reduced_rows[1];
+      accumulator_sum[3:1]   <= accumulator_sum[2:0];
+      accumulator_carry[3:1] <= accumulator_carry[2:0];
     end
 
-    // round off 2^13, then saturate to 16 bits
-    assign rounding_sum = accumulator[0] + 32'd4096;
-    assign filtered[c]  = result;
+    // add the rows in three parts: the carry out of bits 12:0, then bits
+    // 24:13, then bits 31:25 with the saturation to 16 bits
+    logic [13:0] low_sum;
+    logic        low_carry;
+    logic [18:0] upper_sum;
+    logic [18:0] upper_carry_row;
+    logic [12:0] middle_sum;
+    logic        middle_carry;
+    logic [11:0] middle_result;
+    logic [6:0]  top_sum;
+    logic [6:0]  top_carry_row;
+    logic [6:0]  top_result;
+    logic [18:0] rounded;
+    logic [15:0] result;
+
+    assign low_sum    = {1'b0, accumulator_sum[0][12:0]} + {1'b0, accumulator_carry[0][12:0]};
+    assign middle_sum = {1'b0, upper_sum[11:0]} + {1'b0, upper_carry_row[11:0]} + 13'(low_carry);
+    assign top_result = top_sum + top_carry_row + 7'(middle_carry);
+    assign rounded    = {top_result, middle_result};
 
     always_ff @(posedge clk) begin
-      rounded <= rounding_sum[31:13];
+      low_carry       <= low_sum[13];
+      upper_sum       <= accumulator_sum[0][31:13];
+      upper_carry_row <= accumulator_carry[0][31:13];
     end
+
+    always_ff @(posedge clk) begin
+      middle_carry  <= middle_sum[12];
+      middle_result <= middle_sum[11:0];
+      top_sum       <= upper_sum[18:12];
+      top_carry_row <= upper_carry_row[18:12];
+    end
+
+    assign filtered[c] = result;
 
     always_ff @(posedge clk) begin
       if (rounded[18:15] == 4'b0000 || rounded[18:15] == 4'b1111)

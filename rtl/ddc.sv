@@ -35,8 +35,11 @@ module ddc #(
   localparam logic [23:0] OUTPUT_FRAME_OFFSET = 24'd35;
 
   // A cleared slot restarts with delayed frame Fs - 24, the first frame its
-  // lane stores, so the restart does not depend on the event latency.
-  localparam logic [23:0] RESTART_LEAD = 24'd24;
+  // lane stores, so the restart does not depend on the event latency. The
+  // decision is taken on the sample before a frame's first one, which belongs
+  // to the frame before, hence one frame more.
+  localparam logic [23:0] RESTART_LEAD  = 24'd24;
+  localparam logic [23:0] RESTART_AHEAD = RESTART_LEAD + 24'd1;
 
   // --------------------------------------------------------------------------
   // Delayed sample, taken once per clk_quarter cycle
@@ -78,6 +81,63 @@ module ddc #(
   end
 
   // --------------------------------------------------------------------------
+  // Lane configuration, registered next to the slot logic
+  // --------------------------------------------------------------------------
+
+  // Kept apart from the lanes' equal copies of the start frame, which
+  // synthesis would otherwise merge with these.
+  logic [LANES-1:0][23:0] slot_freq;
+  logic [LANES-1:0][1:0]  slot_width;
+  logic [LANES-1:0][23:0] slot_start_frame;
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    slot_freq        <= lane_freq;
+    slot_width       <= lane_width;
+    slot_start_frame <= lane_start_frame;
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot restart
+  // --------------------------------------------------------------------------
+
+  // A slot restarts on the first sample of a frame F at or after Fs - 24,
+  // where F - (Fs - 24) = (previous frame + 25) - Fs as 24-bit differences.
+  // The sum and the difference are split at bit 12 over four registers, so
+  // in the issue cycles of a sample every flag still reflects the sample
+  // before it. The sample before a frame's first sample belongs to the
+  // previous frame while the stream runs, which it does from reset on.
+  logic [12:0]            ahead_low;
+  logic [11:0]            ahead_high;
+  logic [23:0]            ahead_frame;
+  logic [LANES-1:0]       distance_carry;
+  logic [LANES-1:0][11:0] distance_ahead;
+  logic [LANES-1:0][11:0] distance_start;
+  logic [LANES-1:0]       restart_due;
+
+  always_ff @(posedge clk_core) begin
+    ahead_low   <= {1'b0, sample_frame[11:0]} + {1'b0, RESTART_AHEAD[11:0]};
+    ahead_high  <= sample_frame[23:12];
+    ahead_frame <= {ahead_high + RESTART_AHEAD[23:12] + 12'(ahead_low[12]), ahead_low[11:0]};
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_restart
+    logic [12:0] low_difference;
+    logic [11:0] high_difference;
+
+    // differences are formed as x + ~y + 1, so the carry is the inverted borrow
+    assign low_difference  = {1'b0, ahead_frame[11:0]} + {1'b0, ~slot_start_frame[l][11:0]} + 13'd1;
+    assign high_difference = distance_ahead[l] + ~distance_start[l] + 12'(distance_carry[l]);
+
+    always_ff @(posedge clk_core) begin
+      distance_carry[l] <= low_difference[12];
+      distance_ahead[l] <= ahead_frame[23:12];
+      distance_start[l] <= slot_start_frame[l][23:12];
+      restart_due[l]    <= !high_difference[11];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Slot issue: lane n in the cycle with core_phase n + 1
   // --------------------------------------------------------------------------
 
@@ -86,26 +146,11 @@ module ddc #(
   logic                   issue_restart;
   logic [23:0]            issue_freq;
   logic [LANES-1:0]       clear_pending;
-  logic [LANES-1:0][23:0] restart_frame;
-  logic [LANES-1:0]       restart_due;
+  logic [LANES-1:0]       clear_seen;
+  logic [LANES-1:0]       clear_settled;
 
   assign issue_lane  = core_phase - 2'd1;
   assign issue_valid = sample_valid && (core_phase != 2'd0) && (32'(issue_lane) < LANES);
-
-  always_ff @(posedge clk_core) begin
-    for (int l = 0; l < LANES; l++) begin
-      restart_frame[l] <= lane_start_frame[l] - RESTART_LEAD;
-    end
-  end
-
-  // Frames compare as 24-bit differences; a clear that comes after its
-  // restart frame restarts at the next frame.
-  for (genvar l = 0; l < LANES; l++) begin : g_restart
-    logic [23:0] distance;
-
-    assign distance       = sample_frame - restart_frame[l];
-    assign restart_due[l] = !distance[23];
-  end
 
   always_comb begin
     issue_restart = 1'b0;
@@ -113,20 +158,27 @@ module ddc #(
     for (int l = 0; l < LANES; l++) begin
       if (issue_lane == 2'(l)) begin
         issue_restart = issue_valid && (sample_index == 4'd0) && clear_pending[l] && restart_due[l];
-        issue_freq    = lane_freq[l];
+        issue_freq    = slot_freq[l];
       end
     end
   end
 
   // A clear waits for the first sample of its restart frame, so every slot
-  // state starts on a frame boundary.
+  // state starts on a frame boundary. It is armed three cycles after the
+  // clear, once the restart flag has seen the new start frame.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       clear_pending <= '0;
+      clear_seen    <= '0;
+      clear_settled <= '0;
     end
     else begin
+      clear_seen    <= lane_clear;
+      clear_settled <= clear_seen;
       for (int l = 0; l < LANES; l++) begin
         if (lane_clear[l])
+          clear_pending[l] <= 1'b0;
+        else if (clear_settled[l])
           clear_pending[l] <= 1'b1;
         else if (issue_restart && issue_lane == 2'(l))
           clear_pending[l] <= 1'b0;
@@ -138,7 +190,7 @@ module ddc #(
   // Item tags through oscillator and mixer
   // --------------------------------------------------------------------------
 
-  localparam int MIX_STAGES = 6;
+  localparam int MIX_STAGES = 7;
 
   logic [MIX_STAGES-1:0]      tag_valid;
   logic [MIX_STAGES-1:0]      tag_restart;
@@ -190,19 +242,19 @@ module ddc #(
   // Complex mixer, multiplied by cos - j sin
   // --------------------------------------------------------------------------
 
+  // The products carry the rounding 2^10 for the shift by 11.
   logic [25:0] mix_i_sum;
   logic [25:0] mix_i_carry;
   logic [25:0] mix_q_sum;
   logic [25:0] mix_q_carry;
-  logic [25:0] mix_i_total;
-  logic [25:0] mix_q_total;
   logic [13:0] mixed_i;
   logic [13:0] mixed_q;
 
   product_pair #(
     .A_WIDTH   (12),
     .B_WIDTH   (14),
-    .SUM_WIDTH (26)
+    .SUM_WIDTH (26),
+    .ROUND     (1024)
   ) u_mix_i (
     .clk       (clk_core),
     .a0        (item_i[2]),
@@ -216,7 +268,8 @@ module ddc #(
   product_pair #(
     .A_WIDTH   (12),
     .B_WIDTH   (14),
-    .SUM_WIDTH (26)
+    .SUM_WIDTH (26),
+    .ROUND     (1024)
   ) u_mix_q (
     .clk       (clk_core),
     .a0        (item_q[2]),
@@ -227,13 +280,36 @@ module ddc #(
     .carry_row (mix_q_carry)
   );
 
-  // round off 2^11
-  assign mix_i_total = mix_i_sum + mix_i_carry + 26'd1024;
-  assign mix_q_total = mix_q_sum + mix_q_carry + 26'd1024;
+  // add the rows in two halves and take bits 24:11
+  wire [1:0][25:0] mix_sum;
+  wire [1:0][25:0] mix_carry;
+  wire [1:0][13:0] mixed;
 
-  always_ff @(posedge clk_core) begin
-    mixed_i <= mix_i_total[24:11];
-    mixed_q <= mix_q_total[24:11];
+  assign mix_sum   = {mix_q_sum, mix_i_sum};
+  assign mix_carry = {mix_q_carry, mix_i_carry};
+  assign mixed_i   = mixed[0];
+  assign mixed_q   = mixed[1];
+
+  for (genvar c = 0; c < 2; c++) begin : g_mix_add
+    logic [13:0] low_sum;
+    logic        low_carry;
+    logic [1:0]  low_bits;
+    logic [11:0] high_sum;
+    logic [11:0] high_carry_row;
+    logic [11:0] high_result;
+    logic [1:0]  result_low;
+
+    assign low_sum  = {1'b0, mix_sum[c][12:0]} + {1'b0, mix_carry[c][12:0]};
+    assign mixed[c] = {high_result, result_low};
+
+    always_ff @(posedge clk_core) begin
+      low_carry      <= low_sum[13];
+      low_bits       <= low_sum[12:11];
+      high_sum       <= mix_sum[c][24:13];
+      high_carry_row <= mix_carry[c][24:13];
+      high_result    <= high_sum + high_carry_row + 12'(low_carry);
+      result_low     <= low_bits;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -298,7 +374,7 @@ module ddc #(
     .in_lane    (halfband_lane),
     .in_i       (halfband_i),
     .in_q       (halfband_q),
-    .lane_width (lane_width),
+    .lane_width (slot_width),
     .out_valid  (out_valid),
     .out_i      (out_i),
     .out_q      (out_q)
@@ -308,11 +384,22 @@ module ddc #(
   // Output label
   // --------------------------------------------------------------------------
 
+  // The label changes some thirty cycles ahead of the lanes' samples, so its
+  // subtraction takes two registers.
+  logic [12:0] label_low;
+  logic [11:0] label_high;
+
   always_ff @(posedge clk_core) begin
-    if (rst_core)
-      out_frame <= 24'd0;
-    else
-      out_frame <= newest_frame - OUTPUT_FRAME_OFFSET;
+    if (rst_core) begin
+      label_low  <= 13'd0;
+      label_high <= 12'd0;
+      out_frame  <= 24'd0;
+    end
+    else begin
+      label_low  <= {1'b0, newest_frame[11:0]} + {1'b0, ~OUTPUT_FRAME_OFFSET[11:0]} + 13'd1;
+      label_high <= newest_frame[23:12];
+      out_frame  <= {label_high + ~OUTPUT_FRAME_OFFSET[23:12] + 12'(label_low[12]), label_low[11:0]};
+    end
   end
 
 endmodule

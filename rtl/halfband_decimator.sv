@@ -118,57 +118,70 @@ module halfband_decimator (
     logic signed [14:0] pair_1;
     logic signed [14:0] pair_3;
     logic signed [14:0] pair_5;
-    logic signed [14:0] center_rounded;
+    logic signed [13:0] center;
 
     always_ff @(posedge clk) begin
-      pair_1         <= 15'(signed'(late_tap[2])) + 15'(signed'(late_tap[3]));
-      pair_3         <= 15'(signed'(late_tap[1])) + 15'(signed'(late_tap[4]));
-      pair_5         <= 15'(signed'(late_tap[0])) + 15'(signed'(late_tap[5]));
-      center_rounded <= 15'(signed'(early_tap[3])) + 15'sd1;
+      pair_1 <= 15'(signed'(late_tap[2])) + 15'(signed'(late_tap[3]));
+      pair_3 <= 15'(signed'(late_tap[1])) + 15'(signed'(late_tap[4]));
+      pair_5 <= 15'(signed'(late_tap[0])) + 15'(signed'(late_tap[5]));
+      center <= early_tap[3];
     end
 
     // Taps over 4096 are 2048 at the center and 1226, -246 and 44 at 1, 3 and
-    // 5 samples from it, formed from shifted terms three to a sum:
+    // 5 samples from it, formed from shifted terms:
     // 1226 = 1024 + 256 - 64 + 8 + 2, 246 = 256 - 8 - 2, 44 = 32 + 8 + 4.
-    // (center + 1) << 11 carries the rounding.
-    logic signed [26:0] term_1;
-    logic signed [26:0] term_3;
-    logic signed [26:0] term_5;
-    logic signed [26:0] center_term;
-    logic signed [26:0] partial_a;
-    logic signed [26:0] partial_b;
-    logic signed [26:0] partial_c;
-    logic signed [26:0] partial_d;
+    // The two subtracted terms enter inverted, and their two ones join the
+    // rounding 2^11 in a constant row. The tree leaves a sum and a carry row.
+    logic [12:0][26:0] term_rows;
+    logic [1:0][26:0]  tree_rows;
+    logic [1:0][26:0]  total_rows;
 
-    assign term_1      = 27'(pair_1);
-    assign term_3      = 27'(pair_3);
-    assign term_5      = 27'(pair_5);
-    assign center_term = 27'(center_rounded);
+    assign term_rows[0]  = 27'(pair_1) << 10;
+    assign term_rows[1]  = 27'(pair_1) << 8;
+    assign term_rows[2]  = ~(27'(pair_1) << 6);
+    assign term_rows[3]  = 27'(pair_1) << 3;
+    assign term_rows[4]  = 27'(pair_1) << 1;
+    assign term_rows[5]  = ~(27'(pair_3) << 8);
+    assign term_rows[6]  = 27'(pair_3) << 3;
+    assign term_rows[7]  = 27'(pair_3) << 1;
+    assign term_rows[8]  = 27'(pair_5) << 5;
+    assign term_rows[9]  = 27'(pair_5) << 3;
+    assign term_rows[10] = 27'(pair_5) << 2;
+    assign term_rows[11] = 27'(center) << 11;
+    assign term_rows[12] = 27'd2050;
+
+    carry_save_tree #(
+      .WIDTH    (27),
+      .ROWS_IN  (13),
+      .ROWS_OUT (2)
+    ) u_tree (
+      .rows_in  (term_rows),
+      .rows_out (tree_rows)
+    );
 
     always_ff @(posedge clk) begin
-      partial_a <= (term_1 <<< 10) + (term_1 <<< 8) - (term_1 <<< 6);
-      partial_b <= (term_1 <<< 3) + (term_1 <<< 1) - (term_3 <<< 8);
-      partial_c <= (term_3 <<< 3) + (term_3 <<< 1) + (term_5 <<< 5);
-      partial_d <= (term_5 <<< 3) + (term_5 <<< 2) + (center_term <<< 11);
+      total_rows <= tree_rows;
     end
 
-    logic signed [26:0] half_sum_a;
-    logic signed [26:0] half_sum_b;
+    // add the rows in two halves and take bits 25:12
+    logic [13:0] low_sum;
+    logic        low_carry;
+    logic        low_bit;
+    logic        result_bit;
+    logic [12:0] high_sum;
+    logic [12:0] high_carry_row;
+    logic [12:0] result_high;
+
+    assign low_sum     = {1'b0, total_rows[0][12:0]} + {1'b0, total_rows[1][12:0]};
+    assign out_data[c] = {result_high, result_bit};
 
     always_ff @(posedge clk) begin
-      half_sum_a <= partial_a + partial_b;
-      half_sum_b <= partial_c + partial_d;
-    end
-
-    // sum and take the 14-bit result
-    logic signed [26:0] total;
-    logic        [13:0] result;
-
-    assign total       = half_sum_a + half_sum_b;
-    assign out_data[c] = result;
-
-    always_ff @(posedge clk) begin
-      result <= total[25:12];
+      low_carry      <= low_sum[13];
+      low_bit        <= low_sum[12];
+      result_bit     <= low_bit;
+      high_sum       <= total_rows[0][25:13];
+      high_carry_row <= total_rows[1][25:13];
+      result_high    <= high_sum + high_carry_row + 13'(low_carry);
     end
   end
 

@@ -161,18 +161,32 @@ module nco (
   // --------------------------------------------------------------------------
 
   // One entry per slot; the entry read in a cycle belongs to that cycle's
-  // slot. An idle item adds zero.
-  logic [3:0][23:0] phase_ring;
+  // slot. An idle item adds zero. The 24-bit sum is split at bit 12: the low
+  // half is added when the item enters and the high half one cycle later with
+  // the registered carry, so the high ring is one position shorter and both
+  // halves are complete when the slot comes round again.
+  logic [3:0][11:0] low_ring;
+  logic [3:1][11:0] high_ring;
   logic [23:0]      phase_used;
   logic [23:0]      phase_step;
+  logic [12:0]      low_sum;
+  logic             low_carry;
+  logic [11:0]      high_used;
+  logic [11:0]      high_step;
   logic [9:0]       phase_index;
 
-  assign phase_used = item_restart ? 24'd0 : phase_ring[3];
+  assign phase_used = item_restart ? 24'd0 : {high_ring[3], low_ring[3]};
   assign phase_step = item_valid ? item_freq : 24'd0;
+  assign low_sum    = {1'b0, phase_used[11:0]} + {1'b0, phase_step[11:0]};
 
   always_ff @(posedge clk) begin
-    phase_ring[0]   <= phase_used + phase_step;
-    phase_ring[3:1] <= phase_ring[2:0];
+    low_ring[0]     <= low_sum[11:0];
+    low_ring[3:1]   <= low_ring[2:0];
+    low_carry       <= low_sum[12];
+    high_used       <= phase_used[23:12];
+    high_step       <= phase_step[23:12];
+    high_ring[1]    <= high_used + high_step + 12'(low_carry);
+    high_ring[3:2]  <= high_ring[2:1];
     phase_index     <= phase_used[23:14];
   end
 

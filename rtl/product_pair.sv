@@ -6,7 +6,8 @@
 module product_pair #(
   parameter int A_WIDTH   = 15,
   parameter int B_WIDTH   = 16,
-  parameter int SUM_WIDTH = 32
+  parameter int SUM_WIDTH = 32,
+  parameter int ROUND     = 0
 ) (
   input  logic                        clk,
   input  logic signed [A_WIDTH-1:0]   a0,
@@ -17,9 +18,10 @@ module product_pair #(
   output logic        [SUM_WIDTH-1:0] carry_row
 );
 
-  // B_WIDTH must be even: b is recoded in radix-4 Booth digits.
+  // B_WIDTH must be even: b is recoded in radix-4 Booth digits. ROUND enters
+  // the tree as one more row, so the result needs no adder of its own.
   localparam int DIGITS      = B_WIDTH / 2;
-  localparam int ROWS        = 2 * DIGITS + 2;
+  localparam int ROWS        = 2 * DIGITS + 3;
   localparam int MIDDLE_ROWS = 6;
 
   // --------------------------------------------------------------------------
@@ -70,8 +72,9 @@ module product_pair #(
     assign negate_row1[SUM_WIDTH-1:2*DIGITS] = '0;
   end
 
-  assign partial_rows[ROWS-2] = negate_row0;
-  assign partial_rows[ROWS-1] = negate_row1;
+  assign partial_rows[ROWS-3] = negate_row0;
+  assign partial_rows[ROWS-2] = negate_row1;
+  assign partial_rows[ROWS-1] = SUM_WIDTH'(ROUND);
 
   // --------------------------------------------------------------------------
   // First reduction stage
