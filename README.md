@@ -39,8 +39,8 @@ Figures come from the commit that carries this README unless a run is named. The
   CI, constraints for both modes, floorplan, macro and pin placement, power grid and placement scripts.
 - Open in CI: mutants caught 25 of 30 after the engine's timing fix moved the draw (bar 26), listed in
   `signoff/pending`. Placed timing missed by 378 ps on clk_core and 585 ps on clk_quarter in run 02; the RTL has
-  since been pipelined in the channel monitor, detector and engine, and its placed figures are not yet measured.
-  The DDC and lane stages (up to -170 ps in run 02) are not yet split.
+  since been pipelined in the channel monitor, detector, engine, DDC and lanes (unit synthesis views within
+  budget), and the placed figures of that RTL are not yet measured.
 - Open: clock-tree synthesis with the project's own clock script, routing, GDS, the full sign-off run in both modes,
   the project's own clock, SLVT, scan-shift and netlist-latency scripts, and RTL freeze. The cell count is 3.0 times
   the plan's estimate. Items that fail stand in `signoff/pending` with their figures.
