@@ -40,5 +40,23 @@ where the stage reached reports them.
      - 0.099 (density)
      - not run
      - 20,015 with scan flops
+   * - 03 placement, LANES 2
+     - e2d8077
+     - detailed placement
+     - -158.5
+     - met
+     - -6,184
+     - not run
+     - not read
+     - not run
+     - 21,228 with scan flops
+
+Run 03 took the RTL with the channel monitor, detector and engine pipelined
+(commit e2d8077, before the DDC and lane stages were split) through the same
+flow on the recomputed outline. Its placement check gave clk_core WNS
+-158.5 ps over 140 endpoints and clk_quarter, clk_half and hclk met, against
+-378 and -585 ps in run 02. The remaining clk_core misses were not read
+before this record; the DDC and lane split that followed targets the groups
+that failed in run 02.
 
 The records of the runs that decided something follow the table's numbering.

@@ -27,7 +27,7 @@ Figures come from the commit that carries this README unless a run is named. The
 | Mutants, all and control | 85% and 70% | 83.3% (25 of 30), open; 86.7% and 75.0% before the timing fixes | `signoff --only mutants` |
 | Cells, synthesized | plan 52,000; size check 156,000 | 154,956 (LANES = 2, after the timing fixes) | run 01, `flow/outline.mk` |
 | Core outline | 1.7:1 at 54% over the placeable area | 289.4 x 170.6 um, 53.8% | `flow/outline.mk` |
-| Setup at SS with OCV, placed | WNS within 5% of each period | clk_core -378 ps, clk_quarter -585 ps before the timing fixes | run 02 |
+| Setup at SS with OCV, placed | WNS within 5% of each period | clk_core -158.5 ps, other clocks met (run 03); -378 and -585 ps in run 02 | runs 02, 03 |
 | Skew, insertion, cross-clock window | 80 ps; 350 and 420 ps; 80 ps | not built yet | clock tree not run |
 | SLVT share | at most 35% of cells | not measured on a final netlist | |
 | Static IR drop | 3% per rail | not run | |
@@ -40,7 +40,7 @@ Figures come from the commit that carries this README unless a run is named. The
 - Open in CI: mutants caught 25 of 30 after the engine's timing fix moved the draw (bar 26), listed in
   `signoff/pending`. Placed timing missed by 378 ps on clk_core and 585 ps on clk_quarter in run 02; the RTL has
   since been pipelined in the channel monitor, detector, engine, DDC and lanes (unit synthesis views within
-  budget), and the placed figures of that RTL are not yet measured.
+  budget), and run 03, placed before the DDC and lane split, gave clk_core -158.5 ps with every other clock met.
 - Open: clock-tree synthesis with the project's own clock script, routing, GDS, the full sign-off run in both modes,
   the project's own clock, SLVT, scan-shift and netlist-latency scripts, and RTL freeze. The cell count is 3.0 times
   the plan's estimate. Items that fail stand in `signoff/pending` with their figures.
