@@ -21,7 +21,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place outline check-floorplan check-floorplan-cases cases cases-current bench-lint ci signoff
+.PHONY: synth floorplan place cts route finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases cases cases-current bench-lint ci signoff
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -40,6 +40,15 @@ place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check \
 	    CHECK_SDC=$(CURDIR)/constraints/func.sdc
 
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
 # Floorplan and scan targets on the placed block
 CHECK_FLOORPLAN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
                   PLACED_ODB=$(FLOW_RESULTS)/3_place.odb SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
@@ -56,11 +65,59 @@ check-floorplan-cases:
 	        { echo "$$edit: not reported"; exit 1; }; \
 	done
 
+# Clock-tree window, insertion and skew, one corner loaded at a time
+CLOCK_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_STAGE    ?= final
+CHECK_CLOCK_TREE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl \
+                   CHECK_SDC=$(CURDIR)/constraints/func.sdc CORNERS=
+
+check-clock-tree:
+	$(CHECK_CLOCK_TREE) CORNER=WC CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_LABEL="$(CLOCK_STAGE) SS" \
+	    RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_STAGE)_ss CHECK_EDIT=
+	$(CHECK_CLOCK_TREE) CORNER=BC CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_LABEL="$(CLOCK_STAGE) FF" \
+	    RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_STAGE)_ff CHECK_EDIT=
+
+# The bad case moves one SRAM clock pin to the tree's root and must be reported.
+check-clock-tree-cases:
+	$(CHECK_CLOCK_TREE) CORNER=WC CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_LABEL="bad case" \
+	    RUN_LOG_NAME_STEM=clock_tree_bad CHECK_EDIT=$(CURDIR)/tests/cases/clock_tree/early_sram.tcl \
+	    2>&1 | grep -E 'FAIL' ; \
+	grep -q 'CLOCK TREE CHECK FAILED' $(FLOW_LOGS)/clock_tree_bad.log || \
+	    { echo "tests/cases/clock_tree/early_sram.tcl: not reported"; exit 1; }
+
 # Core outline from the synthesized netlist; rerun after an RTL change and
 # commit flow/outline.mk until RTL freeze.
 outline: synth
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=outline \
 	    OUTLINE_FILE=$(CURDIR)/flow/outline.mk
+
+# Gate-level checks on a database or Verilog netlist, in Icarus
+NETLIST       ?= $(FLOW_RESULTS)/6_final.odb
+NETLIST_WORK  ?= $(CURDIR)/build/netlist/$(RUN)
+NETLIST_CHECK  = python3 scripts/netlist_check.py --netlist $(NETLIST) --work $(NETLIST_WORK) --jobs 4
+
+.PHONY: check-netlist-reset check-netlist-latency check-scan-shift check-netlist-cases
+
+check-netlist-reset:
+	$(NETLIST_CHECK) reset
+
+check-netlist-latency:
+	$(NETLIST_CHECK) latency
+
+check-scan-shift:
+	$(NETLIST_CHECK) scan
+
+# Each case spoils the netlist or the expectation and must fail for the
+# reason it names.
+check-netlist-cases:
+	@mkdir -p $(NETLIST_WORK)/cases
+	@for case in tests/cases/netlist/*.case; do \
+	    name=$$(basename $$case .case); \
+	    $(NETLIST_CHECK) $$(awk '$$1 == "check" { print $$2 }' $$case) --case $$case \
+	        --name cases/$$name --expect-fail > $(NETLIST_WORK)/cases/$$name.log 2>&1; \
+	    status=$$?; tail -n 1 $(NETLIST_WORK)/cases/$$name.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Model, bench and continuous integration
@@ -68,6 +125,7 @@ outline: synth
 
 cases:
 	python3 model/make_cases.py
+	python3 model/make_extra_cases.py
 
 # RTL and bench from design.json, linted together as Verilator builds them
 DESIGN_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
@@ -102,3 +160,49 @@ ci: cases-current bench-lint
 signoff: cases-current
 	$(ORFS) finish
 	signoff run signoff/auriga_ubd.toml
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Targets that the sign-off command does not measure, on the final database
+# unless DATABASE names others. check-utilization reports every stage listed.
+DATABASE  ?= $(FLOW_RESULTS)/6_final.odb
+OPENROAD  ?= openroad
+OWN_LOGS  := $(CURDIR)/build/owncheck
+OWN_CHECK  = $(OPENROAD) -no_splash -exit -threads 2
+
+.PHONY: check-utilization check-vt-share check-engine-depth check-own-cases
+
+# one database after another, each with its own log
+define own_check
+	@mkdir -p $(OWN_LOGS)
+	@for odb in $(DATABASE); do \
+	    log=$(OWN_LOGS)/$(1)_$$(basename $$odb .odb).log; \
+	    DATABASE=$$odb CHECK_EDIT= $(OWN_CHECK) $(CURDIR)/scripts/check_$(1).tcl 2>&1 | tee $$log || exit 1; \
+	    grep -q 'CHECK PASSED' $$log || exit 1; \
+	done
+endef
+
+check-utilization:
+	$(call own_check,utilization)
+
+check-vt-share:
+	$(call own_check,vt_share)
+
+check-engine-depth:
+	$(call own_check,engine_depth)
+
+# Each case spoils the database and must be reported as a failed check, not
+# as a crash.
+check-own-cases:
+	@mkdir -p $(OWN_LOGS)
+	@for check in utilization vt_share engine_depth; do \
+	    for edit in tests/cases/$$check/*.tcl; do \
+	        log=$(OWN_LOGS)/case_$$(basename $$edit .tcl).log; \
+	        DATABASE=$(firstword $(DATABASE)) CHECK_EDIT=$(CURDIR)/$$edit \
+	            $(OWN_CHECK) $(CURDIR)/scripts/check_$$check.tcl > $$log 2>&1; \
+	        grep -E '^FAIL|CHECK (PASSED|FAILED)' $$log; \
+	        grep -q 'CHECK FAILED' $$log || { echo "$$edit: not reported"; exit 1; }; \
+	    done; \
+	done

@@ -93,7 +93,8 @@
       "+test=ahb_reset +align=0",
       "+test=registers +align=1",
       "+test=backpressure +align=2",
-      "+test=resets +align=3"
+      "+test=resets +align=3",
+      "+test=early_start +align=0"
     ]
   },
   "spec": "doc/specification.rst",

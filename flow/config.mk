@@ -71,6 +71,30 @@ export PLACE_DENSITY                 = 0.62
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_connect.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# SLVT buffers on M5 wire estimates; the SRAM clock pins are hung on the
+# register tree afterwards, and the domains balanced at their roots.
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export CTS_ARGS     = -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets \
+                      -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                      -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none
+
+# Repair waits for the constraints to be read against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC            = $(PROJECT_ROOT)/constraints/func.sdc
+
+# ps; sign-off extracts after routing and reads hold a few ps worse
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# report_checks -from does not end where scan_mode selects the clocks ahead
+# of the port budgets' reference pin, so the stage reports are left out.
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

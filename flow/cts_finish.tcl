@@ -1,0 +1,241 @@
+# ----------------------------------------------------------------------------
+# cts_finish.tcl
+# SRAM clocks, domain balance and repair after the tree
+# ----------------------------------------------------------------------------
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Leaf nets of each synchronous tree
+# ----------------------------------------------------------------------------
+
+# Walks down from a root net through buffers and inverters and returns the
+# nets that drive a register clock pin.
+proc tree_leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential]} {
+        set is_leaf 1
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    if {$is_leaf} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# ----------------------------------------------------------------------------
+# Matched buffers and divider flops
+# ----------------------------------------------------------------------------
+
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
+
+# Placement removed the core and hclk buffers. Each comes back beside its
+# multiplexer, so that every synchronous clock passes the same cell kinds,
+# and the divider flops take the core clock from its output.
+set tree_roots {}
+foreach {clock_name net_name buffer_name} {
+  clk_core u_clkgen.clk_core_muxed u_clkgen.u_core_buffer.u_cell
+  hclk     u_clkgen.hclk_muxed     u_clkgen.u_hclk_buffer.u_cell
+} {
+  set net [$block findNet $net_name]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  insert_buffer -net [get_nets $net_name] -buffer_cell BUFx16f_ASAP7_75t_SL \
+      -buffer_name $buffer_name -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[string match "${buffer_name}*" [[$iterm getInst] getName]]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq ""} { utl::error FLW 932 "$buffer_name not found on $net_name" }
+  dict set tree_roots $clock_name [[$buffer findITerm Y] getNet]
+  utl::info FLW 931 "[$buffer getName] drives [[dict get $tree_roots $clock_name] getName] behind $net_name"
+}
+
+foreach entry $::divider_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  [[$block findInst $inst_name] findITerm $pin_name] connect [dict get $tree_roots clk_core]
+  utl::info FLW 928 "$inst_name $pin_name behind the core buffer"
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# Each SRAM takes its clock from a copy of the leaf buffer of its own domain
+# that lies nearest, placed beside the SRAM's clock pin and fed from that
+# leaf's parent net, so that it arrives with the flops around it.
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name root_name
+  set inst  [$block findInst $inst_name]
+  set pin   [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach net [tree_leaf_nets [$block findNet $root_name]] {
+    if {$net in [dict values $tree_roots]} { continue }
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { utl::error FLW 922 "no leaf of $root_name found for $inst_name" }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set name   "clkbuf_sram_[regsub -all {[^A-Za-z0-9]} $inst_name _]"
+  set copy   [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $net
+  $pin connect $net
+  $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $copy setPlacementStatus PLACED
+  utl::info FLW 923 [format "%s clk from %s, a copy of %s beside the pin (leaf %.1f um away)" \
+      $inst_name [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($micron)}]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the tree's mean arrival once it exists.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+
+# Scan enable stays free in the flow, so that the chains get hold repair in
+# the functional clocks; sign-off's modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Domain balance
+# ----------------------------------------------------------------------------
+
+# Mean, earliest and latest rise arrival of a domain's sinks at one corner, in ps.
+proc domain_arrivals {clock_name corner_name} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    if {[regexp {^u_clkgen\.(half|quarter)\$} [get_full_name [$pin instance]]]} { continue }
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner_name \\S+ $clock_name \\^ \\(clock prop" [$path tag]]} {
+        set time [expr {[$path arrival] * 1e12}]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+      }
+    }
+    $paths finish
+    if {$latest ne ""} { lappend times $latest }
+  }
+  if {![llength $times]} { utl::error FLW 924 "no arrival found for $clock_name at $corner_name" }
+  set sum 0.0
+  foreach time $times { set sum [expr {$sum + $time}] }
+  return [list [expr {$sum / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+              [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+proc report_domains {label} {
+  foreach clock_name {clk_core clk_half clk_quarter} {
+    foreach corner_name {slow fast} {
+      lassign [domain_arrivals $clock_name $corner_name] mean early late count
+      utl::info FLW 925 [format "%s %-11s %-4s mean %6.1f  early %6.1f  late %6.1f ps  %d sinks" \
+          $label $clock_name $corner_name $mean $early $late $count]
+    }
+  }
+}
+
+report_domains "tree"
+
+# The three synchronous domains must share one arrival window, so the roots
+# of the earlier domains are delayed by buffer chains until their mean
+# arrivals at the slow corner lie within 10 ps of the latest. The clk_core
+# chain feeds the tree alone, since the divider flops share its root net.
+proc root_loads {clock_name root} {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $root] -filter "direction == input"] {
+    if {![regexp {^u_clkgen\.(half|quarter)\$} [get_full_name [$pin instance]]]} { lappend loads $pin }
+  }
+  return $loads
+}
+
+proc delay_root {clock_name count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set root [dict get $::balance_roots $clock_name]
+    set name clkbuf_balance_${clock_name}_[incr ::balance_count]
+    insert_buffer -net [get_nets $root] -load_pins [root_loads $clock_name $root] \
+        -buffer_cell $::delay_cell -buffer_name $name -net_name ${name}_net
+  }
+}
+
+proc slow_means {} {
+  set means {}
+  foreach clock_name {clk_core clk_half clk_quarter} {
+    dict set means $clock_name [lindex [domain_arrivals $clock_name slow] 0]
+  }
+  return $means
+}
+
+set ::balance_roots [dict create clk_core [[dict get $tree_roots clk_core] getName] \
+                         clk_half clk_half_tree clk_quarter clk_quarter_tree]
+set ::balance_count 0
+set ::delay_cell BUFx2_ASAP7_75t_R
+
+# one buffer each, to learn a stage's delay, then the rest in one step
+set means [slow_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set behind {}
+dict for {clock_name mean} $means {
+  if {$mean < $latest - 10} {
+    delay_root $clock_name 1
+    lappend behind $clock_name
+  }
+}
+if {[llength $behind]} {
+  estimate_parasitics -placement
+  set stepped [slow_means]
+  set latest [tcl::mathfunc::max {*}[dict values $stepped]]
+  foreach clock_name $behind {
+    set stage [expr {max(5.0, [dict get $stepped $clock_name] - [dict get $means $clock_name])}]
+    set count [expr {int(round(($latest - [dict get $stepped $clock_name]) / $stage))}]
+    utl::info FLW 934 [format "%s: %.1f ps a stage, %d more" $clock_name $stage $count]
+    delay_root $clock_name $count
+  }
+  estimate_parasitics -placement
+}
+report_domains "balanced"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+report_domains "repaired"
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,191 @@
+# ----------------------------------------------------------------------------
+# check_clock_tree.tcl
+# Clock-tree window, insertion and skew at one corner
+# ----------------------------------------------------------------------------
+
+# Run once for each corner with only that corner's Liberty loaded, as
+# sign-off does. CHECK_DATABASE is the database, CHECK_LABEL names the stage
+# and corner in the report, and CHECK_EDIT spoils the database for a bad case.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CHECK_DATABASE)
+
+set block [ord::get_db_block]
+set label $::env(CHECK_LABEL)
+set failures 0
+
+proc fail {message} {
+  utl::warn FLW 961 "FAIL $::label: $message"
+  incr ::failures
+}
+
+# ----------------------------------------------------------------------------
+# Targets (ps)
+# ----------------------------------------------------------------------------
+
+set window_limit        80
+set insertion_limit     {clk_core 350 clk_half 420 clk_quarter 420}
+set port_register_limit 25
+set hclk_skew_limit     80
+
+# ----------------------------------------------------------------------------
+# Timing against the built tree
+# ----------------------------------------------------------------------------
+
+if {$::env(CHECK_EDIT) ne ""} {
+  source $::env(CHECK_EDIT)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  utl::info FLW 960 "$label: parasitics extracted from the routed wires"
+} else {
+  estimate_parasitics -placement
+  utl::info FLW 960 "$label: parasitics estimated from placement"
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Late rising arrival at a clock pin for one clock, in ps, from the clock's
+# source edge; sources and dividers included.
+proc late_arrival {pin clock_name} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ \\S+ \\S+ $clock_name \\^ \\(clock prop" [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$found eq "" || $time > $found} { set found $time }
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# {pin arrival} for every register and macro clock pin of a clock
+proc sink_arrivals {clock_name} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    # the divider flops are the divided clocks' sources, not sinks
+    if {[regexp {^u_clkgen\.(half|quarter)\$} [get_full_name [$pin instance]]]} { continue }
+    set time [late_arrival $pin $clock_name]
+    if {$time eq ""} {
+      fail "no propagated arrival at [get_full_name $pin] for $clock_name"
+      continue
+    }
+    lappend found [get_full_name $pin] $time
+  }
+  return $found
+}
+
+proc summary {arrivals} {
+  set times [dict values $arrivals]
+  set sum 0.0
+  foreach time $times { set sum [expr {$sum + $time}] }
+  return [list [expr {$sum / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+              [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+# ----------------------------------------------------------------------------
+# Synchronous domains
+# ----------------------------------------------------------------------------
+
+set window_early 1e30
+set window_late  -1e30
+foreach clock_name {clk_core clk_half clk_quarter} {
+  set arrivals [sink_arrivals $clock_name]
+  if {![dict size $arrivals]} {
+    fail "$clock_name has no sinks"
+    continue
+  }
+  lassign [summary $arrivals] mean early late count
+  set sram_text ""
+  dict for {pin time} $arrivals {
+    if {[string match *u_macro/clk $pin]} { append sram_text [format " %.1f" $time] }
+  }
+  utl::info FLW 962 [format "%s %-11s %5d sinks  mean %6.1f  early %6.1f  late %6.1f  skew %5.1f ps  SRAM%s" \
+      $label $clock_name $count $mean $early $late [expr {$late - $early}] $sram_text]
+  if {$late > [dict get $insertion_limit $clock_name]} {
+    fail [format "%s insertion %.1f ps over %d" $clock_name $late [dict get $insertion_limit $clock_name]]
+  }
+  set window_early [expr {min($window_early, $early)}]
+  set window_late  [expr {max($window_late, $late)}]
+}
+set window [expr {$window_late - $window_early}]
+utl::info FLW 963 [format "%s window over clk_core, clk_half and clk_quarter %.1f ps (%.1f to %.1f)" \
+    $label $window $window_early $window_late]
+if {$window > $window_limit} {
+  fail [format "window %.1f ps over %d" $window $window_limit]
+}
+
+# ----------------------------------------------------------------------------
+# hclk
+# ----------------------------------------------------------------------------
+
+set arrivals [sink_arrivals hclk]
+lassign [summary $arrivals] mean early late count
+utl::info FLW 964 [format "%s hclk        %5d sinks  mean %6.1f  early %6.1f  late %6.1f  skew %5.1f ps" \
+    $label $count $mean $early $late [expr {$late - $early}]]
+if {$late - $early > $hclk_skew_limit} {
+  fail [format "hclk skew %.1f ps over %d" [expr {$late - $early}] $hclk_skew_limit]
+}
+
+# ----------------------------------------------------------------------------
+# clk_core port registers
+# ----------------------------------------------------------------------------
+
+# Registers that capture a west or east input or launch an east output
+set port_clock_pins {}
+foreach pin [all_fanout -from [get_ports {fe_i[*] fe_q[*] fe_valid rpt_ready}] -endpoints_only -flat] {
+  set inst [$pin instance]
+  foreach clock_pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[get_property $clock_pin is_clock]} { lappend port_clock_pins [get_full_name $clock_pin] }
+  }
+}
+foreach pin [all_fanin -to [get_ports {bp_power[*] bp_bin[*] bp_occupied bp_valid rpt_data[*] rpt_valid}] \
+                 -startpoints_only -flat] {
+  if {[get_property $pin is_clock]} { lappend port_clock_pins [get_full_name $pin] }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+set arrivals {}
+foreach name $port_clock_pins {
+  set time [late_arrival [get_pins $name] clk_core]
+  if {$time ne ""} { dict set arrivals $name $time }
+}
+if {[dict size $arrivals] < 10} {
+  fail "only [dict size $arrivals] clk_core port registers found"
+} else {
+  lassign [summary $arrivals] mean early late count
+  set spread [expr {max($late - $mean, $mean - $early)}]
+  utl::info FLW 965 [format "%s port registers %d  mean %6.1f  early %6.1f  late %6.1f  from mean %5.1f ps" \
+      $label $count $mean $early $late $spread]
+  if {$spread > $port_register_limit} {
+    fail [format "port registers %.1f ps from their mean, over %d" $spread $port_register_limit]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+  puts "CLOCK TREE CHECK FAILED ($label): $failures"
+  exit 1
+}
+puts "CLOCK TREE CHECK PASSED ($label)"
+exit 0
