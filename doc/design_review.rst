@@ -67,11 +67,15 @@ floorplan check runs in CI.
      - With the divider held in reset the divided clocks stopped, so their synchronous resets never acted. At the
        release clk_core read stale clk_quarter data as a false report while the west port already took samples.
      - serious
-     - The divider is cleared for two cycles and then runs through the reset. The three domain resets are
-       released together on a common edge at least eight clk_quarter cycles after the restart.
+     - The divider is held clear for the whole synchronized reset, so a reset from an unknown power-up state
+       leaves it known, and restarts as the reset ends. The domain resets stay asserted for eight clk_quarter
+       cycles after the restart, so the divided domains see live edges of reset, and are released together
+       on one clk_quarter edge. An earlier version cleared the divider only in the first two cycles of the
+       reset, which the four-state reset check showed never happened from an unknown start.
      - ``+test=core_reset``, ``+test=resets``, sign-off gate-level runs from random and all-ones starts, the
        four-state reset check
-     - Bench runs pass on the RTL. Gate-level runs and the four-state check not run yet
+     - Bench runs pass on the RTL. The four-state check passes on the synthesized netlist of the new RTL.
+       Gate-level runs not run yet
    * - L2
      - The frame latency depended on the divider's restart phase. This is O1 found from the reset side.
      - serious

@@ -99,15 +99,9 @@ ports, whether it is asserted alone or with the other.
        frame Fe, so a capture in progress stops at frame Fe + 8 and is reported if confirmed. The counters keep
        their counts.
 
-The core leaves reset after a delay that depends only on how long ``rst_core_n`` was low. Let L be the number of
-rising edges of ``clk_core`` that sample ``rst_core_n`` low (at least 8). Counted from the first edge that samples
-it high, the first ``fe_valid`` sample is taken D = 37 + 4 ceil((L - 2) / 4) - L edges later, and samples offered
-before that edge are ignored. D is listed below for the minimum and the next four lengths.
-
-============================== ===== ===== ===== ===== =====
-L (edges low)                  8     9     10    11    12
-D (edges to the first sample)  37    36    35    38    37
-============================== ===== ===== ===== ===== =====
+``rst_core_n`` must be sampled low by at least 8 rising edges of ``clk_core``. The core leaves reset a fixed
+delay after the pin rises, whatever the length of the reset. Counted from the first edge that samples it high, the
+first ``fe_valid`` sample is taken D = 35 edges later, and samples offered before that edge are ignored.
 
 The counter and STATUS[6:0] registers read an unknown value after power-up until the first snapshot, which is
 taken once both resets have been released.

@@ -379,19 +379,22 @@ controls behaviour is reset. Wide data registers without reset are qualified by 
 ``rst_core_n`` is asynchronous to the block and resets the clk_core, clk_half and clk_quarter domains together.
 
 1. The pin is synchronized by two stages in clk_core.
-2. In the first two cycles of the synchronized reset the divider is cleared. The divider then runs for the rest
-   of the reset, so the divided domains see their synchronous resets on live clocks.
-3. The domain resets ``rst_core``, ``rst_half`` and ``rst_quarter`` stay asserted while the synchronized reset is
-   asserted and for eight more clk_quarter cycles, counted from the end of the synchronized reset, which always
-   follows the divider restart. They are released together, on a clk_core edge where clk_half and clk_quarter
-   rise.
+2. The divider is held clear for as long as the synchronized reset is asserted, so clk_half and clk_quarter stop
+   low and the divided domains keep their state. No shorter clear window can be decoded from an unknown power-up
+   state, and holding the clear for the whole reset makes the divider leave every reset from the same state. It
+   restarts on the first clk_core edge after the synchronized reset ends, where clk_half and clk_quarter rise.
+3. ``rst_core`` is asserted while the synchronized reset is asserted. ``rst_half`` and ``rst_quarter`` are
+   registered on their own clocks and are asserted at the restart. All three stay asserted for eight
+   clk_quarter cycles counted from the restart, so the divided domains see their synchronous resets on live
+   clocks. They are released together, on a clk_core edge where clk_half and clk_quarter rise.
 4. The first fe_valid sample after the release is sample 0 of frame 0, and a full shadow reload follows.
 
-Let F be the first clk_core edge that samples ``rst_core_n`` low and L the number of edges that sample it low.
-The domain resets are released at clk_core edge E = F + 36 + 4 ceil((L - 2) / 4), and the first sample taken is
-the one that ``fe_valid`` presents at edge E + 1. Counted from the first edge that samples ``rst_core_n`` high,
-that sample is taken 37 + 4 ceil((L - 2) / 4) - L edges later, which is 37 for L = 8 and 36, 35, 38 and 37 for
-L = 9 to 12. Every bench run checks these figures.
+Let F be the first clk_core edge that samples ``rst_core_n`` low and L the number of edges that sample it low, so
+edge F + L is the first that samples it high. Edges F + 2 to F + L + 1 see the synchronized reset, and the
+divider restarts at edge F + L + 2. Eight clk_quarter cycles later the domain resets are released at clk_core
+edge E = F + L + 34, and the first sample taken is the one that ``fe_valid`` presents at edge E + 1. Counted from
+the first edge that samples ``rst_core_n`` high, that sample is taken D = 35 edges later for every reset length.
+Every bench run checks these figures.
 
 ``hresetn`` follows AHB-Lite, which releases it synchronously to hclk. It is used directly as the synchronous
 reset of the hclk domain and is timed as an AHB input. No synchronizer is placed on it, so the master's first
@@ -405,18 +408,18 @@ Each reset must be held for the length below. The reasons refer to the handshake
 ============== ================================ ===================================================================
 Reset          Minimum                          Reason it is long enough
 ============== ================================ ===================================================================
-``rst_core_n`` 8 clk_core cycles low            Two synchronizer stages, one cycle of sampling uncertainty and the
-                                                two divider-clear cycles need five. The domain resets are then
-                                                asserted from edge F + 3 to edge E (section 5.1), at least 41
-                                                clk_core cycles, and the divider runs for the last 40 of them, which
-                                                are 20 clk_half and 10 clk_quarter edges. One edge clears every
-                                                control register, and registers without reset are qualified by
-                                                reset valid bits, so every pipeline is cleared. The 41 ns also
-                                                exceed one round trip (20 ns), so a request or acknowledge that
-                                                either side launched before the assertion has arrived, and has
-                                                been discarded, before the release. They also exceed the three
-                                                hclk cycles (15 ns) in which the hclk side sees the core reset
-                                                through its synchronizer and holds back the reload.
+``rst_core_n`` 8 clk_core cycles low            Two synchronizer stages and one cycle of sampling uncertainty need
+                                                three. ``rst_core`` is then asserted from edge F + 3 to edge E
+                                                (section 5.1), at least 39 clk_core cycles, and the divider runs
+                                                for the last 32 of them, which are 16 clk_half and 8 clk_quarter
+                                                edges. One edge clears every control register, and registers
+                                                without reset are qualified by reset valid bits, so every pipeline
+                                                is cleared. The 39 ns also exceed one round trip (20 ns), so a
+                                                request or acknowledge that either side launched before the
+                                                assertion has arrived, and has been discarded, before the
+                                                release. They also exceed the three hclk cycles (15 ns) in which
+                                                the hclk side sees the core reset through its synchronizer and
+                                                holds back the reload.
 ``hresetn``    4 hclk cycles low                One hclk edge clears the AHB slave and the register file. Four
                                                 cycles (20 ns) equal one round trip, so an acknowledge that the
                                                 core launched before the assertion reaches hclk inside the reset

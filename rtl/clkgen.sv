@@ -27,7 +27,6 @@ module clkgen (
   logic       hclk_muxed;
   logic       reset_n_sync;
   logic       reset_sync;
-  logic [1:0] clear_count;
   logic       divider_clear;
   logic       half;
   logic       quarter;
@@ -67,15 +66,9 @@ module clkgen (
 
   assign reset_sync = !reset_n_sync;
 
-  // first two cycles of the synchronized reset
-  always_ff @(posedge clk_core_tree) begin
-    if (!reset_sync)
-      clear_count <= 2'd0;
-    else if (!clear_count[1])
-      clear_count <= clear_count + 2'd1;
-  end
-
-  assign divider_clear = reset_sync && !clear_count[1];
+  // The divider is held clear for the whole synchronized reset, because no
+  // shorter window can be decoded from an unknown power-up state.
+  assign divider_clear = reset_sync;
 
   // --------------------------------------------------------------------------
   // Divider
@@ -143,8 +136,8 @@ module clkgen (
   // --------------------------------------------------------------------------
 
   // The stretch counts clk_quarter cycles from the end of the synchronized
-  // reset, which is always after the divider restart, so the divided domains
-  // see at least eight live edges of reset even from an unknown start state.
+  // reset, where the divider restarts, so the divided domains see eight live
+  // edges of reset even from an unknown start state.
   always_ff @(posedge clk_core_tree) begin
     if (reset_sync)
       hold_count <= 4'd0;
