@@ -72,17 +72,20 @@ CHECK_CLOCK_TREE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl
                    CHECK_SDC=$(CURDIR)/constraints/func.sdc CORNERS=
 
 check-clock-tree:
+	@status=0; \
 	$(CHECK_CLOCK_TREE) CORNER=WC CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_LABEL="$(CLOCK_STAGE) SS" \
-	    RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_STAGE)_ss CHECK_EDIT=
+	    RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_STAGE)_ss CHECK_EDIT= || status=1; \
 	$(CHECK_CLOCK_TREE) CORNER=BC CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_LABEL="$(CLOCK_STAGE) FF" \
-	    RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_STAGE)_ff CHECK_EDIT=
+	    RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_STAGE)_ff CHECK_EDIT= || status=1; \
+	exit $$status
 
-# The bad case moves one SRAM clock pin to the tree's root and must be reported.
+# The bad case moves one SRAM clock pin to the tree's root, ahead of every
+# flop, and must be reported as a window miss at FF.
 check-clock-tree-cases:
-	$(CHECK_CLOCK_TREE) CORNER=WC CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_LABEL="bad case" \
+	-$(CHECK_CLOCK_TREE) CORNER=BC CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_LABEL="bad case" \
 	    RUN_LOG_NAME_STEM=clock_tree_bad CHECK_EDIT=$(CURDIR)/tests/cases/clock_tree/early_sram.tcl \
-	    2>&1 | grep -E 'FAIL' ; \
-	grep -q 'CLOCK TREE CHECK FAILED' $(FLOW_LOGS)/clock_tree_bad.log || \
+	    2>&1 | grep -E 'FAIL'
+	grep -q 'FAIL bad case: window' $(FLOW_LOGS)/clock_tree_bad.log || \
 	    { echo "tests/cases/clock_tree/early_sram.tcl: not reported"; exit 1; }
 
 # Core outline from the synthesized netlist; rerun after an RTL change and
@@ -154,12 +157,20 @@ ci: cases-current bench-lint
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every result from a clean checkout: the whole flow to GDS, then the sign-off
-# command on all of it. The clock-tree, routing and ECO stages are still the
-# stock ones, so this target does not yet pass.
+# Every result from a clean checkout: the whole flow to GDS, the sign-off
+# command on all of it, and the project's own checks with their bad cases.
+# Each step runs even if an earlier check failed; the target fails at the end.
+OWN_TARGETS = check-floorplan check-floorplan-cases check-utilization check-vt-share \
+              check-engine-depth check-own-cases check-clock-tree check-clock-tree-cases \
+              check-netlist-reset check-netlist-latency check-scan-shift check-netlist-cases
+
 signoff: cases-current
 	$(ORFS) finish
-	signoff run signoff/auriga_ubd.toml
+	@status=0; \
+	signoff run signoff/auriga_ubd.toml -D run=$(RUN) -j $(NUM_CORES) || status=1; \
+	$(MAKE) check-clock-tree CLOCK_DATABASE=$(FLOW_RESULTS)/4_cts.odb CLOCK_STAGE=cts || status=1; \
+	for target in $(OWN_TARGETS); do $(MAKE) $$target || status=1; done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -201,28 +201,97 @@ set ::balance_roots [dict create clk_core [[dict get $tree_roots clk_core] getNa
 set ::balance_count 0
 set ::delay_cell BUFx2_ASAP7_75t_R
 
-# one buffer each, to learn a stage's delay, then the rest in one step
-set means [slow_means]
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-set behind {}
-dict for {clock_name mean} $means {
-  if {$mean < $latest - 10} {
-    delay_root $clock_name 1
-    lappend behind $clock_name
-  }
-}
-if {[llength $behind]} {
-  estimate_parasitics -placement
-  set stepped [slow_means]
-  set latest [tcl::mathfunc::max {*}[dict values $stepped]]
-  foreach clock_name $behind {
-    set stage [expr {max(5.0, [dict get $stepped $clock_name] - [dict get $means $clock_name])}]
-    set count [expr {int(round(($latest - [dict get $stepped $clock_name]) / $stage))}]
-    utl::info FLW 934 [format "%s: %.1f ps a stage, %d more" $clock_name $stage $count]
+# one buffer each to learn a stage's delay, then the rest, then a correction
+set start [slow_means]
+set means $start
+set added {clk_core 0 clk_half 0 clk_quarter 0}
+for {set round 0} {$round < 4} {incr round} {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set changed 0
+  dict for {clock_name mean} $means {
+    if {$mean >= $latest - 10} { continue }
+    if {[dict get $added $clock_name] == 0} {
+      set count 1
+    } else {
+      set stage [expr {max(5.0, ($mean - [dict get $start $clock_name]) / [dict get $added $clock_name])}]
+      set count [expr {max(1, int(round(($latest - $mean) / $stage)))}]
+      utl::info FLW 934 [format "%s: %.1f ps a stage, %d more" $clock_name $stage $count]
+    }
     delay_root $clock_name $count
+    dict incr added $clock_name $count
+    incr changed
+  }
+  if {!$changed} { break }
+  estimate_parasitics -placement
+  set means [slow_means]
+}
+
+# ----------------------------------------------------------------------------
+# Divider outputs into clk_core registers
+# ----------------------------------------------------------------------------
+
+# The divider flops are clocked a whole tree ahead of the clk_core flops
+# that read them (core_phase, and their neighbours on a scan chain), so
+# those inputs take delay chains sized from their own hold slack at the
+# fast corner, where the stages are shortest.
+set divider_loads {}
+foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max 0] {
+  set start_pin [get_property $path startpoint]
+  if {[regexp {^u_clkgen\.(half|quarter)\$} [get_full_name [$start_pin instance]]]} {
+    lappend divider_loads [get_property $path endpoint]
+  }
+}
+set divider_loads [lsort -unique $divider_loads]
+
+proc hold_slack {pin} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# The divider nets are dont_touch for the resizer, so the chain is built
+# in the database directly.
+proc delay_input {pin count} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::delay_cell]
+  set iterm  [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name   clkbuf_hold_[incr ::balance_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    set source [$iterm getNet]
+    set frozen [$source isDoNotTouch]
+    $source setDoNotTouch 0
+    [$buffer findITerm A] connect $source
+    $iterm disconnect
+    $source setDoNotTouch $frozen
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+if {[llength $divider_loads]} {
+  set before {}
+  foreach pin $divider_loads {
+    dict set before $pin [hold_slack $pin]
+    delay_input $pin 1
+  }
+  estimate_parasitics -placement
+  foreach pin $divider_loads {
+    set slack [hold_slack $pin]
+    set stage [expr {max(3.0, $slack - [dict get $before $pin])}]
+    set count [expr {max(0, int(ceil((20.0 - $slack) / $stage)))}]
+    utl::info FLW 935 [format "%s: hold %.1f ps, %.1f ps a stage, %d more" [get_full_name $pin] $slack $stage $count]
+    delay_input $pin $count
   }
   estimate_parasitics -placement
 }
+
 report_domains "balanced"
 
 # ----------------------------------------------------------------------------

@@ -51,6 +51,9 @@ if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   utl::info FLW 960 "$label: parasitics extracted from the routed wires"
 } else {
+  # the flow's wire model, with clock wires on M5 as the tree was built
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   utl::info FLW 960 "$label: parasitics estimated from placement"
 }
@@ -151,21 +154,20 @@ if {$late - $early > $hclk_skew_limit} {
 
 # Registers that capture a west or east input or launch an east output
 set port_clock_pins {}
-foreach pin [all_fanout -from [get_ports {fe_i[*] fe_q[*] fe_valid rpt_ready}] -endpoints_only -flat] {
-  set inst [$pin instance]
-  foreach clock_pin [get_pins -of_objects $inst -filter "direction == input"] {
-    if {[get_property $clock_pin is_clock]} { lappend port_clock_pins [get_full_name $clock_pin] }
-  }
+foreach path [find_timing_paths -from [get_ports {fe_i[*] fe_q[*] fe_valid rpt_ready}] \
+                  -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set clock_pin [[[get_property $path endpoint] instance] find_pin CLK]
+  if {$clock_pin ne "NULL" && $clock_pin ne ""} { lappend port_clock_pins $clock_pin }
 }
-foreach pin [all_fanin -to [get_ports {bp_power[*] bp_bin[*] bp_occupied bp_valid rpt_data[*] rpt_valid}] \
-                 -startpoints_only -flat] {
-  if {[get_property $pin is_clock]} { lappend port_clock_pins [get_full_name $pin] }
+foreach path [find_timing_paths -to [get_ports {bp_power[*] bp_bin[*] bp_occupied bp_valid rpt_data[*] rpt_valid}] \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+  set startpoint [get_property $path startpoint]
+  if {[get_property $startpoint lib_pin_name] eq "CLK"} { lappend port_clock_pins $startpoint }
 }
-set port_clock_pins [lsort -unique $port_clock_pins]
 set arrivals {}
-foreach name $port_clock_pins {
-  set time [late_arrival [get_pins $name] clk_core]
-  if {$time ne ""} { dict set arrivals $name $time }
+foreach pin [lsort -unique $port_clock_pins] {
+  set time [late_arrival $pin clk_core]
+  if {$time ne ""} { dict set arrivals [get_full_name $pin] $time }
 }
 if {[dict size $arrivals] < 10} {
   fail "only [dict size $arrivals] clk_core port registers found"

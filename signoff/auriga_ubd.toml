@@ -7,10 +7,14 @@ include = "signoff/auriga_ubd.limits.toml"
 design  = "design.json"
 patience = 4
 
+# the flow run under build/flow that sign-off reads
+[vars]
+run = "base"
+
 [files]
-synth = "build/flow/base/results/asap7/auriga_ubd/base/1_2_yosys.v"
-odb   = "build/flow/base/results/asap7/auriga_ubd/base/6_final.odb"
-gds   = "build/flow/base/results/asap7/auriga_ubd/base/6_final.gds"
+synth = "build/flow/$run/results/asap7/auriga_ubd/base/1_2_yosys.v"
+odb   = "build/flow/$run/results/asap7/auriga_ubd/base/6_final.odb"
+gds   = "build/flow/$run/results/asap7/auriga_ubd/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
