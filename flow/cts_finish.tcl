@@ -125,6 +125,13 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# Under case analysis the resizer took scan_en for a constant and left it
+# driving every scan flop (22,612 pins) from its port buffer. Free of it,
+# the net is buffered to the library's load limits.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Domain balance
 # ----------------------------------------------------------------------------
