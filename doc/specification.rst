@@ -659,6 +659,14 @@ Insertion delay, clk_half and clk_quarter, divider included                  420
 clk_core port registers, west and east, from their mean arrival              25
 ============================================================================ ==========
 
+The trees are built by the tool's H-tree from SLVT BUFx12f and BUFx16f cells, one tree for each clock. The clock
+multiplexers use two-strength SLVT cells, and the divider flops, the divided clocks' multiplexers and their BUFx16f
+buffers sit together at the core multiplexer. The divider flops are clocked behind the core buffer, ahead of the
+clk_core tree, so the clk_core registers that read them (``core_phase`` and their scan neighbours) take delay
+chains for hold. The SRAM clock pins are left off the trees and each is driven afterwards by a copy of the
+nearest leaf buffer of its domain, placed at the pin. The roots of the earlier domains are then delayed by buffer
+chains until the three mean arrivals agree at SS.
+
 The window bounds the skew within each domain and the arrival difference of every register pair between the
 three clocks. It also bounds hold repair at FF, where the divided trees run late, to 80 ps plus the 8 ps hold
 uncertainty on a crossing path. The west and east port registers are about 283 um apart, and the 25 ps target

@@ -98,5 +98,11 @@ export SKIP_REPORT_METRICS = 1
 # Routing
 # ----------------------------------------------------------------------------
 
+# With both corners in one session the divided clocks read about 140 ps late
+# at FF, so repair at global route chases hold misses on clk_core crossings
+# that a one-corner analysis does not show (1,874 endpoints, about 8 buffers
+# a minute). Timing is judged by sign-off one corner at a time instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
