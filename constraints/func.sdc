@@ -124,7 +124,12 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # bound of one scan_clk period, so that the chain ends are timed but never
 # held to the functional clocks; the zero delays only make them path ends.
 set_input_delay  0 -clock clk_core [get_ports {scan_in[*]}]
-set_output_delay 0 -clock clk_core [get_ports {scan_out[*]}]
+set_output_delay 0 -clock clk_core [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                                               scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+                                               scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+
+# Chain 11 holds the hclk flops, so its end is timed against hclk.
+set_output_delay 0 -clock hclk [get_ports {scan_out[11]}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 10000 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -50,6 +50,31 @@ where the stage reached reports them.
      - not read
      - not run
      - 21,228 with scan flops
+   * - 04 placement and trees, LANES 2
+     - dd98eb6
+     - clock trees
+     - met (+30.7 placed, +4.7 after the tree)
+     - met
+     - 0
+     - -173.6 in the flow, both corners loaded
+     - not run
+     - not run
+     - 20,919 placed, without taps
+   * - 05 first full pass
+     - dd98eb6
+     - GDS and sign-off
+     - -64 (sign-off, extracted)
+     - met
+     - -171 setup
+     - -70 func FF, -380 shift SS
+     - 0 (global route)
+     - 2 (detailed route)
+     - 28,783 with macros
+
+Runs 04 and 05 give the clk_core figures of the placement check, the flow
+after the tree and sign-off on the routed GDS respectively, and the hold
+figures of those stages; run 05's sign-off timing is extracted, one corner at
+a time.
 
 Run 03 took the RTL with the channel monitor, detector and engine pipelined
 (commit e2d8077, before the DDC and lane stages were split) through the same

@@ -47,8 +47,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+  # extraction annotates the timer only through a SPEF
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(LOG_DIR) clock_tree_[regsub -all {\W} $label _].spef]
+  write_spef $spef
+  read_spef $spef
   utl::info FLW 960 "$label: parasitics extracted from the routed wires"
 } else {
   # the flow's wire model, with clock wires on M5 as the tree was built

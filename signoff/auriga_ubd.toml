@@ -51,6 +51,30 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched into sixteen chains after synthesis"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["hresp"]
+reason = "the slave never signals an error, so every response is OKAY (0)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rpt_data[10]"]
+reason = "bit 10 of the report word is reserved and reads 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rpt_data[9]"]
+reason = "the peak bin is a line bin of the rate table, at most 337, or 0, so bit 9 of it is never set"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "NONSEQ and SEQ start a transfer alike and IDLE and BUSY start none, so only htrans[1] is decoded"
+
+# ----------------------------------------------------------------------------
 # Functional ports in shift mode
 # ----------------------------------------------------------------------------
 
