@@ -7,7 +7,7 @@ operation, L for limits and resets, B for budgets, R for the second review), wit
 Specification and the bench run or flow run that covers it. W rows are weaknesses found while the design was
 built, and row C1 is the change of lane count that followed the first synthesis.
 
-The status comes from the runs made so far. The eleven bench runs named ``+test=...`` all pass on the RTL under
+The status comes from the runs made so far. The twelve bench runs named ``+test=...`` all pass on the RTL under
 ``signoff run --only bench``, with line coverage of 95.3%, branch coverage of 91.4%, and 86.7% of all mutants and
 75.0% of control mutants killed. Netlist runs, the clock-tree script and routing have not been run yet, and the
 floorplan check runs in CI.

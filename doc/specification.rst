@@ -582,17 +582,18 @@ Utilization is the standard-cell area of the synthesized netlist, scan flops inc
 which is the core less the macros, their halos and the blocked pin channels. The core area is therefore the cell
 area divided by 0.54, plus the macros, halos and channels. The plan estimated 8,000 um\ :sup:`2` of cells and a
 core of 212 x 125 um. The outline script applies the formula to the synthesized netlist, measuring the halos and
-channels on a trial floorplan, and the outline is fixed at RTL freeze. The synthesis of Run 02 gave the figures
-below.
+channels on a trial floorplan, and the outline is fixed at RTL freeze. The outline was computed from a synthesis
+with 154,949 cells (``flow/outline.mk``) and kept at freeze, where the netlist has 157,519 cells and starts at
+55.1% of the placeable area, inside the 54 +- 3% band.
 
 =============================================================== ======================
 Item                                                            Area (um\ :sup:`2`)
 =============================================================== ======================
-Standard cells, 146,964 with 20,180 scan flops                  20,014.8
-Placeable area at 54%                                           37,064.4
+Standard cells, 154,949 with 21,585 scan flops                  21,228.4
+Placeable area at 54%                                           39,311.9
 Five 256x64 macros at 702.24 and two 256x128 at 1,404.48        6,320.2
-Halos and pin channels                                          3,636.8
-Core, 282.744 x 166.320 um (1.70:1)                             47,026.0
+Halos and pin channels                                          3,633.6
+Core, 289.386 x 170.640 um (1.70:1)                             49,380.8
 =============================================================== ======================
 
 9.2 Placement
@@ -600,7 +601,7 @@ Core, 282.744 x 166.320 um (1.70:1)                             47,026.0
 
 Macros are placed by a script that finds them by query, in data-flow order from west to east, flush with a core
 edge, with their pins facing the logic that drives their address. The regions are listed below for a 212 um core.
-The script stretches them with the core width, by 1.334 for the outline of section 9.1.
+The script stretches them with the core width, by 1.365 for the outline of section 9.1.
 
 =================== =========================================================================================
 Region (x, um)      Contents
@@ -703,7 +704,7 @@ The runs made so far are listed below. Flow results are entered in the run table
 ================================================ ===================================================================
 Run                                              Result
 ================================================ ===================================================================
-``signoff run --only bench``, eleven runs        All pass on the RTL, every frame latency 27
+``signoff run --only bench``, twelve runs        All pass on the RTL, every frame latency 27
 ``signoff run --only coverage``                  95.3% of lines and 91.4% of branches
 ``signoff run --only mutants``                   86.7% of all mutants and 75.0% of control mutants killed
 First synthesis (Run 01)                         162,540 cells with three lanes, 147,458 with two
