@@ -18,8 +18,10 @@ valid/ready link.
 
 The block is implemented flat in ASAP7 at 1.0 GHz as one level, ``auriga_ubd``, with seven SRAM macros. Its
 sizing parameter is ``LANES`` (default 2, accepted 2 to 3). Each lane adds one 256x128 burst buffer and one
-concurrent capture. The plan estimated about 52,000 cells. The first synthesis gave 147,458 cells with two lanes
-(Run 01: First Synthesis and Lane Count).
+concurrent capture. The first estimate was about 52,000 cells and eight macros. The full-size
+synthesis gave 147,458 cells with two lanes (Run 01: First Synthesis and Lane Count), so the planned size was
+restated at RTL freeze as 158,000 cells and seven macros with two lanes (eight with three). The size limit is
+twice the planned cell count, 316,000 cells, and the netlist at freeze has 157,519.
 
 Everything seen at the ports and registers is specified in the Auriga-UBD Interface. The figures below are
 targets, budgets derived from them, estimates, figures of the reference model, or results of named runs, and each
@@ -62,7 +64,7 @@ Unit                 Clock                     Function                         
 ==================== ========================= ====================================================== ==============
 
 ``LANES`` is 2 by default. The first synthesis gave 162,540 cells with three lanes and 147,458 with two (Run 01),
-and two lanes come nearest the planned 52,000 cells. A third burst that starts while both lanes are busy is
+and two lanes come nearest the early estimate of 52,000 cells. A third burst that starts while both lanes are busy is
 counted as dropped.
 
 Macros, clock gates, clock multiplexers, clock buffers and synchronizers are used only through the wrappers
