@@ -55,10 +55,9 @@ module ahb_regs #(
   logic             transfer;
   logic [3:0]       byte_strobe;
   logic             write_pending;
-  logic [9:0]       write_address;
+  logic [9:0]       data_address;
   logic [3:0]       write_strobe;
   logic             read_pending;
-  logic [9:0]       read_address;
   logic             stretch;
   logic             write_stall;
   logic             write_land;
@@ -127,9 +126,8 @@ module ahb_regs #(
 
   always_ff @(posedge hclk) begin
     if (!write_stall && transfer) begin
-      write_address <= haddr[11:2];
-      write_strobe  <= byte_strobe;
-      read_address  <= haddr[11:2];
+      data_address <= haddr[11:2];
+      write_strobe <= byte_strobe;
     end
   end
 
@@ -139,7 +137,7 @@ module ahb_regs #(
 
   assign write_mask    = {{8{write_strobe[3]}}, {8{write_strobe[2]}},
                           {8{write_strobe[1]}}, {8{write_strobe[0]}}};
-  assign write_channel = write_address[4:2];
+  assign write_channel = data_address[4:2];
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -155,14 +153,14 @@ module ahb_regs #(
       end
     end
     else if (write_land) begin
-      if (write_address == ADDR_CTRL && write_strobe[0])
+      if (data_address == ADDR_CTRL && write_strobe[0])
         reg_enable <= hwdata[0];
-      if (write_address == ADDR_BIN_THRESH) begin
+      if (data_address == ADDR_BIN_THRESH) begin
         reg_bin_on  <= (reg_bin_on  & ~write_mask[15:0])  | (hwdata[15:0]  & write_mask[15:0]);
         reg_bin_off <= (reg_bin_off & ~write_mask[31:16]) | (hwdata[31:16] & write_mask[31:16]);
       end
-      if (write_address[9:5] == CHANNEL_BLOCK) begin
-        case (write_address[1:0])
+      if (data_address[9:5] == CHANNEL_BLOCK) begin
+        case (data_address[1:0])
           CHANNEL_CTRL: begin
             if (write_strobe[0]) begin
               reg_ch_enable[write_channel] <= hwdata[0];
@@ -292,11 +290,11 @@ module ahb_regs #(
     lane_busy_field[LANES-1:0]  = lane_busy_value;
   end
 
-  assign read_channel = read_address[4:2];
+  assign read_channel = data_address[4:2];
 
   always_comb begin
     read_value = 32'd0;
-    case (read_address)
+    case (data_address)
       ADDR_ID:                read_value = ID_VALUE;
       ADDR_CTRL:              read_value = {31'd0, reg_enable};
       ADDR_STATUS:            read_value = {23'd0, reload_busy, 1'b0, report_level_value, 1'b0, lane_busy_field};
@@ -306,8 +304,8 @@ module ahb_regs #(
       ADDR_COUNT_REPORTS:     read_value = {16'd0, report_value};
       ADDR_COUNT_STARTS:      read_value = {16'd0, start_value};
       default: begin
-        if (read_address[9:5] == CHANNEL_BLOCK) begin
-          case (read_address[1:0])
+        if (data_address[9:5] == CHANNEL_BLOCK) begin
+          case (data_address[1:0])
             CHANNEL_CTRL:   read_value = {29'd0, reg_ch_width[read_channel], reg_ch_enable[read_channel]};
             CHANNEL_FREQ:   read_value = {8'd0, reg_ch_freq[read_channel]};
             CHANNEL_THRESH: read_value = {reg_ch_confirm[read_channel], reg_ch_thresh[read_channel]};

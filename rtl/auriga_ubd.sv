@@ -92,6 +92,7 @@ module auriga_ubd #(
 
   // allocation
   logic [LANES-1:0]             alloc_valid;
+  logic [LANES-1:0]             alloc_settled;
   logic [LANES-1:0][23:0]       alloc_freq;
   logic [LANES-1:0][1:0]        alloc_width;
   logic [LANES-1:0][2:0]        alloc_channel;
@@ -342,6 +343,7 @@ module auriga_ubd #(
     .lane_width       (alloc_width),
     .lane_start_frame (alloc_frame),
     .lane_clear       (alloc_valid),
+    .lane_settled     (alloc_settled),
     .out_valid        (ddc_valid),
     .out_i            (ddc_i),
     .out_q            (ddc_q),
@@ -357,6 +359,7 @@ module auriga_ubd #(
     .rst_core         (rst_core),
     .core_phase       (core_phase),
     .alloc_valid      (alloc_valid),
+    .alloc_settled    (alloc_settled),
     .lane_channel     (alloc_channel),
     .lane_width       (alloc_width),
     .lane_confirm     (alloc_confirm),

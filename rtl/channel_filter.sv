@@ -286,8 +286,10 @@ module channel_filter #(
       accumulator_carry[3:1] <= accumulator_carry[2:0];
     end
 
-    // add the rows in three parts: the carry out of bits 12:0, then bits
-    // 24:13, then bits 31:25 with the saturation to 16 bits
+    // Add the rows in three parts: the carry out of bits 12:0, then bits
+    // 24:13, then bits 31:25 with the saturation to 16 bits. The ring moves
+    // unconditionally, so its next two entries hold the same rows one and two
+    // cycles later and serve as the pipeline registers of the upper parts.
     logic [13:0] low_sum;
     logic        low_carry;
     logic [18:0] upper_sum;
@@ -301,22 +303,20 @@ module channel_filter #(
     logic [18:0] rounded;
     logic [15:0] result;
 
+    assign upper_sum       = accumulator_sum[1][31:13];
+    assign upper_carry_row = accumulator_carry[1][31:13];
+    assign top_sum         = accumulator_sum[2][31:25];
+    assign top_carry_row   = accumulator_carry[2][31:25];
+
     assign low_sum    = {1'b0, accumulator_sum[0][12:0]} + {1'b0, accumulator_carry[0][12:0]};
     assign middle_sum = {1'b0, upper_sum[11:0]} + {1'b0, upper_carry_row[11:0]} + 13'(low_carry);
     assign top_result = top_sum + top_carry_row + 7'(middle_carry);
     assign rounded    = {top_result, middle_result};
 
     always_ff @(posedge clk) begin
-      low_carry       <= low_sum[13];
-      upper_sum       <= accumulator_sum[0][31:13];
-      upper_carry_row <= accumulator_carry[0][31:13];
-    end
-
-    always_ff @(posedge clk) begin
+      low_carry     <= low_sum[13];
       middle_carry  <= middle_sum[12];
       middle_result <= middle_sum[11:0];
-      top_sum       <= upper_sum[18:12];
-      top_carry_row <= upper_carry_row[18:12];
     end
 
     assign filtered[c] = result;

@@ -104,7 +104,7 @@ module classifier #(
   logic [3:0]          sample_shift;
   logic [4:0]          mean_length;
   logic [16:0]         period_base;
-  logic [29:0]         step;
+  logic [16:0]         step;
   logic [24:0]         start_position;
   logic                reader_inside;
   logic                consumer_inside;
@@ -136,7 +136,7 @@ module classifier #(
 
   // reader
   logic                reader_active;
-  logic [29:0]         reader_position;
+  logic [29:8]         reader_position;
   logic [10:0]         reader_index;
   logic [7:0]          reader_first;
   logic [7:0]          reader_second;
@@ -161,7 +161,7 @@ module classifier #(
 
   // consumer
   logic                consumer_active;
-  logic [29:0]         consumer_position;
+  logic [29:8]         consumer_position;
   logic [10:0]         consumer_index;
   logic [7:0]          consumer_first;
   logic [7:0]          consumer_second;
@@ -403,14 +403,15 @@ module classifier #(
   // --------------------------------------------------------------------------
 
   // Positions are kept in 1/262144 sample: one symbol is 3125 x 2^(13 - rate)
-  // of them, exactly.
+  // of them, exactly. The step is a multiple of 256, so nothing carries out of
+  // the start's eight lowest bits and they are not kept.
   assign period_base  = 17'd3125 << (3'd5 - rate);
 
   assign start_position = period_base * timing_phase;
 
   always_ff @(posedge clk_quarter) begin
     if (state == SETUP)
-      step <= {5'd0, period_base, 8'd0};
+      step <= period_base;
   end
 
   assign reader_index    = reader_position[28:18];
@@ -569,12 +570,12 @@ module classifier #(
   // a symbol moves on once both of its words have been requested
   always_ff @(posedge clk_quarter) begin
     if (state == SETUP)
-      reader_position <= 30'(start_position);
+      reader_position <= 22'(start_position[24:8]);
     else if (reader_active && outstanding < 3'(FIFO_DEPTH)
              && (reader_index < symbol_lowest
                  || (issue && issue_word == reader_second)
                  || (!issue && reader_any && reader_second <= reader_last)))
-      reader_position <= reader_position + step;
+      reader_position <= reader_position + 22'(step);
   end
 
   always_ff @(posedge clk_quarter) begin
@@ -704,9 +705,9 @@ module classifier #(
 
   always_ff @(posedge clk_quarter) begin
     if (state == SETUP)
-      consumer_position <= 30'(start_position);
+      consumer_position <= 22'(start_position[24:8]);
     else if (consumer_active && (emit || consumer_index < symbol_lowest))
-      consumer_position <= consumer_position + step;
+      consumer_position <= consumer_position + 22'(step);
   end
 
   // --------------------------------------------------------------------------

@@ -22,6 +22,7 @@ module ddc #(
   input  logic [LANES-1:0][1:0]  lane_width,
   input  logic [LANES-1:0][23:0] lane_start_frame,
   input  logic [LANES-1:0]       lane_clear,
+  input  logic [LANES-1:0]       lane_settled,
 
   // one baseband sample per lane and frame; data shared by the lanes
   output logic [LANES-1:0]       out_valid,
@@ -111,14 +112,15 @@ module ddc #(
   logic [11:0]            ahead_high;
   logic [23:0]            ahead_frame;
   logic [LANES-1:0]       distance_carry;
-  logic [LANES-1:0][11:0] distance_ahead;
+  logic [11:0]            distance_ahead;
   logic [LANES-1:0][11:0] distance_start;
   logic [LANES-1:0]       restart_due;
 
   always_ff @(posedge clk_core) begin
-    ahead_low   <= {1'b0, sample_frame[11:0]} + {1'b0, RESTART_AHEAD[11:0]};
-    ahead_high  <= sample_frame[23:12];
-    ahead_frame <= {ahead_high + RESTART_AHEAD[23:12] + 12'(ahead_low[12]), ahead_low[11:0]};
+    ahead_low      <= {1'b0, sample_frame[11:0]} + {1'b0, RESTART_AHEAD[11:0]};
+    ahead_high     <= sample_frame[23:12];
+    ahead_frame    <= {ahead_high + RESTART_AHEAD[23:12] + 12'(ahead_low[12]), ahead_low[11:0]};
+    distance_ahead <= ahead_frame[23:12];
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_restart
@@ -127,11 +129,10 @@ module ddc #(
 
     // differences are formed as x + ~y + 1, so the carry is the inverted borrow
     assign low_difference  = {1'b0, ahead_frame[11:0]} + {1'b0, ~slot_start_frame[l][11:0]} + 13'd1;
-    assign high_difference = distance_ahead[l] + ~distance_start[l] + 12'(distance_carry[l]);
+    assign high_difference = distance_ahead + ~distance_start[l] + 12'(distance_carry[l]);
 
     always_ff @(posedge clk_core) begin
       distance_carry[l] <= low_difference[12];
-      distance_ahead[l] <= ahead_frame[23:12];
       distance_start[l] <= slot_start_frame[l][23:12];
       restart_due[l]    <= !high_difference[11];
     end
@@ -146,8 +147,6 @@ module ddc #(
   logic                   issue_restart;
   logic [23:0]            issue_freq;
   logic [LANES-1:0]       clear_pending;
-  logic [LANES-1:0]       clear_seen;
-  logic [LANES-1:0]       clear_settled;
 
   assign issue_lane  = core_phase - 2'd1;
   assign issue_valid = sample_valid && (core_phase != 2'd0) && (32'(issue_lane) < LANES);
@@ -165,20 +164,16 @@ module ddc #(
 
   // A clear waits for the first sample of its restart frame, so every slot
   // state starts on a frame boundary. It is armed three cycles after the
-  // clear, once the restart flag has seen the new start frame.
+  // clear, once the restart flag has seen the new start frame. The lane keeps
+  // the same two-cycle history of its allocation, so its copy arms the clear.
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core)
       clear_pending <= '0;
-      clear_seen    <= '0;
-      clear_settled <= '0;
-    end
     else begin
-      clear_seen    <= lane_clear;
-      clear_settled <= clear_seen;
       for (int l = 0; l < LANES; l++) begin
         if (lane_clear[l])
           clear_pending[l] <= 1'b0;
-        else if (clear_settled[l])
+        else if (lane_settled[l])
           clear_pending[l] <= 1'b1;
         else if (issue_restart && issue_lane == 2'(l))
           clear_pending[l] <= 1'b0;

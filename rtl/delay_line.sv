@@ -27,11 +27,10 @@ module delay_line (
   logic        ram_ce;
   logic        ram_we;
   logic [7:0]  ram_addr;
-  logic [63:0] ram_wdata;
+  logic [47:0] ram_wdata;
   logic [63:0] ram_rdata;
   logic        read_pending;
   logic [47:0] read_word;
-  logic        capture_valid;
   logic        capture_odd;
   logic        capture_primed;
   logic        middle_valid;
@@ -87,7 +86,7 @@ module delay_line (
   always_ff @(posedge clk_half) begin
     if (capture) begin
       ram_addr  <= write_count[8:1];
-      ram_wdata <= {16'd0, wb_i, wb_q, pair_low};
+      ram_wdata <= {wb_i, wb_q, pair_low};
       if (!write_count[0])
         pair_low <= {wb_i, wb_q};
     end
@@ -102,7 +101,7 @@ module delay_line (
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),
-    .wdata (ram_wdata),
+    .wdata ({16'd0, ram_wdata}),
     .rdata (ram_rdata)
   );
 
@@ -125,14 +124,12 @@ module delay_line (
 
   always_ff @(posedge clk_half) begin
     if (rst_half) begin
-      capture_valid <= 1'b0;
-      middle_valid  <= 1'b0;
-      late_valid    <= 1'b0;
+      middle_valid <= 1'b0;
+      late_valid   <= 1'b0;
     end
     else begin
-      capture_valid <= capture;
-      middle_valid  <= capture_valid;
-      late_valid    <= middle_valid;
+      middle_valid <= ram_ce;
+      late_valid   <= middle_valid;
     end
   end
 

@@ -99,9 +99,9 @@ module fft_engine #(
   typedef struct packed {
     logic       valid;
     logic       load_first;
-    logic       load_second;
-    logic [1:0] first_store;
-    logic [1:0] second_store;
+    logic       read_bank;
+    logic       first_half;
+    logic       second_half;
     logic       first_lane;
     logic       second_lane;
     logic       split;
@@ -165,8 +165,8 @@ module fft_engine #(
   // stores
   logic [3:0]         store_ce;
   logic [3:0]         store_we;
-  logic [7:0]         store_addr [4];
-  logic [63:0]        store_wdata [4];
+  logic [6:0]         store_addr [4];
+  logic [63:0]        store_wdata;
   logic [63:0]        store_rdata [4];
   logic [3:0]         write_mask;
   logic [6:0]         write_address;
@@ -552,9 +552,9 @@ module fft_engine #(
     if (state == PASS) begin
       issue.valid        = 1'b1;
       issue.load_first   = 1'b1;
-      issue.load_second  = 1'b1;
-      issue.first_store  = {pass_index[0], 1'b0};
-      issue.second_store = {pass_index[0], 1'b1};
+      issue.read_bank    = pass_index[0];
+      issue.first_half   = 1'b0;
+      issue.second_half  = 1'b1;
       issue.first_lane   = butterfly[0];
       issue.second_lane  = butterfly[0];
       issue.dest_bank    = !pass_index[0];
@@ -566,9 +566,9 @@ module fft_engine #(
     else if (position_valid) begin
       issue.valid        = position_half;
       issue.load_first   = !position_half;
-      issue.load_second  = position_half;
-      issue.first_store  = {1'b1, position_first[8]};
-      issue.second_store = {1'b1, position_second[8]};
+      issue.read_bank    = 1'b1;
+      issue.first_half   = position_first[8];
+      issue.second_half  = position_second[8];
       issue.first_lane   = position_first[0];
       issue.second_lane  = position_second[0];
       issue.split        = 1'b1;
@@ -628,10 +628,9 @@ module fft_engine #(
   // Only the lower 128 words of each store are used: a bank's two stores
   // together hold the 512 points, and the two halves must be readable at once.
   always_ff @(posedge clk_core) begin
-    for (int s = 0; s < 4; s++) begin
-      store_addr[s]  <= {1'b0, write_mask[s] ? write_address : issue_read_address};
-      store_wdata[s] <= write_data;
-    end
+    for (int s = 0; s < 4; s++)
+      store_addr[s] <= write_mask[s] ? write_address : issue_read_address;
+    store_wdata <= write_data;
   end
 
   for (genvar s = 0; s < 4; s++) begin : u_store
@@ -639,20 +638,21 @@ module fft_engine #(
       .clk   (clk_core),
       .ce    (store_ce[s]),
       .we    (store_we[s]),
-      .addr  (store_addr[s]),
-      .wdata (store_wdata[s]),
+      .addr  ({1'b0, store_addr[s]}),
+      .wdata (store_wdata),
       .rdata (store_rdata[s])
     );
   end
 
-  // the half of each word is chosen on capture
-  assign first_word  = store_rdata[tag_pipe[1].first_store];
-  assign second_word = store_rdata[tag_pipe[1].second_store];
+  // The half of each word is chosen on capture. Every valid item reads its
+  // second point in its own cycle, so valid also loads the second capture.
+  assign first_word  = store_rdata[{tag_pipe[1].read_bank, tag_pipe[1].first_half}];
+  assign second_word = store_rdata[{tag_pipe[1].read_bank, tag_pipe[1].second_half}];
 
   always_ff @(posedge clk_core) begin
     if (tag_pipe[1].load_first)
       capture_first <= tag_pipe[1].first_lane ? first_word[63:32] : first_word[31:0];
-    if (tag_pipe[1].load_second)
+    if (tag_pipe[1].valid)
       capture_second <= tag_pipe[1].second_lane ? second_word[63:32] : second_word[31:0];
   end
 
@@ -795,10 +795,12 @@ module fft_engine #(
     position_window  <= bin_stage_window;
     position_slot    <= bin_stage_slot;
     position_bin     <= bin_stage_bin;
-    position_twiddle <= bin_stage_bin + 10'd256;
-    position_first   <= {<<{bin_stage_bin[8:0]}};
     position_second  <= {<<{9'(10'd512 - bin_stage_bin)}};
   end
+
+  // first point and twiddle from the bin
+  assign position_first   = {<<{position_bin[8:0]}};
+  assign position_twiddle = position_bin + 10'd256;
 
   // --------------------------------------------------------------------------
   // Bin power and window score

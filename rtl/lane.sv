@@ -11,6 +11,7 @@ module lane (
 
   // allocation and frozen configuration
   input  logic         alloc_valid,
+  output logic         alloc_settled,
   input  logic [2:0]   lane_channel,
   input  logic [1:0]   lane_width,
   input  logic [15:0]  lane_confirm,
@@ -118,7 +119,7 @@ module lane (
   logic [11:0] first_high;
   logic [23:0] first_frame;
   logic        first_carry;
-  logic [11:0] first_distance_frame;
+  logic [11:0] distance_frame;
   logic [11:0] first_distance_bound;
   logic [2:0]  alloc_history;
   logic        first_settling;
@@ -127,15 +128,16 @@ module lane (
   logic [11:0] first_distance;
 
   assign first_settling     = alloc_valid || (alloc_history != 3'd0);
+  assign alloc_settled      = alloc_history[1];
   assign first_low_distance = {1'b0, received_frame[11:0]} + {1'b0, ~first_frame[11:0]} + 13'd1;
-  assign first_distance     = first_distance_frame + ~first_distance_bound + 12'(first_carry);
+  assign first_distance     = distance_frame + ~first_distance_bound + 12'(first_carry);
 
   always_ff @(posedge clk_core) begin
     first_low            <= {1'b0, window_start[11:0]} + {1'b0, ~LEAD_FRAMES[11:0]} + 13'd1;
     first_high           <= window_start[23:12];
     first_frame          <= {first_high + ~LEAD_FRAMES[23:12] + 12'(first_low[12]), first_low[11:0]};
     first_carry          <= first_low_distance[12];
-    first_distance_frame <= received_frame[23:12];
+    distance_frame       <= received_frame[23:12];
     first_distance_bound <= first_frame[23:12];
   end
 
@@ -161,7 +163,6 @@ module lane (
   logic [23:0] last_frame;
   logic        end_seen;
   logic        last_carry;
-  logic [11:0] last_distance_frame;
   logic [11:0] last_distance_bound;
   logic        last_armed;
   logic        last_reached;
@@ -169,7 +170,7 @@ module lane (
   logic [11:0] last_distance;
 
   assign last_low_distance = {1'b0, received_frame[11:0]} + {1'b0, ~last_frame[11:0]} + 13'd1;
-  assign last_distance     = last_distance_frame + ~last_distance_bound + 12'(last_carry);
+  assign last_distance     = distance_frame + ~last_distance_bound + 12'(last_carry);
 
   always_ff @(posedge clk_core) begin
     if (rst_core || alloc_valid) begin
@@ -202,7 +203,6 @@ module lane (
 
   always_ff @(posedge clk_core) begin
     last_carry          <= last_low_distance[12];
-    last_distance_frame <= received_frame[23:12];
     last_distance_bound <= last_frame[23:12];
   end
 
@@ -412,7 +412,6 @@ module lane (
   // of a word clears the others, so a short last word is padded with zeros.
   logic [3:0][31:0] assembly;
   logic             write_pending;
-  logic [7:0]       write_address;
 
   always_ff @(posedge clk_core) begin
     if (accept) begin
@@ -422,7 +421,6 @@ module lane (
         else if (length[1:0] == 2'd0)
           assembly[j] <= 32'd0;
       end
-      write_address <= length[9:2];
     end
   end
 
@@ -556,7 +554,7 @@ module lane (
         WAITING, CAPTURING, FINISHING: begin
           port_enable       <= write_pending;
           port_write_enable <= write_pending;
-          port_address      <= write_address;
+          port_address      <= square_index[9:2];
         end
         ENGINE_READ: begin
           port_enable       <= eng_rd_en;

@@ -179,6 +179,9 @@ module nco (
   assign phase_step = item_valid ? item_freq : 24'd0;
   assign low_sum    = {1'b0, phase_used[11:0]} + {1'b0, phase_step[11:0]};
 
+  // table address
+  assign phase_index = high_used[11:2];
+
   always_ff @(posedge clk) begin
     low_ring[0]     <= low_sum[11:0];
     low_ring[3:1]   <= low_ring[2:0];
@@ -187,7 +190,6 @@ module nco (
     high_step       <= phase_step[23:12];
     high_ring[1]    <= high_used + high_step + 12'(low_carry);
     high_ring[3:2]  <= high_ring[2:1];
-    phase_index     <= phase_used[23:14];
   end
 
   // --------------------------------------------------------------------------

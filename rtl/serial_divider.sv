@@ -116,19 +116,28 @@ module serial_divider #(
     if (start) begin
       shifted      <= loaded;
       shifted_high <= |(loaded >> DIVIDEND_WIDTH);
-      operand      <= REMAINDER_WIDTH'(loaded[DIVIDEND_WIDTH-1:0]);
       bits         <= '0;
     end
-    else if (busy) begin
-      if (last_phase) begin
-        shifted      <= shifted_next;
-        shifted_high <= |(shifted_next >> DIVIDEND_WIDTH);
-        operand      <= REMAINDER_WIDTH'(shifted_next[DIVIDEND_WIDTH-1:0]);
-        bits         <= {bits[QUOTIENT_WIDTH-1:0], active && !segment_sum[SEGMENT_WIDTH-1]};
-      end
-      else begin
+    else if (busy && last_phase) begin
+      shifted      <= shifted_next;
+      shifted_high <= |(shifted_next >> DIVIDEND_WIDTH);
+      bits         <= {bits[QUOTIENT_WIDTH-1:0], active && !segment_sum[SEGMENT_WIDTH-1]};
+    end
+  end
+
+  // With one segment the operand never rotates and is the low part of the
+  // shifted divisor itself, so it gets no register of its own.
+  if (SEGMENTS == 1) begin : g_whole
+    assign operand = REMAINDER_WIDTH'(shifted[DIVIDEND_WIDTH-1:0]);
+  end
+  else begin : g_segmented
+    always_ff @(posedge clk) begin
+      if (start)
+        operand <= REMAINDER_WIDTH'(loaded[DIVIDEND_WIDTH-1:0]);
+      else if (busy && last_phase)
+        operand <= REMAINDER_WIDTH'(shifted_next[DIVIDEND_WIDTH-1:0]);
+      else if (busy)
         operand <= REMAINDER_WIDTH'({operand, operand} >> SEGMENT_WIDTH);
-      end
     end
   end
 
