@@ -11,8 +11,8 @@ and observed through a 32-bit AHB-Lite slave at its north edge. This document gi
 for the default build, with LANES = 2 and eight channels. The design behind them is described in the Auriga-UBD
 Specification.
 
-Every value at the ports is specified exactly, except the timing phase of a report (section 7) and the cycle in
-which an unconfirmed lane is released (section 6.4).
+Every value at the ports is specified exactly, except the cycle in which an unconfirmed lane is released
+(section 6.4).
 
 2 Ports
 =======
@@ -223,6 +223,9 @@ queue, and waits with the lane while the queue is full.
 7 Report Link
 =============
 
+7.1 Transfer
+------------
+
 A report is transferred on a clk_core edge where ``rpt_valid`` and ``rpt_ready`` are both high. Once ``rpt_valid``
 is raised it stays high, and ``rpt_data`` stays stable, until the transfer. A core reset is the only exception.
 Each transfer adds one to COUNT_REPORTS. The report word is laid out as below.
@@ -235,27 +238,64 @@ Bits       Field                 Meaning
 [58:56]    rate                  Rate code (table below)
 [55:54]    constellation         0 undecided, 1 QPSK, 2 16-QAM, 3 64-QAM
 [53:46]    timing phase          Position of the first symbol center at or after stored sample 0, in 1/256
-                                 of a symbol
+                                 of a symbol (section 7.2)
 [45:35]    length                Stored samples, 34 to 1,024
 [34:11]    start frame           Fs, the frame of the start event
 [10]       reserved              0
 [9:0]      peak bin              Bin of the envelope peak, a line bin of the table below, or 0 with rate 7
 ========== ===================== ============================================================================
 
-The timing phase must lie within 16 (1/16 of a symbol), modulo 256, of the reference model's value. The rate
-codes are listed below. The line position of rate R is R / 15.625 MHz x 1,024 bins.
+The rate codes are listed below. The line position of rate R is R / 15.625 MHz x 1,024 bins. N is the same
+position in 1/65,536 bin, rounded to the nearest integer.
 
-====== ================== =============== ============ ==========================
-Code   Rate (Msym/s)      Line (bins)     Line bins    Allowed for widths (MHz)
-====== ================== =============== ============ ==========================
-0      0.16               10.49           9 to 12      1.6, 3.2, 6.4
-1      0.32               20.97           19 to 22     1.6, 3.2, 6.4
-2      0.64               41.94           40 to 43     1.6, 3.2, 6.4
-3      1.28               83.89           82 to 85     1.6, 3.2, 6.4
-4      2.56               167.77          166 to 169   3.2, 6.4
-5      5.12               335.54          334 to 337   6.4
+====== ================== =============== ============ ========================== ============
+Code   Rate (Msym/s)      Line (bins)     Line bins    Allowed for widths (MHz)   N
+====== ================== =============== ============ ========================== ============
+0      0.16               10.49           9 to 12      1.6, 3.2, 6.4              687,195
+1      0.32               20.97           19 to 22     1.6, 3.2, 6.4              1,374,390
+2      0.64               41.94           40 to 43     1.6, 3.2, 6.4              2,748,779
+3      1.28               83.89           82 to 85     1.6, 3.2, 6.4              5,497,558
+4      2.56               167.77          166 to 169   3.2, 6.4                   10,995,116
+5      5.12               335.54          334 to 337   6.4                        21,990,233
 7      unknown
-====== ================== =============== ============ ==========================
+====== ================== =============== ============ ========================== ============
+
+7.2 Timing Phase
+----------------
+
+The timing phase is an integer function of the peak bin p, its value X[p] = x + j y, the rate code c and the
+length L. x and y are the 18-bit two's complement parts of the bin as the engine forms it after its nine passes
+(Auriga-UBD Specification, section 2.3). A report with rate code 7 carries timing phase 0.
+
+The angle A of X[p] is found by a vectoring CORDIC on 22-bit two's complement x and y. A is 16 bits wide, in
+1/65,536 of a turn, and wraps modulo 2\ :sup:`16`. The CORDIC works in the steps below.
+
+1. x and y are shifted left by 2 bits. For x < 0 the vector is first turned by a quarter turn. It becomes
+   (y, -x) with A = 16,384 when y >= 0, and (-y, x) with A = 49,152 when y < 0. For x >= 0 it is kept, with
+   A = 0.
+2. Sixteen iterations follow, for i = 0 to 15. x >> i and y >> i are arithmetic shifts, which round toward
+   minus infinity. For y >= 0 an iteration replaces x with x + (y >> i), y with y - (x >> i) and A with
+   A + a\ :sub:`i`. For y < 0 it replaces x with x - (y >> i), y with y + (x >> i) and A with A - a\ :sub:`i`.
+   Every replacement is computed from the values before the iteration.
+3. A after the sixteenth iteration is the result. The 22 bits hold x and y for every 18-bit input, so they
+   never wrap.
+
+The angles a\ :sub:`i` are atan(2\ :sup:`-i`) in 1/65,536 of a turn, rounded to the nearest integer, as listed
+below.
+
+================ ====== ====== ====== ====== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+i                0      1      2      3      4    5    6    7    8    9    10   11   12   13   14   15
+a\ :sub:`i`      8192   4836   2555   1297   651  326  163  81   41   20   10   5    3    1    1    0
+================ ====== ====== ====== ====== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+The line's offset from the peak bin, d = N\ :sub:`c` - 65,536 p, is signed and in 1/65,536 bin. It biases A in
+proportion to P = d (L - 1), and the window's response changes sign where 2\ :sup:`26` <= \|P\| + \|d\| <
+2\ :sup:`27`. The timing phase is
+
+   t = ((floor(P / 8) - 256 A + F + 32,768) >> 16) mod 256
+
+where F is 2\ :sup:`23`, a half turn, in that range of \|P\| + \|d\|, and 0 outside it. The right shift
+rounds toward minus infinity.
 
 8 Registers
 ===========

@@ -16,6 +16,7 @@ MEAN_LIMIT     = (1 << 17) - 1
 PHASE_BITS     = 16
 CORDIC_STEPS   = 16
 CORDIC_GUARD   = 2
+CORDIC_WIDTH   = 22
 
 SCORE_BITS     = 16
 
@@ -79,12 +80,8 @@ def twiddle(index):
     return angle_cos, -angle_sin
 
 
-def atan_table():
-    return [int(np.floor(np.arctan(2.0 ** -i) / (2.0 * np.pi) * (1 << PHASE_BITS) + 0.5))
-            for i in range(CORDIC_STEPS)]
-
-
-CORDIC_ANGLES = atan_table()
+# atan(2^-i) in 1/65536 of a turn, rounded to nearest, as the RTL's table
+CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0)
 
 
 # ----------------------------------------------------------------------------
@@ -193,6 +190,8 @@ def cordic_phase(x_real, x_imag):
             x, y, angle = y, -x, 1 << (PHASE_BITS - 2)
         else:
             x, y, angle = -y, x, -(1 << (PHASE_BITS - 2))
+
+    # arithmetic shifts round toward minus infinity, as x >>> step does
     for step in range(CORDIC_STEPS):
         x_shift = x >> step
         y_shift = y >> step
@@ -200,6 +199,8 @@ def cordic_phase(x_real, x_imag):
             x, y, angle = x + y_shift, y - x_shift, angle + CORDIC_ANGLES[step]
         else:
             x, y, angle = x - y_shift, y + x_shift, angle - CORDIC_ANGLES[step]
+        x = int(wrap(x, CORDIC_WIDTH))
+        y = int(wrap(y, CORDIC_WIDTH))
     return angle & ((1 << PHASE_BITS) - 1)
 
 

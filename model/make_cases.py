@@ -37,7 +37,7 @@ MONITOR_ON      = 0x0200
 CONFIRM         = 0x0040
 CONFIRM_HIGH    = 0xFFFF
 TAIL_FRAMES     = 140
-PHASE_TOLERANCE = 16
+TRUTH_PHASE     = 16
 POLL_FRAMES     = 16
 
 WIDTH_CODES = {1.6: 0, 3.2: 1, 6.4: 2}
@@ -442,9 +442,12 @@ def check_rows(outcome):
         if row["planned"] == "report" and report["constellation"] != row["const"]:
             outcome.findings.append("%s: constellation %d, truth %d (metric %d)"
                                     % (tag, report["constellation"], row["const"], report["metric"]))
+
+        # The estimate is held to the phase that the stimulus was built with,
+        # which noise moves by a few 1/256 of a symbol.
         distance = (report["timing_phase"] - row["phase"]) % 256
         distance = min(distance, 256 - distance)
-        if distance > PHASE_TOLERANCE:
+        if distance > TRUTH_PHASE:
             outcome.findings.append("%s: timing phase %d, truth %d" % (tag, report["timing_phase"], row["phase"]))
 
 
