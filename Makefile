@@ -167,7 +167,7 @@ OWN_TARGETS = check-floorplan check-floorplan-cases check-utilization check-vt-s
 signoff: cases-current
 	$(ORFS) finish
 	@status=0; \
-	signoff run signoff/auriga_ubd.toml -D run=$(RUN) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/auriga_ubd.toml -D run=$(RUN) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) check-clock-tree CLOCK_DATABASE=$(FLOW_RESULTS)/4_cts.odb CLOCK_STAGE=cts || status=1; \
 	for target in $(OWN_TARGETS); do $(MAKE) $$target || status=1; done; \
 	exit $$status

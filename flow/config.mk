@@ -38,7 +38,12 @@ export ASAP7_USE_VT    = RVT LVT SLVT
 # ----------------------------------------------------------------------------
 
 export SYNTH_HDL_FRONTEND     = slang
-export SYNTH_ARGS             = -noabc
+
+# Inferred arrays are mapped to registers before Yosys reshapes them, ROM
+# output registers stay registers and state machines keep their encoding,
+# so that every register keeps its RTL name for the RTL-to-netlist match.
+export SYNTH_ARGS             = -noabc -nordff -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_memory.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # The stock full-adder map gives slow ripple chains at 1 GHz.
@@ -74,12 +79,15 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_connect.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# SLVT buffers on M5 wire estimates; the SRAM clock pins are hung on the
-# register tree afterwards, and the domains balanced at their roots.
+# SLVT buffers on M5 wire estimates. Clusters of 30 sinks within 25 um keep
+# the leaf stage short; at 50 um the latest clk_core leaf came 21 ps later.
+# The SRAM clock pins are hung on the register tree afterwards, and the
+# domains balanced at their roots and, for shift mode, at the scan inputs
+# of their multiplexers.
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
-export CTS_ARGS     = -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets \
-                      -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+export CTS_ARGS     = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 25 \
+                      -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
                       -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none
 
 # Repair waits for the constraints to be read against the built tree.
@@ -98,11 +106,11 @@ export SKIP_REPORT_METRICS = 1
 # Routing
 # ----------------------------------------------------------------------------
 
-# With both corners in one session the divided clocks read about 140 ps late
-# at FF, so repair at global route chases hold misses on clk_core crossings
-# that a one-corner analysis does not show (1,874 endpoints, about 8 buffers
-# a minute). Timing is judged by sign-off one corner at a time instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route is on. With both corners in one session a divided
+# clock takes the slow latency up to its divider at the fast corner too; with
+# the divider at the clock root that part is the pin, trunk and multiplexer
+# only, so the fast corner's hold is read a few tens of ps pessimistic on
+# crossings into the divided domains instead of about 140 ps (run 04).
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

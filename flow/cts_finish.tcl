@@ -47,6 +47,7 @@ write_db $::env(RESULTS_DIR)/4_0_tree.odb
 # multiplexer, so that every synchronous clock passes the same cell kinds,
 # and the divider flops take the core clock from its output.
 set tree_roots {}
+set mux_outputs {}
 foreach {clock_name net_name buffer_name} {
   clk_core u_clkgen.clk_core_muxed u_clkgen.u_core_buffer.u_cell
   hclk     u_clkgen.hclk_muxed     u_clkgen.u_hclk_buffer.u_cell
@@ -61,22 +62,36 @@ foreach {clock_name net_name buffer_name} {
   }
   if {$buffer eq ""} { utl::error FLW 932 "$buffer_name not found on $net_name" }
   dict set tree_roots $clock_name [[$buffer findITerm Y] getNet]
+  dict set mux_outputs $clock_name [[$buffer findITerm A] getNet]
   utl::info FLW 931 "[$buffer getName] drives [[dict get $tree_roots $clock_name] getName] behind $net_name"
 }
 
+# The divider flops take the core multiplexer's output with nothing between.
 foreach entry $::divider_clock_pins {
   lassign $entry inst_name pin_name net_name
-  [[$block findInst $inst_name] findITerm $pin_name] connect [dict get $tree_roots clk_core]
-  utl::info FLW 928 "$inst_name $pin_name behind the core buffer"
+  set mux_output [dict get $mux_outputs clk_core]
+  [[$block findInst $inst_name] findITerm $pin_name] connect $mux_output
+  utl::info FLW 928 "$inst_name $pin_name on [$mux_output getName], ahead of the core buffer"
 }
+
+# The clock port drives one strong buffer at the pin, which drives the
+# trunk to the root. Driven from the port alone, the trunk cost 74 ps at SS.
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron + 1.0}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]
+insert_buffer -net [get_nets clk_core] -buffer_cell BUFx16f_ASAP7_75t_SL \
+    -buffer_name clkbuf_clk_core_pin -net_name clk_core_trunk -location [list $pin_x $pin_y]
+utl::info FLW 937 [format "clk_core pin buffer at %.1f %.1f um" $pin_x $pin_y]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
 # Each SRAM takes its clock from a copy of the leaf buffer of its own domain
-# that lies nearest, placed beside the SRAM's clock pin and fed from that
-# leaf's parent net, so that it arrives with the flops around it.
+# that lies nearest, placed beside that leaf and fed from its parent net, so
+# that it arrives with the flops around it. Placed at the SRAM's pin, the
+# copy's input wire from the parent made the burst buffer's clock 90 ps
+# later than its leaf; beside the leaf, the strong copy drives that wire.
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root_name
   set inst  [$block findInst $inst_name]
@@ -104,9 +119,10 @@ foreach entry $::sram_clock_pins {
   [$copy findITerm A] connect $parent
   [$copy findITerm Y] connect $net
   $pin connect $net
-  $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $copy setLocation $leaf_x $leaf_y
   $copy setPlacementStatus PLACED
-  utl::info FLW 923 [format "%s clk from %s, a copy of %s beside the pin (leaf %.1f um away)" \
+  utl::info FLW 923 [format "%s clk from %s, a copy of %s beside it (%.1f um from the pin)" \
       $inst_name [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($micron)}]]
 }
 detailed_placement
@@ -212,7 +228,7 @@ set ::delay_cell BUFx2_ASAP7_75t_R
 set start [slow_means]
 set means $start
 set added {clk_core 0 clk_half 0 clk_quarter 0}
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set changed 0
   dict for {clock_name mean} $means {
@@ -232,6 +248,119 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set means [slow_means]
 }
+
+# ----------------------------------------------------------------------------
+# Shift-mode balance
+# ----------------------------------------------------------------------------
+
+# In shift mode scan_clk enters every tree through its multiplexer, so the
+# divided trees miss the divider stage and hclk's short tree is far ahead
+# of the rest. Each multiplexer's scan input is delayed until the four
+# domains' mean arrivals under scan_clk lie within 10 ps of the latest.
+# These buffers carry no functional clock.
+set ::shift_sinks {}
+foreach clock_name {clk_core clk_half clk_quarter hclk} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    if {![regexp {^u_clkgen\.(half|quarter)\$} [get_full_name [$pin instance]]]} { lappend pins $pin }
+  }
+  dict set ::shift_sinks $clock_name $pins
+}
+# A generated clock's source pin passes no other clock, so clk_half and
+# clk_quarter are lifted until the constraints are read again.
+delete_generated_clock [get_clocks {clk_half clk_quarter}]
+create_clock -name shift_balance -period 10000 [get_ports scan_clk]
+set_case_analysis 1 [get_ports scan_mode]
+set_propagated_clock [get_clocks shift_balance]
+
+proc shift_means {} {
+  sta::worst_slack_cmd max
+  set means {}
+  dict for {clock_name pins} $::shift_sinks {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      set vertex [lindex [$pin vertices] 0]
+      set paths [$vertex path_iterator rise max]
+      set latest ""
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ slow \S+ shift_balance \^ \(clock prop} [$path tag]]} {
+          set time [expr {[$path arrival] * 1e12}]
+          if {$latest eq "" || $time > $latest} { set latest $time }
+        }
+      }
+      $paths finish
+      if {$latest ne ""} {
+        set sum [expr {$sum + $latest}]
+        incr count
+      }
+    }
+    if {!$count} { utl::error FLW 938 "no scan_clk arrival at the $clock_name sinks" }
+    dict set means $clock_name [expr {$sum / $count}]
+  }
+  return $means
+}
+
+# the multiplexer input that carries scan_clk
+sta::worst_slack_cmd max
+set scan_inputs {}
+foreach {clock_name mux_output} [list clk_core    [dict get $mux_outputs clk_core] \
+                                      clk_half    [$block findNet u_clkgen.clk_half_muxed] \
+                                      clk_quarter [$block findNet u_clkgen.clk_quarter_muxed] \
+                                      hclk        [dict get $mux_outputs hclk]] {
+  set mux [[$mux_output getFirstOutput] getInst]
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set pin [get_pins "[$mux getName]/[[$iterm getMTerm] getName]"]
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    set carries 0
+    while {[$paths has_next]} {
+      if {[string match "* shift_balance *" [[$paths next] tag]]} { set carries 1 }
+    }
+    $paths finish
+    if {$carries} { dict set scan_inputs $clock_name $pin }
+  }
+  if {![dict exists $scan_inputs $clock_name]} { utl::error FLW 939 "no scan_clk input on [$mux getName]" }
+}
+
+set start [shift_means]
+set means $start
+set added {clk_core 0 clk_half 0 clk_quarter 0 hclk 0}
+for {set round 0} {$round < 6} {incr round} {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set changed 0
+  dict for {clock_name mean} $means {
+    if {$mean >= $latest - 10} { continue }
+    if {[dict get $added $clock_name] == 0} {
+      set count 1
+    } else {
+      set stage [expr {max(5.0, ($mean - [dict get $start $clock_name]) / [dict get $added $clock_name])}]
+      set count [expr {max(1, int(round(($latest - $mean) / $stage)))}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set pin  [dict get $scan_inputs $clock_name]
+      set name clkbuf_shift_${clock_name}_[incr ::balance_count]
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $::delay_cell \
+          -buffer_name $name -net_name ${name}_net
+    }
+    dict incr added $clock_name $count
+    incr changed
+  }
+  if {!$changed} { break }
+  estimate_parasitics -placement
+  set means [shift_means]
+}
+dict for {clock_name mean} $means {
+  utl::info FLW 944 [format "shift %-11s mean %6.1f ps at SS after %d buffers" $clock_name $mean [dict get $added $clock_name]]
+}
+
+delete_clock [get_clocks shift_balance]
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Divider outputs into clk_core registers

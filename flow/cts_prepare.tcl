@@ -26,7 +26,8 @@ if {[llength $::sram_clock_pins] != 7} {
 
 # The divider flops are no sinks of the clk_core tree: balanced with its
 # leaves they would start the divided trees a whole insertion delay late.
-# They are taken off here and clocked from the tree's root net afterwards.
+# They are taken off here and put back on the core multiplexer's output
+# after the tree, with nothing between.
 set ::divider_clock_pins {}
 foreach inst [$block getInsts] {
   if {![regexp {^u_clkgen\.(half|quarter)\$} [$inst getName]]} { continue }
@@ -40,7 +41,34 @@ if {[llength $::divider_clock_pins] != 2} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock multiplexers and matched buffers
+# Clock root
+# ----------------------------------------------------------------------------
+
+# The tree builder centres each H-tree on its sinks' bounding box. The
+# multiplexers, the divider flops and the divided clocks' buffers are
+# gathered there, at the centre of the clk_core sinks, so that the trunk
+# from the west pin ends at all three roots and the divider stage has no
+# long wire.
+set x_low 1e12
+set y_low 1e12
+set x_high 0
+set y_high 0
+foreach iterm [[$block findNet u_clkgen.clk_core_muxed] getITerms] {
+  if {![$iterm isInputSignal]} { continue }
+  lassign [[$iterm getInst] getLocation] x y
+  set x_low  [expr {min($x_low, $x)}]
+  set y_low  [expr {min($y_low, $y)}]
+  set x_high [expr {max($x_high, $x)}]
+  set y_high [expr {max($y_high, $y)}]
+}
+set root_x [expr {($x_low + $x_high) / 2}]
+set root_y [expr {($y_low + $y_high) / 2}]
+set ::clock_root [list $root_x $root_y]
+utl::info FLW 936 [format "clock root at %.1f %.1f um" \
+    [expr {$root_x / double([$block getDbUnitsPerMicron])}] [expr {$root_y / double([$block getDbUnitsPerMicron])}]]
+
+# ----------------------------------------------------------------------------
+# Clock multiplexers and divided clocks' buffers
 # ----------------------------------------------------------------------------
 
 # Synthesis maps each clock multiplexer to a one-strength AO21 and the
@@ -49,43 +77,41 @@ if {[llength $::divider_clock_pins] != 2} {
 # buffers, which placement removed, come back after the tree, because the
 # tree builder skips a net that a clock buffer already drives.
 set db [ord::get_db]
+set root_cells {}
 foreach net_name {u_clkgen.clk_core_muxed u_clkgen.clk_half_muxed u_clkgen.clk_quarter_muxed u_clkgen.hclk_muxed} {
   set mux [[[$block findNet $net_name] getFirstOutput] getInst]
   set strong [regsub {x1_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] x2_ASAP7_75t_SL]
   if {[$db findMaster $strong] eq "NULL"} { utl::error FLW 929 "no $strong for [$mux getName]" }
   $mux swapMaster [$db findMaster $strong]
   utl::info FLW 930 "[$mux getName] on $net_name now $strong"
+  if {$net_name ne "u_clkgen.hclk_muxed"} { lappend root_cells $mux }
 }
 foreach inst_name {u_clkgen.u_half_buffer.u_cell u_clkgen.u_quarter_buffer.u_cell} {
-  [$block findInst $inst_name] swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+  set buffer [$block findInst $inst_name]
+  $buffer swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+  lappend root_cells $buffer
 }
 
-# The divider stage is gathered at the core multiplexer, so that its short
-# nets carry sharp edges and only the BUFx16f outputs drive long wires. Its
-# flops take the strongest SLVT scan flop.
-set core_mux [[[$block findNet u_clkgen.clk_core_muxed] getFirstOutput] getInst]
-lassign [$core_mux getLocation] mux_x mux_y
-set divider_cells {}
+# The divider flops, with the inverters and gates on their outputs and data
+# inputs, join the multiplexers at the root.
 foreach entry $::divider_clock_pins {
   set flop [$block findInst [lindex $entry 0]]
-  $flop swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
-  lappend divider_cells $flop
-}
-foreach net_name {u_clkgen.clk_half_muxed u_clkgen.clk_quarter_muxed} {
-  set mux [[[$block findNet $net_name] getFirstOutput] getInst]
-  lappend divider_cells $mux
-  foreach iterm [$mux getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
-      lappend divider_cells [$driver getInst]
+  lappend root_cells $flop
+  foreach pin {D Q} {
+    set net [[$flop findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $flop && ![[$inst getMaster] isSequential] &&
+          [regexp {^(INV|NOR|NAND|AND|OR|XOR|XNOR|AO|OA)} [[$inst getMaster] getName]] &&
+          [llength [$inst getITerms]] < 12} {
+        lappend root_cells $inst
+      }
     }
   }
 }
-lappend divider_cells [$block findInst u_clkgen.u_half_buffer.u_cell] [$block findInst u_clkgen.u_quarter_buffer.u_cell]
-foreach cell $divider_cells {
-  $cell setLocation $mux_x $mux_y
+foreach cell [lsort -unique $root_cells] {
+  $cell setLocation $root_x $root_y
   $cell setPlacementStatus PLACED
-  utl::info FLW 933 "[$cell getName] ([[$cell getMaster] getName]) moved to the core multiplexer"
+  utl::info FLW 933 "[$cell getName] ([[$cell getMaster] getName]) placed at the clock root"
 }
 detailed_placement

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # macro_place.tcl
-# Places the eight SRAMs in data-flow order, west to east
+# Places the SRAMs in data-flow order, west to east
 # ----------------------------------------------------------------------------
 
 set block   [ord::get_db_block]
@@ -89,14 +89,20 @@ foreach inst $buffers {
 # FFT stores: 2 x 2 on the south edge, pins facing one shared channel
 # ----------------------------------------------------------------------------
 
-set west_x [expr {150.0 * $stretch}]
-set east_x [expr {$west_x + [macro_width [lindex $stores 0]] + $shared_channel}]
-set height [macro_height [lindex $stores 0]]
-put [lindex $stores 0] $origin $west_x 0.0     MY
-put [lindex $stores 1] $origin $west_x $height MY
-put [lindex $stores 2] $origin $east_x 0.0     R0
-put [lindex $stores 3] $origin $east_x $height R0
-set store_channel [list [expr {$west_x + [macro_width [lindex $stores 0]]}] 0.0 $east_x [expr {2 * $height}]]
+# The upper store stands 1.08 um clear of the lower one. Stacked flush,
+# the upper store's first read-data pin left on M4 beside the lower store's
+# top edge and broke the M4 spacing rule there (run 05). The gap is inside
+# the row halo, so no cells are placed in it.
+set west_x    [expr {150.0 * $stretch}]
+set east_x    [expr {$west_x + [macro_width [lindex $stores 0]] + $shared_channel}]
+set height    [macro_height [lindex $stores 0]]
+set stack_gap 1.08
+set upper_y   [expr {$height + $stack_gap}]
+put [lindex $stores 0] $origin $west_x 0.0      MY
+put [lindex $stores 1] $origin $west_x $upper_y MY
+put [lindex $stores 2] $origin $east_x 0.0      R0
+put [lindex $stores 3] $origin $east_x $upper_y R0
+set store_channel [list [expr {$west_x + [macro_width [lindex $stores 0]]}] 0.0 $east_x [expr {$upper_y + $height}]]
 
 # ----------------------------------------------------------------------------
 # Soft blockages over the pin channels

@@ -4,4 +4,5 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/scan_swap.tcl
+source $::env(FLOW_SCRIPTS)/divider_flops.tcl
 source $::env(FLOW_SCRIPTS)/divider_paths.tcl

@@ -21,6 +21,9 @@ foreach inst [$block getInsts] {
     continue
   }
 
+  # The divider flops are rebuilt next, with a true output for the clocks.
+  if {[regexp {^u_clkgen\.(half|quarter)\$} [$inst getName]]} { continue }
+
   # A flop clocked straight from a port sees no scan clock in shift mode,
   # so a scan twin could not shift; it stays as it is and off the chains.
   set clock [[$inst findITerm CLK] getNet]

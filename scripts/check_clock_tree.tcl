@@ -108,6 +108,67 @@ proc summary {arrivals} {
               [tcl::mathfunc::max {*}$times] [llength $times]]
 }
 
+# Latest rising arrival at a pin over every path through it, in ps
+proc any_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set time [expr {[[$paths next] arrival] * 1e12}]
+    if {$found eq "" || $time > $found} { set found $time }
+  }
+  $paths finish
+  return $found
+}
+
+# Stages from the clock port to one sink, walked back through each driver:
+# a register's clock pin, else the input that arrives last.
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc report_stages {label clock_name sink} {
+  set stages {}
+  set iterm [sta::sta_to_db_pin $sink]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { break }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        set stages [linsert $stages 0 [list [$bterm getName] port 0.0]]
+      }
+      break
+    }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    set stages [linsert $stages 0 [list [$inst getName] [$master getName] [any_arrival [sta_pin $driver]]]]
+    if {[$master isSequential]} {
+      set iterm [$inst findITerm CLK]
+      continue
+    }
+    set iterm ""
+    set latest -1e30
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+      set time [any_arrival [sta_pin $input]]
+      if {$time ne "" && $time > $latest} {
+        set latest $time
+        set iterm $input
+      }
+    }
+    if {$iterm eq ""} { break }
+  }
+  set previous 0.0
+  lappend stages [list [get_full_name $sink] sink [any_arrival $sink]]
+  foreach stage $stages {
+    lassign $stage name cell time
+    utl::info FLW 966 [format "%s %-11s stage %-44s %-24s %7.1f  +%6.1f ps" \
+        $label $clock_name $name $cell $time [expr {$time - $previous}]]
+    set previous $time
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Synchronous domains
 # ----------------------------------------------------------------------------
@@ -130,6 +191,11 @@ foreach clock_name {clk_core clk_half clk_quarter} {
   if {$late > [dict get $insertion_limit $clock_name]} {
     fail [format "%s insertion %.1f ps over %d" $clock_name $late [dict get $insertion_limit $clock_name]]
   }
+  set latest_pin ""
+  dict for {pin time} $arrivals {
+    if {$time == $late} { set latest_pin $pin }
+  }
+  report_stages $label $clock_name [get_pins $latest_pin]
   set window_early [expr {min($window_early, $early)}]
   set window_late  [expr {max($window_late, $late)}]
 }

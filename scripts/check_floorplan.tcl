@@ -126,7 +126,9 @@ foreach inst $macros {
   }
 }
 
-# Flush with a core edge, or stacked onto a macro that is, as the stores are.
+# Flush with a core edge, or stacked onto a macro that is, as the stores
+# are, with at most the stores' 1.08 um gap between them.
+set stack_gap [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
 set anchored {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -145,7 +147,8 @@ while {$grown} {
       set them [$other getBBox]
       set beside [expr {([$box xMin] == [$them xMax] || [$box xMax] == [$them xMin]) &&
                         [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]}]
-      set above  [expr {([$box yMin] == [$them yMax] || [$box yMax] == [$them yMin]) &&
+      set above  [expr {(abs([$box yMin] - [$them yMax]) <= $stack_gap ||
+                         abs([$box yMax] - [$them yMin]) <= $stack_gap) &&
                         [$box xMin] < [$them xMax] && [$them xMin] < [$box xMax]}]
       if {$beside || $above} {
         lappend anchored $inst
@@ -276,9 +279,11 @@ foreach bterm [$block getBTerms] {
     fail "chain $index from scan_in\[$index\] ends at '$ending' after $length flops"
   }
 }
+# The two divider flops drive the divided clocks and stay off the chains.
 set loose {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[regexp {^u_clkgen\.(half|quarter)\$} [$inst getName]]} { continue }
   if {[regexp {^(SDF|DFF|DLL|DHL)} $master] && ![dict exists $on_chain [$inst getName]]} {
     lappend loose [$inst getName]
   }
