@@ -353,7 +353,7 @@ for {set round 0} {$round < 6} {incr round} {
   set means [shift_means]
 }
 dict for {clock_name mean} $means {
-  utl::info FLW 944 [format "shift %-11s mean %6.1f ps at SS after %d buffers" $clock_name $mean [dict get $added $clock_name]]
+  utl::info FLW 956 [format "shift %-11s mean %6.1f ps at SS after %d buffers" $clock_name $mean [dict get $added $clock_name]]
 }
 
 delete_clock [get_clocks shift_balance]

@@ -71,9 +71,10 @@ utl::info FLW 936 [format "clock root at %.1f %.1f um" \
 # Clock multiplexers and divided clocks' buffers
 # ----------------------------------------------------------------------------
 
-# Synthesis maps each clock multiplexer to a one-strength AO21 and the
-# resizer leaves clock nets alone, so the multiplexers take the two-strength
-# SLVT cell and the divided clocks' buffers a BUFx16f. The core and hclk
+# Synthesis maps each clock multiplexer to a one-strength AO21 or OAI21 and
+# the resizer leaves clock nets alone, so the multiplexers take the
+# strongest SLVT cell of their kind and the divided clocks' buffers a
+# BUFx16f. The core and hclk
 # buffers, which placement removed, come back after the tree, because the
 # tree builder skips a net that a clock buffer already drives.
 set db [ord::get_db]
@@ -81,6 +82,9 @@ set root_cells {}
 foreach net_name {u_clkgen.clk_core_muxed u_clkgen.clk_half_muxed u_clkgen.clk_quarter_muxed u_clkgen.hclk_muxed} {
   set mux [[[$block findNet $net_name] getFirstOutput] getInst]
   set strong [regsub {x1_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] x2_ASAP7_75t_SL]
+  if {[$db findMaster $strong] eq "NULL"} {
+    set strong [regsub {_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] _ASAP7_75t_SL]
+  }
   if {[$db findMaster $strong] eq "NULL"} { utl::error FLW 929 "no $strong for [$mux getName]" }
   $mux swapMaster [$db findMaster $strong]
   utl::info FLW 930 "[$mux getName] on $net_name now $strong"
@@ -97,7 +101,8 @@ foreach inst_name {u_clkgen.u_half_buffer.u_cell u_clkgen.u_quarter_buffer.u_cel
 foreach entry $::divider_clock_pins {
   set flop [$block findInst [lindex $entry 0]]
   lappend root_cells $flop
-  foreach pin {D Q} {
+  foreach pin {D Q QN} {
+    if {[$flop findITerm $pin] eq "NULL" || [[$flop findITerm $pin] getNet] eq "NULL"} { continue }
     set net [[$flop findITerm $pin] getNet]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]

@@ -3,12 +3,15 @@
 # Divider flops rebuilt with a true output
 # ----------------------------------------------------------------------------
 
-# Synthesis maps each divider flop to a QN-only cell and an inverter, which
-# then stands between the divider and its clock multiplexer. The flop is
-# rebuilt as DFFHQx4, whose Q drives the multiplexer directly, and the
-# inverter is turned round to give the complement to the divider logic.
-# The flop keeps the value it stored, so the register is unchanged. It has
-# no scan twin and stays off the chains, since its output is no data.
+# Synthesis maps each divider flop to a QN-only cell. Where it then puts an
+# inverter between QN and the clock multiplexer, the flop is rebuilt as
+# DFFHQx4, whose Q drives the multiplexer directly, and the inverter is
+# turned round to give the complement to the divider logic; the flop keeps
+# the value it stored, so the register is unchanged. Where the multiplexer
+# is an inverting gate that reads QN, the flop only takes the strongest QN
+# cell. Either way no inverter stands in the clock path. The flops have no
+# scan twin in this use and stay off the chains, since their outputs are
+# clocks.
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 set q_flop [$db findMaster DFFHQx4_ASAP7_75t_SL]
@@ -29,7 +32,7 @@ proc reconnect {iterm net} {
 
 foreach {divided flop_name} {half u_clkgen.half$_DFF_P_ quarter u_clkgen.quarter$_DFF_P_} {
   set flop [$block findInst $flop_name]
-  if {$flop eq "NULL"} { utl::error FLW 940 "no divider flop $flop_name" }
+  if {$flop eq "NULL"} { utl::error FLW 951 "no divider flop $flop_name" }
   set complement [[$flop findITerm QN] getNet]
 
   # inverter between QN and the multiplexer
@@ -45,7 +48,16 @@ foreach {divided flop_name} {half u_clkgen.half$_DFF_P_ quarter u_clkgen.quarter
       set inverter $candidate
     }
   }
-  if {$inverter eq ""} { utl::error FLW 941 "no inverter from $flop_name to [$mux getName]" }
+  if {$inverter eq ""} {
+    set reads_complement 0
+    foreach iterm [$mux getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq $complement} { set reads_complement 1 }
+    }
+    if {!$reads_complement} { utl::error FLW 952 "[$mux getName] reads neither QN of $flop_name nor its inverse" }
+    $flop swapMaster [$db findMaster DFFHQNx3_ASAP7_75t_SL]
+    utl::info FLW 955 "$flop_name now DFFHQNx3, QN straight to [$mux getName] ([[$mux getMaster] getName])"
+    continue
+  }
   set true_net [[$inverter findITerm Y] getNet]
 
   # a scan flop leaves its chain closed behind it
@@ -54,7 +66,7 @@ foreach {divided flop_name} {half u_clkgen.half$_DFF_P_ quarter u_clkgen.quarter
     foreach load [$complement getITerms] {
       if {[[$load getMTerm] getName] eq "SI" && $load ne $scan_in} {
         reconnect $load [$scan_in getNet]
-        utl::info FLW 942 "[[$load getInst] getName] SI taken from [[$scan_in getNet] getName]"
+        utl::info FLW 953 "[[$load getInst] getName] SI taken from [[$scan_in getNet] getName]"
       }
     }
   }
@@ -81,5 +93,5 @@ foreach {divided flop_name} {half u_clkgen.half$_DFF_P_ quarter u_clkgen.quarter
   reconnect [$inverter findITerm Y] $complement
   reconnect [$flop findITerm Q] $true_net
   foreach net $frozen_nets { $net setDoNotTouch 1 }
-  utl::info FLW 943 "$flop_name rebuilt as DFFHQx4, Q on [$true_net getName] to [$mux getName]"
+  utl::info FLW 954 "$flop_name rebuilt as DFFHQx4, Q on [$true_net getName] to [$mux getName]"
 }
