@@ -217,3 +217,61 @@ check-own-cases:
 	        grep -q 'CHECK FAILED' $$log || { echo "$$edit: not reported"; exit 1; }; \
 	    done; \
 	done
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views of the final database for chip integration, written to HANDOFF and
+# never committed. Each is read back once by the tool that will use it, and
+# the target fails on a missing or empty view or a failed read.
+HANDOFF       ?= $(CURDIR)/build/handoff/$(RUN)
+HANDOFF_ODB   ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_VIEWS  = auriga_ubd.gds auriga_ubd.lef auriga_ubd_ss.lib auriga_ubd_tt.lib auriga_ubd_ff.lib \
+                 auriga_ubd.v auriga_ubd_pwr.v auriga_ubd.spef auriga_ubd_func.sdc auriga_ubd_shift.sdc \
+                 pin_table.rst
+HANDOFF_RUN    = $(ORFS) run LOG_DIR=$(HANDOFF)/logs HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(HANDOFF_ODB)
+PYTHON_EXE    ?= python3
+
+.PHONY: handoff handoff-views handoff-readback
+
+handoff:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-readback
+
+# One session for each corner's Liberty, and one for each mode's SDC.
+handoff-views:
+	@test -s $(HANDOFF_ODB) || { echo "$(HANDOFF_ODB): no final database"; exit 1; }
+	mkdir -p $(HANDOFF)/logs
+	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/auriga_ubd.gds
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views_ss \
+	    CORNER=WC CORNERS= HANDOFF_CORNER=ss HANDOFF_PHYSICAL=1 HANDOFF_SDC=$(CURDIR)/constraints/func.sdc
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views_tt \
+	    CORNER=TC CORNERS= HANDOFF_CORNER=tt HANDOFF_PHYSICAL=0 HANDOFF_SDC=$(CURDIR)/constraints/func.sdc
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views_ff \
+	    CORNER=BC CORNERS= HANDOFF_CORNER=ff HANDOFF_PHYSICAL=0 HANDOFF_SDC=$(CURDIR)/constraints/func.sdc
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_func \
+	    HANDOFF_MODE=func HANDOFF_SDC=$(CURDIR)/constraints/func.sdc
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_shift \
+	    HANDOFF_MODE=shift HANDOFF_SDC=$(CURDIR)/constraints/shift.sdc
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/pin_table.tcl RUN_LOG_NAME_STEM=pin_table \
+	    PIN_TABLE=$(HANDOFF)/pin_table.rst
+
+# Every read runs, and the target fails at the end if any failed.
+handoff-readback:
+	@status=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	    test -s $(HANDOFF)/$$view || { echo "FAIL $$view: missing or empty"; status=1; }; \
+	done; \
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_readback.tcl RUN_LOG_NAME_STEM=readback_abstract \
+	    HANDOFF_CHECK=abstract || status=1; \
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_readback.tcl RUN_LOG_NAME_STEM=readback_netlist \
+	    HANDOFF_CHECK=netlist CORNER=WC CORNERS= || status=1; \
+	DESIGN_NAME=auriga_ubd HANDOFF_DIR=$(HANDOFF) yosys -q -c scripts/handoff_supply.tcl \
+	    2>&1 | tee $(HANDOFF)/logs/readback_supply.log || status=1; \
+	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)/auriga_ubd.gds $(HANDOFF)/auriga_ubd.lef auriga_ubd \
+	    2>&1 | tee $(HANDOFF)/logs/readback_gds.log || status=1; \
+	cd $(HANDOFF) && ls -l $(HANDOFF_VIEWS) 2>&1 | tee logs/sizes.txt; \
+	[ $$status -eq 0 ] && echo "HANDOFF PASSED ($(HANDOFF))" || echo "HANDOFF FAILED ($(HANDOFF))"; \
+	exit $$status
