@@ -88,10 +88,11 @@ utl::info FLW 937 [format "clk_core pin buffer at %.1f %.1f um" $pin_x $pin_y]
 # ----------------------------------------------------------------------------
 
 # Each SRAM takes its clock from a copy of the leaf buffer of its own domain
-# that lies nearest, placed beside that leaf and fed from its parent net, so
-# that it arrives with the flops around it. Placed at the SRAM's pin, the
-# copy's input wire from the parent made the burst buffer's clock 90 ps
-# later than its leaf; beside the leaf, the strong copy drives that wire.
+# that lies nearest, fed from that leaf's parent net, so that it arrives
+# with the flops around it. The copy stands halfway between the leaf and the
+# SRAM's pin: the burst buffers lie up to 150 um from any clk_half leaf, and
+# a copy at either end left one long wire on a single stage (90 ps late at
+# the pin, 130 ps beside the leaf).
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root_name
   set inst  [$block findInst $inst_name]
@@ -101,6 +102,7 @@ foreach entry $::sram_clock_pins {
   set best_distance 1e30
   foreach net [tree_leaf_nets [$block findNet $root_name]] {
     if {$net in [dict values $tree_roots]} { continue }
+    if {[string match clkbuf_sram_* [[[$net getFirstOutput] getInst] getName]]} { continue }
     set driver [$net getFirstOutput]
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -120,9 +122,9 @@ foreach entry $::sram_clock_pins {
   [$copy findITerm Y] connect $net
   $pin connect $net
   lassign [$leaf_buffer getLocation] leaf_x leaf_y
-  $copy setLocation $leaf_x $leaf_y
+  $copy setLocation [expr {int(($leaf_x + $pin_x) / 2)}] [expr {int(($leaf_y + $pin_y) / 2)}]
   $copy setPlacementStatus PLACED
-  utl::info FLW 923 [format "%s clk from %s, a copy of %s beside it (%.1f um from the pin)" \
+  utl::info FLW 923 [format "%s clk from %s, a copy of %s halfway to the pin (leaf %.1f um away)" \
       $inst_name [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($micron)}]]
 }
 detailed_placement
