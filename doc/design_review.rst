@@ -2,15 +2,17 @@
 Auriga-UBD Design Review
 ========================
 
-The table lists every fault that the two reviews of the plan showed with a failing case (O for ordinary
-operation, L for limits and resets, B for budgets, R for the second review), with its fix in the Auriga-UBD
-Specification and the bench run or flow run that covers it. W rows are weaknesses found while the design was
-built, and row C1 is the change of lane count that followed the first synthesis.
+The table lists every fault that the reviews showed with a failing case (O for ordinary operation, L for limits
+and resets, B for budgets, R for the second review of the plan, K for the review of the clock structure that
+replaced the first one), with its fix in the Auriga-UBD Specification and the bench run or flow run that covers
+it. W rows are weaknesses found while the design was built, and row C1 is the change of lane count that followed
+the first synthesis.
 
-The status comes from the runs made so far. The twelve bench runs named ``+test=...`` all pass on the RTL under
-``signoff run --only bench``, with line coverage of 95.3%, branch coverage of 91.4%, and 86.7% of all mutants and
-75.0% of control mutants killed. Netlist runs, the clock-tree script and routing have not been run yet, and the
-floorplan check runs in CI.
+The status comes from the runs named in each row. The bench runs named ``+test=...`` all pass on the RTL under
+``signoff run --only bench``. The K rows were found by a reviewer who was given only the requirements and the
+specification's clock, reset, mode and clock tree sections, and who timed the named cells in the ASAP7 SS and FF
+libraries with assumed wire lengths. Figures that rest on the SRAM views are estimates, since the views have a
+typical corner only.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +215,66 @@ floorplan check runs in CI.
      - Run 01, and every bench run at ``LANES`` = 2 (in ``+test=neighbours`` the last of three starts finds no
        lane)
      - Done, not reviewed independently. Size open
+   * - K1
+     - The stage budget reaches 350 ps on both paths only with every H-tree level at 25 ps. A level driving a
+       75 um branch costs about 50 ps at SS, so the divided path comes to 354 ps and clk_core, padded to equal it,
+       to 360 ps before OCV (372 and 378 ps with the 5% late derate). Trial run 06 measured 463.7 ps.
+     - serious
+     - Not met. The insertion limits are listed as open with the stage table of the routed run. Balancing the
+       earliest sinks instead of the means would let clk_core land ahead of the divided clocks, but the gain is
+       bounded by clk_core's own skew (62.5 ps in run 06) and was not taken.
+     - ``make check-clock-tree`` stage table, runs 06 and 07
+     - Open
+   * - K2
+     - The explanation under the measured stage table said that clk_quarter's tree is as deep as clk_core's and
+       that the leaf stage is slow because of its cluster size. The table shows four levels against five, and a
+       BUFx16f driving 30 sinks within 25 um takes 25 to 28 ps at SS. The balance chains on clk_half and
+       clk_quarter were not described.
+     - ordinary
+     - The section now says that the latest leaves hang at the end of long branch wires from a wide branch
+       buffer, that clk_quarter has one level fewer, and that every domain earlier than the latest is delayed at
+       its root.
+     - Specification, clock tree section
+     - Done
+   * - K3
+     - The divider flops are clocked at the root, about 270 ps ahead of the clk_core sinks, so ``core_phase``,
+       which reads their next state, needs about 250 ps of hold delay at FF against the 88 ps that the window
+       bounds.
+     - ordinary
+     - The delay chains on the divider flops' readers are sized from their own hold slack at FF after the tree
+       (FLW-0935, 6 and 7 BUFx2 in run 07). The divider flops are left out of the window and skew figures,
+       because they are the divided clocks' sources. Deriving ``core_phase`` from a counter in the clk_core tree
+       would remove the chains but changes the RTL and was not done.
+     - ``signoff run`` hold at FF, run 07
+     - Chains in place
+   * - K4
+     - A clk_core register that drives a clk_half SRAM pin needs about 141 ps of added delay at FF (window, OCV,
+       50 ps SRAM hold, less clock to Q), more than the 88 ps bound.
+     - ordinary
+     - Hold is repaired at the tree and at global route with both corners. Registering each SRAM's inputs in its
+       own domain was not done.
+     - ``signoff run`` hold at FF, run 07 (estimate, SRAM view)
+     - See run 07
+   * - K5
+     - In shift mode the scan-input delay chains are sized at SS. At FF the chains scale less than the trees, so
+       hclk arrives about 26 ps early, and the SDFH D-pin hold check stays active with ``scan_en`` at 1, so
+       hclk-to-clk_core paths fail hold by about 26 ps.
+     - ordinary
+     - None yet beyond the SS balance. Sizing the chains at both corners, or padding those paths, is the fix if
+       sign-off shows the miss.
+     - ``signoff run`` shift mode at FF, run 07
+     - See run 07
+   * - K6
+     - The divided domains' resets are registered on the divided clocks, which stop during the synchronized
+       reset, so each divided domain takes one functional edge at the restart before its reset takes effect.
+     - minor
+     - None. The eight reset edges that follow clear every divided register before release. The bench checks the release figures in every run.
+     - Every bench run, ``+test=core_reset``
+     - Accepted
+   * - K7
+     - The stage budget has no clock-gate stage, and an ICGx4 adds 34 ps at SS.
+     - minor
+     - None needed. The synthesized netlist of run 07 has no clock-gate cell, so no sink passes one.
+     - Run 07 synthesized netlist
+     - Not applicable
+

@@ -646,12 +646,36 @@ The cells' share comes from the activity of the workload run. SLVT cells are at 
 10 Clock Tree
 =============
 
-clk_core enters at the west pin, next to ``clkgen``. The divider stage (flop, multiplexer and buffer) is
-estimated at 120 to 200 ps at SS, which is more than the 70 ps between the two insertion limits. An 80 ps skew in
-each domain would also allow 150 ps between a late clk_quarter register and an early clk_core register. The three
-synchronous clocks are therefore balanced as one group. Every sink of clk_core, clk_half and clk_quarter, SRAM
-clock pins included, arrives within one 80 ps window, and the clk_core path to that window has a matched stage of
-the same cell kinds as the divided paths. The targets below hold at SS and FF.
+10.1 Structure
+--------------
+
+clk_core enters at the west pin, where one SLVT BUFx16f drives the trunk to the clock root. The root lies at the
+centre of the clk_core sinks' bounding box, which is also where the tree builder centres the clk_core H-tree. The
+three synchronous clock multiplexers, the two divider flops and the divided clocks' BUFx16f buffers are placed
+together there. The divider flops are clocked from the core multiplexer's output with nothing between, and each
+drives its clock multiplexer directly, so no inverter stands in a clock path. Where synthesis maps the multiplexer
+to an inverting OAI21 that reads the flop's QN, as in run 07, the flop takes the SLVT DFFHQNx3 cell. Where it maps
+an AO21 behind an inverter, the flop is rebuilt as the SLVT DFFHQx4, whose Q drives the multiplexer. The divider
+flops stay off the scan chains, since their outputs are clocks and not data.
+
+Each clock is built as an H-tree of SLVT BUFx12f and BUFx16f cells from its buffer at the root, with leaf clusters
+of at most 30 sinks within 25 um. clk_core passes one more BUFx16f (the core buffer). After the tree, the root of
+each domain that arrives earlier than the latest is delayed by a chain of BUFx2 cells until the three mean arrivals
+agree at SS, so clk_core's chain takes the place of the divider stage on the divided paths. Each SRAM clock pin is
+driven by a copy of the nearest leaf buffer of its domain, fed from that leaf's parent and placed halfway between
+the leaf and the pin. hclk has its own multiplexer and tree near the north pin and is not balanced with the others
+in functional mode.
+
+In shift mode scan_clk enters every tree through its multiplexer's scan input, so the divided trees lack the
+divider stage and the hclk tree is far shorter than the rest. A delay chain on each multiplexer's scan input
+brings the four domains' mean arrivals under scan_clk within about 10 ps of each other at SS. These chains carry
+no functional clock.
+
+10.2 Targets
+------------
+
+The three synchronous clocks are balanced as one group. Every sink of clk_core, clk_half and clk_quarter, SRAM
+clock pins included, must arrive within one 80 ps window at SS and at FF. The targets are listed below.
 
 ============================================================================ ==========
 Figure                                                                       Target (ps)
@@ -662,18 +686,67 @@ Insertion delay, clk_half and clk_quarter, divider included                  420
 clk_core port registers, west and east, from their mean arrival              25
 ============================================================================ ==========
 
-The trees are built by the tool's H-tree from SLVT BUFx12f and BUFx16f cells, one tree for each clock. The clock
-multiplexers use two-strength SLVT cells, and the divider flops, the divided clocks' multiplexers and their BUFx16f
-buffers sit together at the core multiplexer. The divider flops are clocked behind the core buffer, ahead of the
-clk_core tree, so the clk_core registers that read them (``core_phase`` and their scan neighbours) take delay
-chains for hold. The SRAM clock pins are left off the trees and each is driven afterwards by a copy of the
-nearest leaf buffer of its domain, placed at the pin. The roots of the earlier domains are then delayed by buffer
-chains until the three mean arrivals agree at SS.
-
 The window bounds the skew within each domain and the arrival difference of every register pair between the
 three clocks. It also bounds hold repair at FF, where the divided trees run late, to 80 ps plus the 8 ps hold
 uncertainty on a crossing path. The west and east port registers are about 283 um apart, and the 25 ps target
 keeps them inside the sign-off window for port registers with margin.
+
+10.3 Stage Budget
+-----------------
+
+The budget below gives the latest sink's path stage by stage at SS, with late OCV, and at FF. The divided path
+spends 110 ps (SS) on the divider stage, so the divided trees are budgeted one H-tree level shallower
+than the clk_core tree and clk_core takes a balance chain of about the divider stage less that level. Both paths
+then reach the same 350 ps at SS, which meets the clk_core limit and leaves 70 ps below the divided clocks'
+limit, and the window is the spread of the leaf stage and the balance error.
+
+=========================================== ============ ============ ============ ============
+Stage                                       clk_core SS  Divided SS   clk_core FF  Divided FF
+=========================================== ============ ============ ============ ============
+Pin buffer                                  25           25           15           15
+Trunk to the root and core multiplexer      55           55           40           40
+Divider flop, clock to Q                                   60                        35
+Divided clock multiplexer                                  25                        15
+Core or divided clock buffer                25           25           15           15
+Balance chain                               60           0            35           0
+Tree root and H-tree levels, 25 ps each     125 (5)      100 (4)      85 (5)       70 (4)
+Branch level                                30           30           20           20
+Leaf buffer and leaf net                    30           30           20           20
+Total                                       350          350          230          230
+=========================================== ============ ============ ============ ============
+
+The measured stages of each domain's latest sink are printed by the project's clock-tree check (``make
+check-clock-tree``) and recorded with each run. On run 04's placement (run 06 record), the structure above gave
+the latest sinks below after the tree, at SS.
+
+=========================================== ============ ============ ============
+Stage                                       clk_core     clk_half     clk_quarter
+=========================================== ============ ============ ============
+Pin buffer                                  29.7         29.7         29.7
+Trunk to the root and core multiplexer      60.7         60.7         60.7
+Divider flop, clock to Q                                 69.5         68.7
+Divided clock multiplexer                                54.0         27.6
+Core or divided clock buffer                23.2         71.3         25.0
+Balance chain                               108.5        60.2         31.7
+Tree root and H-tree levels                 134.7 (5)    53.7 (2)     104.2 (4)
+Branch level                                35.7                      32.2
+Leaf buffer and leaf net                    71.1         95.8         69.8
+Total                                       463.7        494.8        449.6
+=========================================== ============ ============ ============
+
+Three stages are over their budget. The latest leaves hang at the end of long wires from a branch buffer that
+drives up to 16 leaf buffers, and that wire, not the 30 sinks within 25 um, makes the leaf stage about 70 ps
+against 30. The clk_quarter tree has only one H-tree level fewer than the clk_core tree (four against five),
+because the tree builder splits regions until each holds at most 15 leaf clusters, and 187 clusters need four
+splits against five for 540. The divider stage (flop, multiplexer and buffer, 110 ps at SS against the core
+buffer's 25) is therefore only partly absorbed by clk_core's deeper tree. The root of every domain that arrives
+earlier than the latest is delayed by a balance chain, clk_core by about 85 ps and the divided clocks by the
+rest of the difference. The clk_half buffer drives a long wire to its tree, whose sinks lie 90 um west of the
+root, and the latest clk_half sink was a burst buffer's clock pin, whose copy buffer now stands halfway between
+its leaf and the pin. With these, the insertion limits are missed by about 110 ps on clk_core and 30 to 75 ps on
+the divided clocks, and the window by 14 ps at SS. The divider flops are the divided clocks' sources and are not
+counted as clk_core sinks in these figures.The routed
+figures stand in section 12.
 
 11 Sign-off Names and Measurements
 ==================================
