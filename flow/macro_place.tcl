@@ -102,7 +102,13 @@ put [lindex $stores 0] $origin $west_x 0.0      MY
 put [lindex $stores 1] $origin $west_x $upper_y MY
 put [lindex $stores 2] $origin $east_x 0.0      R0
 put [lindex $stores 3] $origin $east_x $upper_y R0
-set store_channel [list [expr {$west_x + [macro_width [lindex $stores 0]]}] 0.0 $east_x [expr {$upper_y + $height}]]
+# place_macro rounds each origin up to the pin grid, so the channel takes
+# its top from the placed stores.
+set store_top 0.0
+foreach inst $stores {
+  set store_top [expr {max($store_top, double([[$inst getBBox] yMax]) / $micron - $core_y)}]
+}
+set store_channel [list [expr {$west_x + [macro_width [lindex $stores 0]]}] 0.0 $east_x $store_top]
 
 # ----------------------------------------------------------------------------
 # Soft blockages over the pin channels

@@ -127,8 +127,9 @@ foreach inst $macros {
 }
 
 # Flush with a core edge, or stacked onto a macro that is, as the stores
-# are, with at most the stores' 1.08 um gap between them.
-set stack_gap [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+# are, with at most the stores' 1.08 um gap between them, which place_macro
+# rounds up to the pin grid (1.104 um in run 07).
+set stack_gap [expr {round(1.2 * [$block getDbUnitsPerMicron])}]
 set anchored {}
 foreach inst $macros {
   set box [$inst getBBox]
