@@ -88,11 +88,12 @@ utl::info FLW 937 [format "clk_core pin buffer at %.1f %.1f um" $pin_x $pin_y]
 # ----------------------------------------------------------------------------
 
 # Each SRAM takes its clock from a copy of the leaf buffer of its own domain
-# that lies nearest, fed from that leaf's parent net, so that it arrives
-# with the flops around it. The copy stands halfway between the leaf and the
-# SRAM's pin: the burst buffers lie up to 150 um from any clk_half leaf, and
-# a copy at either end left one long wire on a single stage (90 ps late at
-# the pin, 130 ps beside the leaf).
+# that lies nearest, fed from that leaf's parent net and placed halfway to
+# the SRAM's pin, so that it arrives with the flops around it. The burst
+# buffers lie 120 to 150 um from any clk_half leaf, and such a copy left
+# them 80 ps after their domain's mean (run 07), so an SRAM more than 50 um
+# from every leaf gets a branch of its own from the domain's root net, one
+# copy for each 50 um on the line from the root buffer to the pin.
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root_name
   set inst  [$block findInst $inst_name]
@@ -115,18 +116,71 @@ foreach entry $::sram_clock_pins {
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
   set name   "clkbuf_sram_[regsub -all {[^A-Za-z0-9]} $inst_name _]"
-  set copy   [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-  set net    [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect $parent
-  [$copy findITerm Y] connect $net
-  $pin connect $net
-  lassign [$leaf_buffer getLocation] leaf_x leaf_y
-  $copy setLocation [expr {int(($leaf_x + $pin_x) / 2)}] [expr {int(($leaf_y + $pin_y) / 2)}]
-  $copy setPlacementStatus PLACED
-  utl::info FLW 923 [format "%s clk from %s, a copy of %s halfway to the pin (leaf %.1f um away)" \
-      $inst_name [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($micron)}]]
+  lassign [$leaf_buffer getLocation] start_x start_y
+  set source $parent
+  set stages 1
+  if {$best_distance / double($micron) > 50.0} {
+    set source [$block findNet $root_name]
+    lassign [[[$source getFirstOutput] getInst] getLocation] start_x start_y
+    set distance [expr {abs($start_x - $pin_x) + abs($start_y - $pin_y)}]
+    set stages [expr {max(1, int(ceil($distance / double($micron) / 50.0)))}]
+    utl::info FLW 957 "$inst_name clk on a branch of [$source getName], $stages stages"
+  }
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set copy [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_$stage]
+    set net  [odb::dbNet_create $block "${name}_${stage}_net"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $source
+    [$copy findITerm Y] connect $net
+    set fraction [expr {($stage - 0.5) / $stages}]
+    $copy setLocation [expr {int($start_x + $fraction * ($pin_x - $start_x))}] \
+        [expr {int($start_y + $fraction * ($pin_y - $start_y))}]
+    $copy setPlacementStatus PLACED
+    set source $net
+  }
+  $pin connect $source
+  utl::info FLW 923 [format "%s clk through %d copies of %s (leaf %.1f um away)" \
+      $inst_name $stages [$leaf_buffer getName] [expr {$best_distance / double($micron)}]]
 }
+
+# ----------------------------------------------------------------------------
+# Tree buffers far from their loads
+# ----------------------------------------------------------------------------
+
+# A few branch buffers of the tree builder stand far from the leaves they
+# drive (run 07: one at x = 146 um drove seven leaves between x = 47 and
+# 83 um, and its latest leaf came 109 ps after the branch). Each such buffer
+# is moved to the centre of its loads, so that one wire from its parent
+# replaces seven. H-tree level buffers, which drive two loads from the start
+# of their branch by design, move only when 80 um off; moving every buffer
+# 30 um off its loads' centre put the clk_core port registers 31 ps from
+# their mean.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_([1-9][0-9]*_|leaf_)} [$inst getName]]} { continue }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} { continue }
+  set centre_x [expr {int($sum_x / $count)}]
+  set centre_y [expr {int($sum_y / $count)}]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {($count > 2 && $distance > 50 * $micron) || $distance > 80 * $micron} {
+    utl::info FLW 958 [format "%s moved %.1f um to the centre of its %d loads" [$inst getName] \
+        [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($micron)}] $count]
+    $inst setLocation $centre_x $centre_y
+    incr moved
+  }
+}
+utl::info FLW 959 "$moved tree buffers moved to their loads"
 detailed_placement
 
 # ----------------------------------------------------------------------------
