@@ -11,9 +11,10 @@ integrated on its own with its own front end, recorder, report consumer, AHB-Lit
 The block runs clk_core at 1.0 GHz, generates clk_half and clk_quarter inside, and takes hclk (200 MHz) and
 scan_clk (100 MHz) as further clock inputs. Its ports and registers are specified in the Auriga-UBD Interface.
 
-Every figure in this document names the run that made it. The views and figures come from run 05 (the first full
-pass to GDS), which is not signed off, and are to be replaced by those of the release run. Its open misses are
-listed in Run 05: First Full Pass to GDS.
+Every figure in this document names the run that made it. The views and figures come from run 07, the second full
+pass to GDS and the first with the clock structure of the Auriga-UBD Specification, section 10. Run 07 is not
+signed off, and its open misses are listed in Auriga-UBD Runs. A figure that run 07 has not produced is given from
+run 05 (the first full pass) and marked as run 05's. Every figure is to be replaced by that of the release run.
 
 2 Hand-off Views
 ================
@@ -21,23 +22,23 @@ listed in Run 05: First Full Pass to GDS.
 ``make handoff RUN=<run>`` writes the views below from the final database of a flow run into
 ``build/handoff/<run>/``. Each Liberty view is written in a session with only its own corner loaded, and each is
 read back once by the tool that will use it. The target fails if a view is missing or empty or a read-back fails.
-The table lists the views and their sizes for the run 05 database.
+The table lists the views and their sizes for the run 07 database.
 
-========================== ============================================================ ===========
-File                       Contents                                                     Size (run 05)
-========================== ============================================================ ===========
-``auriga_ubd.gds``         Layout, a copy of the flow's final GDS                       203.0 MB
-``auriga_ubd.lef``         Abstract with pins, supply pins and blockages                40.1 kB
-``auriga_ubd_ss.lib``      Timing model at SS (0.63 V), functional mode                 197.2 kB
+========================== ============================================================ =============
+File                       Contents                                                     Size (run 07)
+========================== ============================================================ =============
+``auriga_ubd.gds``         Layout, a copy of the flow's final GDS                       209.0 MB
+``auriga_ubd.lef``         Abstract with pins, supply pins and blockages                40.0 kB
+``auriga_ubd_ss.lib``      Timing model at SS (0.63 V), functional mode                 197.1 kB
 ``auriga_ubd_tt.lib``      Timing model at TT (0.70 V)                                  196.7 kB
 ``auriga_ubd_ff.lib``      Timing model at FF (0.77 V)                                  196.5 kB
-``auriga_ubd.v``           Final netlist without supplies, fill, taps and decaps        20.0 MB
-``auriga_ubd_pwr.v``       Final netlist with VDD and VSS on every cell, for LVS        37.3 MB
-``auriga_ubd.spef``        Extracted parasitics, one file for every corner              245.9 MB
-``auriga_ubd_func.sdc``    Functional-mode constraints as the routed block reads them   96.1 kB
-``auriga_ubd_shift.sdc``   Scan-shift constraints as the routed block reads them        115.7 kB
+``auriga_ubd.v``           Final netlist without supplies, fill, taps and decaps        20.5 MB
+``auriga_ubd_pwr.v``       Final netlist with VDD and VSS on every cell, for LVS        37.9 MB
+``auriga_ubd.spef``        Extracted parasitics, one file for every corner              255.2 MB
+``auriga_ubd_func.sdc``    Functional-mode constraints as the routed block reads them   95.2 kB
+``auriga_ubd_shift.sdc``   Scan-shift constraints as the routed block reads them        111.0 kB
 ``pin_table.rst``          Pin positions of section 3                                   7.9 kB
-========================== ============================================================ ===========
+========================== ============================================================ =============
 
 The platform has one set of extraction rules with no corner of its own, so one SPEF serves SS, TT and FF. The
 SDC views are written after the constraints have been read against the built trees with the extracted wires, so
@@ -48,21 +49,22 @@ derate (on the run 05 database a TT model written without the SDC's derates was 
 applies to them as to any cell. The Liberty views describe the functional mode only, and scan shift is timed from
 the netlist with the shift-mode SDC.
 
-The read-back of the run 05 views gave the results below.
+The read-back of the run 07 views gave the results below.
 
 =================================== =============================================================================
-Read-back                           Result (run 05)
+Read-back                           Result (run 07)
 =================================== =============================================================================
 LEF and Liberty in OpenROAD, under  238 signal pins and the VDD and VSS pins (32 shapes each) in the LEF, each
 a top with one instance             signal pin with the same direction in all three models, setup, hold,
-                                    clock-to-output and clock-tree arcs at every corner
-Clock-to-output through the models  clk_core to ``bp_valid`` 895.1, 679.6 and 557.4 ps at SS, TT and FF, and
-                                    hclk to ``hrdata[0]`` 907.1, 640.4 and 490.6 ps
-Netlist and SPEF in OpenROAD        155,883 instances and 238 ports, all nets annotated except 92 drivers that
+                                    clock-to-output and clock-tree arcs at every corner, and one combinational
+                                    arc (``hresetn`` to ``hreadyout``)
+Clock-to-output through the models  clk_core to ``bp_valid`` 770.6, 593.0 and 495.1 ps at SS, TT and FF, and
+                                    hclk to ``hrdata[0]`` 955.5, 661.9 and 500.1 ps
+Netlist and SPEF in OpenROAD        162,181 instances and 238 ports, all nets annotated except 132 drivers that
                                     have no load (tie outputs, clock-tree dummy loads, unused SRAM outputs)
 Both SDC views on that netlist      No warning, clocks clk_core, clk_half, clk_quarter and hclk in func and
                                     scan_clk in shift
-Netlist with supplies in Yosys      347,830 cells, every one on VDD and VSS
+Netlist with supplies in Yosys      352,876 cells, every one on VDD and VSS
 GDS in KLayout                      One top cell ``auriga_ubd`` of 293.706 x 174.960 um, equal to the LEF, with
                                     the SRAM cells empty (section 8)
 =================================== =============================================================================
@@ -73,7 +75,7 @@ GDS in KLayout                      One top cell ``auriga_ubd`` of 293.706 x 174
 The block is a rectangle of 293.706 x 174.960 um with the core inset by 2.16 um on every side. The abstract
 blocks M1 to M7 over the whole outline, because the block has wires on every layer up to M7, so the SoC can
 route over the block only on M8 and M9. Pins sit on three edges and none on the south edge. The tables below are
-generated by ``scripts/pin_table.tcl`` from the run 05 database (``make handoff`` writes them beside the views),
+generated by ``scripts/pin_table.tcl`` from the run 07 database (``make handoff`` writes them beside the views),
 with positions in um from the south-west corner of the unrotated block.
 
 The 27 pins of the west edge are on M4, in order of y (um).
@@ -81,13 +83,13 @@ The 27 pins of the west edge are on M4, in order of y (um).
 ================ ========= ================ ========= ================ ========= ================ =========
 Pin              y         Pin              y         Pin              y         Pin              y
 ================ ========= ================ ========= ================ ========= ================ =========
-``fe_i[10]``        26.076 ``fe_i[9]``         26.268 ``fe_i[7]``         26.460 ``fe_q[3]``         27.036
-``fe_q[0]``         27.228 ``fe_q[4]``         27.420 ``fe_i[6]``         27.612 ``fe_i[8]``         27.804
-``fe_q[8]``         28.188 ``fe_i[4]``         28.380 ``fe_q[2]``         28.572 ``fe_q[1]``         28.764
-``fe_i[5]``         28.956 ``fe_q[10]``        29.148 ``fe_q[6]``         29.340 ``fe_i[11]``        29.532
-``fe_i[3]``         29.724 ``fe_q[9]``         29.916 ``fe_i[2]``         30.108 ``fe_i[1]``         30.300
-``fe_q[11]``        30.492 ``fe_i[0]``         30.684 ``fe_q[5]``         30.876 ``fe_q[7]``         31.068
-``fe_valid``        89.436 ``clk_core``        91.740 ``rst_core_n``      91.932
+``fe_q[7]``         28.188 ``fe_q[10]``        28.380 ``fe_q[9]``         28.572 ``fe_q[4]``         28.764
+``fe_q[1]``         28.956 ``fe_q[8]``         29.148 ``fe_q[5]``         29.340 ``fe_q[6]``         29.532
+``fe_q[3]``         29.916 ``fe_i[3]``         30.108 ``fe_i[10]``        30.300 ``fe_q[2]``         30.492
+``fe_i[1]``         30.684 ``fe_q[11]``        30.876 ``fe_i[6]``         31.068 ``fe_i[5]``         31.260
+``fe_i[9]``         31.452 ``fe_i[11]``        31.644 ``fe_i[7]``         31.836 ``fe_q[0]``         32.028
+``fe_i[8]``         32.220 ``fe_i[0]``         32.412 ``fe_i[2]``         32.604 ``fe_i[4]``         32.796
+``clk_core``        91.740 ``rst_core_n``      91.932 ``fe_valid``        99.996
 ================ ========= ================ ========= ================ ========= ================ =========
 
 The 123 pins of the north edge are on M5, in order of x (um).
@@ -95,37 +97,37 @@ The 123 pins of the north edge are on M5, in order of x (um).
 ================ ========= ================ ========= ================ ========= ================ =========
 Pin              x         Pin              x         Pin              x         Pin              x
 ================ ========= ================ ========= ================ ========= ================ =========
-``haddr[11]``       30.108 ``haddr[3]``        30.300 ``haddr[10]``       30.492 ``haddr[5]``        30.684
-``haddr[2]``        30.876 ``haddr[4]``        31.068 ``haddr[0]``        31.260 ``haddr[1]``        31.452
-``haddr[7]``        31.644 ``haddr[8]``        31.836 ``haddr[9]``        32.028 ``hrdata[0]``       32.220
-``hrdata[10]``      32.412 ``hrdata[11]``      32.604 ``hrdata[12]``      32.796 ``hrdata[13]``      32.988
-``hrdata[14]``      33.180 ``hrdata[15]``      33.372 ``hrdata[25]``      33.564 ``hrdata[16]``      33.756
-``hrdata[17]``      33.948 ``hwdata[6]``       34.140 ``hrdata[18]``      34.332 ``hwdata[4]``       34.524
-``hwdata[5]``       34.716 ``hwdata[14]``      34.908 ``hrdata[19]``      35.100 ``hrdata[1]``       35.292
-``hrdata[20]``      35.484 ``hrdata[21]``      35.676 ``hrdata[22]``      35.868 ``hrdata[23]``      36.060
-``hrdata[24]``      36.252 ``hrdata[26]``      36.444 ``hrdata[27]``      36.636 ``hrdata[28]``      36.828
-``hrdata[29]``      37.020 ``hrdata[2]``       37.212 ``hrdata[30]``      37.404 ``hrdata[31]``      37.596
-``hrdata[3]``       37.788 ``hrdata[4]``       37.980 ``hrdata[5]``       38.172 ``hrdata[6]``       38.364
-``hrdata[7]``       38.556 ``scan_out[12]``    38.748 ``hrdata[8]``       38.940 ``hrdata[9]``       39.132
-``hready``          39.324 ``hreadyout``       39.516 ``hresetn``         39.708 ``hresp``           39.900
-``hsel``            40.092 ``hsize[0]``        40.284 ``hsize[1]``        40.476 ``hsize[2]``        40.668
-``htrans[1]``       40.860 ``hwdata[0]``       41.052 ``hwdata[10]``      41.244 ``hwdata[11]``      41.436
-``hwdata[12]``      41.628 ``hwdata[13]``      41.820 ``hwdata[15]``      42.012 ``hwdata[16]``      42.204
-``hwdata[17]``      42.396 ``hwdata[18]``      42.588 ``hwdata[19]``      42.780 ``scan_in[11]``     42.972
-``hwdata[1]``       43.164 ``hwdata[20]``      43.356 ``hwdata[21]``      43.548 ``hwdata[22]``      43.740
-``hwdata[23]``      43.932 ``hwdata[24]``      44.124 ``hwdata[25]``      44.316 ``hwdata[26]``      44.508
-``hwdata[27]``      44.700 ``hwdata[28]``      44.892 ``hwdata[29]``      45.084 ``hwdata[2]``       45.276
-``hwdata[30]``      45.468 ``hwdata[31]``      45.660 ``hwdata[3]``       45.852 ``hwdata[7]``       46.044
-``hwdata[8]``       46.236 ``hwdata[9]``       46.428 ``hwrite``          46.620 ``scan_in[12]``     46.812
-``scan_in[13]``     47.004 ``scan_out[11]``    47.196 ``scan_out[9]``     47.388 ``haddr[6]``        47.580
-``hclk``            51.804 ``scan_clk``        51.996 ``scan_en``         64.476 ``htrans[0]``       64.668
-``scan_out[5]``     64.860 ``scan_in[0]``      65.052 ``scan_in[9]``      65.244 ``scan_in[3]``      65.436
-``scan_in[10]``     65.628 ``scan_out[6]``     65.820 ``scan_out[2]``     66.012 ``scan_out[14]``    66.204
-``scan_out[0]``     66.396 ``scan_out[15]``    66.588 ``scan_in[7]``      66.780 ``scan_in[4]``      66.972
-``scan_in[1]``      67.164 ``scan_out[13]``    67.356 ``scan_out[7]``     67.548 ``scan_in[14]``     67.740
-``scan_out[10]``    67.932 ``scan_in[15]``     68.124 ``scan_in[6]``      68.316 ``scan_out[8]``     68.508
-``scan_in[8]``      68.700 ``scan_out[1]``     68.892 ``scan_in[5]``      69.084 ``scan_in[2]``      69.276
-``scan_out[3]``     69.468 ``scan_mode``       69.660 ``scan_out[4]``     69.852
+``haddr[5]``        30.108 ``haddr[1]``        30.300 ``haddr[0]``        30.492 ``haddr[3]``        30.684
+``haddr[4]``        30.876 ``haddr[2]``        31.068 ``haddr[10]``       31.260 ``haddr[11]``       31.452
+``hrdata[16]``      31.644 ``haddr[7]``        31.836 ``htrans[1]``       32.028 ``hrdata[27]``      32.220
+``hreadyout``       32.412 ``hrdata[29]``      32.604 ``hwrite``          32.796 ``hready``          32.988
+``hsel``            33.180 ``hrdata[25]``      33.372 ``hrdata[17]``      33.564 ``haddr[8]``        33.756
+``haddr[9]``        33.948 ``hrdata[0]``       34.140 ``hwdata[30]``      34.332 ``hwdata[25]``      34.524
+``hwdata[24]``      34.716 ``hwdata[28]``      34.908 ``hwdata[29]``      35.100 ``hwdata[27]``      35.292
+``hwdata[26]``      35.484 ``hrdata[10]``      35.676 ``hrdata[11]``      35.868 ``hrdata[12]``      36.060
+``hrdata[13]``      36.252 ``hrdata[14]``      36.444 ``hrdata[15]``      36.636 ``hrdata[18]``      36.828
+``hrdata[19]``      37.020 ``hrdata[1]``       37.212 ``hrdata[20]``      37.404 ``hrdata[21]``      37.596
+``hrdata[22]``      37.788 ``hrdata[23]``      37.980 ``hrdata[24]``      38.172 ``hrdata[26]``      38.364
+``hrdata[28]``      38.556 ``hrdata[2]``       38.748 ``hrdata[30]``      38.940 ``hrdata[31]``      39.132
+``hrdata[3]``       39.324 ``hrdata[4]``       39.516 ``hrdata[5]``       39.708 ``hrdata[6]``       39.900
+``hrdata[7]``       40.092 ``hrdata[8]``       40.284 ``hrdata[9]``       40.476 ``hresetn``         40.668
+``hresp``           40.860 ``hsize[0]``        41.052 ``hsize[1]``        41.244 ``hsize[2]``        41.436
+``hwdata[0]``       41.628 ``hwdata[10]``      41.820 ``hwdata[11]``      42.012 ``hwdata[12]``      42.204
+``hwdata[13]``      42.396 ``hwdata[14]``      42.588 ``hwdata[15]``      42.780 ``scan_in[13]``     42.972
+``hwdata[16]``      43.164 ``hwdata[17]``      43.356 ``hwdata[18]``      43.548 ``hwdata[19]``      43.740
+``scan_out[12]``    43.932 ``hwdata[1]``       44.124 ``hwdata[20]``      44.316 ``hwdata[21]``      44.508
+``hwdata[22]``      44.700 ``hwdata[23]``      44.892 ``hwdata[2]``       45.084 ``hwdata[31]``      45.276
+``hwdata[3]``       45.468 ``hwdata[4]``       45.660 ``hwdata[5]``       45.852 ``hwdata[6]``       46.044
+``hwdata[7]``       46.236 ``hwdata[8]``       46.428 ``hwdata[9]``       46.620 ``scan_in[11]``     46.812
+``scan_in[12]``     47.004 ``scan_out[11]``    47.196 ``scan_out[9]``     47.388 ``haddr[6]``        47.580
+``hclk``            51.804 ``scan_clk``        51.996 ``scan_out[15]``    54.492 ``scan_out[10]``    64.476
+``htrans[0]``       64.860 ``scan_en``         65.052 ``scan_out[8]``     65.244 ``scan_in[0]``      65.436
+``scan_in[4]``      65.628 ``scan_in[15]``     65.820 ``scan_mode``       66.012 ``scan_out[5]``     66.204
+``scan_out[6]``     66.396 ``scan_out[2]``     66.588 ``scan_out[13]``    66.780 ``scan_in[8]``      66.972
+``scan_in[5]``      67.164 ``scan_in[2]``      67.356 ``scan_in[14]``     67.548 ``scan_in[3]``      67.740
+``scan_in[1]``      67.932 ``scan_out[4]``     68.124 ``scan_out[7]``     68.316 ``scan_out[14]``    68.508
+``scan_out[0]``     68.700 ``scan_out[3]``     68.892 ``scan_in[6]``      69.084 ``scan_in[7]``      69.276
+``scan_in[10]``     69.468 ``scan_in[9]``      69.660 ``scan_out[1]``     69.852
 ================ ========= ================ ========= ================ ========= ================ =========
 
 The 88 pins of the east edge are on M4, in order of y (um).
@@ -133,62 +135,83 @@ The 88 pins of the east edge are on M4, in order of y (um).
 ================ ========= ================ ========= ================ ========= ================ =========
 Pin              y         Pin              y         Pin              y         Pin              y
 ================ ========= ================ ========= ================ ========= ================ =========
-``rpt_data[9]``     46.044 ``rpt_data[10]``    46.236 ``bp_power[4]``     81.564 ``bp_power[6]``     81.756
-``bp_power[7]``     81.948 ``bp_power[3]``     82.140 ``bp_power[5]``     82.908 ``bp_power[2]``     83.484
-``bp_power[1]``     83.868 ``bp_power[8]``     85.404 ``bp_power[9]``     86.556 ``bp_power[0]``     87.132
-``bp_power[10]``    87.516 ``bp_power[12]``    88.284 ``bp_power[11]``    88.476 ``bp_occupied``     88.668
-``bp_power[15]``    88.860 ``bp_bin[3]``       89.052 ``bp_power[13]``    89.244 ``bp_power[14]``    89.628
-``bp_bin[2]``       89.820 ``bp_bin[0]``       90.012 ``bp_valid``        90.204 ``bp_bin[1]``       90.396
-``rpt_data[20]``   114.012 ``rpt_data[21]``   114.204 ``rpt_data[22]``   114.396 ``rpt_data[24]``   114.588
-``rpt_data[12]``   114.972 ``rpt_data[19]``   115.164 ``rpt_data[23]``   115.356 ``rpt_data[15]``   115.548
-``rpt_data[16]``   115.740 ``rpt_data[18]``   115.932 ``rpt_data[11]``   116.124 ``rpt_data[26]``   116.508
-``rpt_data[3]``    116.700 ``rpt_data[17]``   117.084 ``rpt_data[5]``    117.276 ``rpt_data[27]``   117.468
-``rpt_data[13]``   117.660 ``rpt_data[8]``    117.852 ``rpt_data[63]``   118.044 ``rpt_data[1]``    118.236
-``rpt_data[28]``   118.428 ``rpt_data[30]``   118.620 ``rpt_data[14]``   118.812 ``rpt_valid``      119.004
-``rpt_data[32]``   119.196 ``rpt_data[6]``    119.388 ``rpt_data[4]``    119.580 ``rpt_ready``      119.772
-``rpt_data[25]``   119.964 ``rpt_data[2]``    120.156 ``rpt_data[62]``   120.348 ``rpt_data[0]``    120.540
-``rpt_data[34]``   120.732 ``rpt_data[61]``   120.924 ``rpt_data[7]``    121.116 ``rpt_data[29]``   121.308
-``rpt_data[35]``   121.500 ``rpt_data[54]``   121.692 ``rpt_data[31]``   121.884 ``rpt_data[38]``   122.076
-``rpt_data[39]``   122.268 ``rpt_data[60]``   122.460 ``rpt_data[40]``   122.652 ``rpt_data[49]``   122.844
-``rpt_data[36]``   123.036 ``rpt_data[41]``   123.228 ``rpt_data[58]``   123.420 ``rpt_data[33]``   123.612
-``rpt_data[51]``   123.804 ``rpt_data[56]``   123.996 ``rpt_data[59]``   124.188 ``rpt_data[53]``   124.380
-``rpt_data[50]``   124.572 ``rpt_data[43]``   124.764 ``rpt_data[45]``   124.956 ``rpt_data[37]``   125.148
-``rpt_data[48]``   125.340 ``rpt_data[42]``   125.532 ``rpt_data[57]``   126.300 ``rpt_data[44]``   126.492
-``rpt_data[52]``   126.684 ``rpt_data[47]``   126.876 ``rpt_data[55]``   127.068 ``rpt_data[46]``   127.260
+``rpt_data[9]``      2.652 ``rpt_data[10]``    46.620 ``bp_power[10]``    75.420 ``bp_power[12]``    75.612
+``bp_power[11]``    75.804 ``bp_power[14]``    75.996 ``bp_power[9]``     76.188 ``bp_power[8]``     76.380
+``bp_power[13]``    76.572 ``bp_power[2]``     76.764 ``bp_power[7]``     76.956 ``bp_valid``        77.148
+``bp_bin[2]``       77.340 ``bp_power[5]``     77.532 ``bp_power[4]``     77.724 ``bp_bin[1]``       77.916
+``bp_power[6]``     78.108 ``bp_power[3]``     78.300 ``bp_power[0]``     78.492 ``bp_power[1]``     78.684
+``bp_bin[0]``       78.876 ``bp_bin[3]``       79.068 ``bp_power[15]``    79.260 ``bp_occupied``     79.452
+``rpt_data[11]``    81.180 ``rpt_data[4]``     81.372 ``rpt_data[7]``     81.564 ``rpt_data[8]``     81.756
+``rpt_data[12]``    81.948 ``rpt_data[6]``     82.140 ``rpt_data[15]``    82.332 ``rpt_data[14]``    82.524
+``rpt_data[19]``    82.716 ``rpt_data[18]``    82.908 ``rpt_data[13]``    83.100 ``rpt_data[34]``    83.292
+``rpt_data[3]``     83.484 ``rpt_data[17]``    83.676 ``rpt_data[2]``     83.868 ``rpt_data[21]``    84.060
+``rpt_data[22]``    84.252 ``rpt_data[23]``    84.444 ``rpt_data[16]``    84.636 ``rpt_data[20]``    84.828
+``rpt_data[5]``     85.020 ``rpt_data[38]``    85.212 ``rpt_data[25]``    85.404 ``rpt_data[26]``    85.596
+``rpt_data[31]``    85.788 ``rpt_data[32]``    85.980 ``rpt_data[29]``    86.172 ``rpt_data[30]``    86.364
+``rpt_data[28]``    86.556 ``rpt_data[27]``    86.748 ``rpt_data[24]``    86.940 ``rpt_data[1]``     87.132
+``rpt_data[36]``    87.324 ``rpt_data[35]``    87.516 ``rpt_data[33]``    87.708 ``rpt_data[40]``    87.900
+``rpt_data[42]``    88.476 ``rpt_data[45]``    88.668 ``rpt_data[46]``    88.860 ``rpt_data[47]``    89.244
+``rpt_data[0]``     89.436 ``rpt_data[37]``    89.820 ``rpt_data[63]``    90.204 ``rpt_data[39]``    90.396
+``rpt_data[44]``    90.972 ``rpt_data[41]``    91.164 ``rpt_data[48]``    91.932 ``rpt_data[43]``    92.316
+``rpt_data[56]``    93.276 ``rpt_data[62]``    93.852 ``rpt_data[49]``    94.044 ``rpt_data[51]``    94.236
+``rpt_data[60]``    94.428 ``rpt_data[61]``    94.620 ``rpt_data[58]``    94.812 ``rpt_data[57]``    95.004
+``rpt_data[50]``    95.196 ``rpt_data[59]``    95.388 ``rpt_data[55]``    95.580 ``rpt_data[53]``    95.772
+``rpt_data[54]``    95.964 ``rpt_valid``       96.156 ``rpt_ready``       96.348 ``rpt_data[52]``    96.540
 ================ ========= ================ ========= ================ ========= ================ =========
 
-The west edge carries the front end's samples low on the edge and the clock and core reset near its middle. The
-AHB slave, hclk and scan_clk share the north edge between x = 30 and 70 um. ``rpt_data[9]`` and ``rpt_data[10]``
-are constant and sit apart from the rest of the report word.
+The west edge carries the front end's samples low on the edge, and the clock, the core reset and ``fe_valid``
+near its middle. The AHB slave, hclk and scan_clk share the north edge between x = 30 and 70 um. On the east edge
+the bin-power stream lies just below the report link. ``rpt_data[9]`` and ``rpt_data[10]`` are constant and sit
+apart from the rest of the report word.
 
 4 Clocks
 ========
 
 clk_core must come from the chip clock generator at 1.0 GHz. hclk is asynchronous to it, and scan_clk is used in
-shift mode only. The table gives the clock-tree insertion from each clock pin to the block's sinks, as the mean
-over the sinks and the latest sink, measured by ``make check-clock-tree`` on the routed run 05 database with
-extracted wires and one corner loaded. The divided clocks have no pin and count from clk_core.
+shift mode only.
+
+The clk_core pin drives one buffer, whose trunk carries the clock to a root at the centre of the clk_core sinks.
+The multiplexers of clk_core, clk_half and clk_quarter and the two divider flops are placed together at that root,
+and the divider flops are clocked from the clk_core multiplexer, so the divided clocks have no pin and count from
+clk_core. Each of the three clocks has its own tree from the root. A chain of buffers at the root of each clock
+that would arrive early brings the three mean arrivals together at SS. hclk has its own multiplexer and tree near
+its north pin and is not balanced with the other clocks in functional mode. The structure is given in the
+Auriga-UBD Specification, section 10.1.
+
+The table gives the clock-tree insertion from each clock pin to the block's sinks, as the mean over the sinks and
+the latest sink, measured by ``make check-clock-tree`` on the routed run 07 database with extracted wires and one
+corner loaded. The divided clocks include the divider, and SRAM clock pins count as sinks.
 
 ==================== ========== ============ ========== ========== ========== ==========
 Clock                Pin        Period (ns)  SS mean    SS latest  FF mean    FF latest
                                              (ps)       (ps)       (ps)       (ps)
 ==================== ========== ============ ========== ========== ========== ==========
-clk_core             west       1.0          586.7      681.3      357.5      451.6
-clk_core port regs   west       1.0          586.0      590.5      355.8      360.8
-clk_half             internal   2.0          541.4      595.7      330.2      377.9
-clk_quarter          internal   4.0          564.2      610.2      380.5      429.1
-hclk                 north      5.0          146.1      150.0      92.1       95.7
+clk_core             west       1.0          439.6      485.1      289.2      335.7
+clk_core port regs   west       1.0          440.4      455.3      290.6      304.2
+clk_half             internal   2.0          401.3      476.5      257.4      330.4
+clk_quarter          internal   4.0          439.0      511.9      294.2      369.7
+hclk                 north      5.0          147.9      155.1      93.7       101.1
 ==================== ========== ============ ========== ========== ========== ==========
 
-scan_clk was not measured by the clock-tree check. The sign-off command gives it an arrival of 605 ps at SS and
-365 ps at FF in shift mode (run 05). The insertion targets of the Auriga-UBD Specification, section 10
-(350 ps for clk_core, 420 ps for the divided clocks) are missed in run 05.
+The insertion targets of the Auriga-UBD Specification, section 10.2 (350 ps for clk_core, 420 ps for the divided
+clocks) are missed in run 07, and so is its window of 80 ps over all sinks of the three clocks (117.1 ps at SS
+and 118.3 ps at FF).
+
+In shift mode scan_clk enters each of the four trees at its multiplexer's scan input, so it bypasses the divider
+stage of the divided clocks, and the hclk tree is far shorter than the others. A delay chain on each scan input
+makes up the difference, so that the four domains' mean arrivals under scan_clk agree within about 10 ps at SS by
+design. These chains carry no functional clock. The clock-tree check does not measure scan_clk. The sign-off
+command gives scan_clk a mean arrival at the port registers of 620.8 ps at SS and 366.0 ps at FF in shift mode,
+with every port register of the four domains within 24.5 ps (SS) and 60.8 ps (FF) of that mean (run 07).
 
 The port budgets of section 6 count from the mean clock arrival at the block's port registers. They hold as
-given when the SoC clocks the registers that face the clk_core ports at that arrival, about 586 ps (SS) and
-356 ps (FF) after the clk_core pin, and those that face the AHB ports about 146 ps (SS) and 92 ps (FF) after the
-hclk pin. The Liberty views carry these delays as clock-tree arcs of clk_core and hclk. The two instances need no
-timing relation to each other.
+given when the SoC clocks the registers that face the clk_core ports at that arrival, about 440 ps (SS) and
+291 ps (FF) after the clk_core pin, and those that face the AHB ports about 148 ps (SS) and 94 ps (FF) after the
+hclk pin (run 07). The sign-off command, with its own set of port registers (120 for clk_core), puts these
+means about 35 ps (clk_core) and 13 ps (hclk) lower at SS. In shift mode the registers that face the scan ports
+are clocked at the scan_clk arrival above. The setup, hold and clock-to-output arcs of the Liberty views count
+from the clock pins, so they include the trees, and the views also carry clock-tree arcs of clk_core and hclk. The
+two instances need no timing relation to each other.
 
 5 Resets
 ========
@@ -254,29 +277,29 @@ Because the abstract also blocks M7 over the whole block (section 3), the SoC ca
 the straps, and the M7 wires of the block at those places are not visible in the abstract. The release run must
 settle this, either with supply pins on M7 or with an abstract that shows the free M7 tracks.
 
-Power over the workload run of the testbench is 80.1 mW at TT, which is 114 mA at 0.70 V (run 05). It is made up
-as below, from the same run.
+Power over the workload run of the testbench is 79.8 mW at TT, which is 114 mA at 0.70 V (run 07). It is an
+estimate, because the SRAMs' share rests on their abstract models. It is made up as below, from the same run.
 
 ============================== ============
 Group                          Power (mW)
 ============================== ============
 SRAMs (estimate, section 8)    28.2
 Sequential cells               25.5
-Clock tree                     15.5
-Combinational cells            10.8
-Total                          80.1
+Clock tree                     15.0
+Combinational cells            11.0
+Total                          79.8
 ============================== ============
 
-The static IR drop of run 05 was measured at TT with every M6 supply strap held at its rail along its whole
+The static IR drop of run 07 was measured at TT with every M6 supply strap held at its rail along its whole
 length, and each active SRAM counted at the power of the Auriga-UBD Specification, section 9.3. The drop of the
 chip grid up to the straps adds to the block's own, so the limit of 3% per rail is shared between the two levels
-as below.
+as below. The block's drops are estimates, since they count the SRAMs at those powers.
 
 ====== ====================== ========================================== =====================================
 Rail   Block's own drop       Left for the chip grid, up to the straps   Limit per rail
 ====== ====================== ========================================== =====================================
-VDD    0.88% (6.1 mV)         2.12% (14.9 mV)                            3% (21 mV at 0.70 V)
-VSS    0.83% (5.8 mV)         2.17% (15.2 mV)                            3% (21 mV at 0.70 V)
+VDD    0.74% (5.1 mV)         2.26% (15.9 mV)                            3% (21 mV at 0.70 V)
+VSS    0.53% (3.7 mV)         2.47% (17.3 mV)                            3% (21 mV at 0.70 V)
 ====== ====================== ========================================== =====================================
 
 8 SRAM Estimates
@@ -289,7 +312,7 @@ every figure that rests on them is an estimate. Each has consequences for the So
 * Timing. Both modes derate the SRAM arcs by 10% at every corner (0.90 early, 1.10 late). Every data port is
   registered next to its pin, so no arc of the Liberty views passes through an SRAM, but the block's own timing
   inside does.
-* Power. 28.2 mW of the 80.1 mW of run 05 is the SRAMs' estimate, and the IR drop counts each active 256x64 at
+* Power. 28.2 mW of the 79.8 mW of run 07 is the SRAMs' estimate, and the IR drop counts each active 256x64 at
   1.5 mW and each 256x128 at 2.5 mW.
 * Layout. The platform ships no layout for them, so the GDS holds the seven SRAM cells empty. The SoC's DRC and
   LVS see nothing inside their outlines (16.72 x 42.0 um and 16.72 x 84.0 um) until real macros are merged.
@@ -299,29 +322,31 @@ every figure that rests on them is an estimate. Each has consequences for the So
 9 Scan
 ======
 
-The block has sixteen scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, which hold all 22,611 flops. In
-shift mode ``scan_mode`` and ``scan_en`` are 1, and scan_clk at 100 MHz clocks every flop through the block's
-scan multiplexers and the clock gates' test enables. Shift is the only test mode that is constrained. Each chain
-stays in one functional clock domain, so none needs a lockup latch. The flops shift through their inverting
-output, so a chain with odd parity delivers its bits inverted at ``scan_out``. The table gives each chain, with
-lengths from the scan plan of the run 05 database and parities from the scan shift check on its final netlist.
+The block has sixteen scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, which hold all 22,549 scan flops.
+The two divider flops are not on the chains, because their outputs are clocks. In shift mode ``scan_mode`` and
+``scan_en`` are 1, and scan_clk at 100 MHz clocks every flop through the block's clock multiplexers and the clock
+gates' test enables. Shift is the only test mode that is constrained. Each chain stays in one functional clock
+domain, so none needs a lockup latch. The flops shift through their inverting output, so a chain with odd parity
+delivers its bits inverted at ``scan_out``. The table gives each chain, with lengths from the scan plan of the
+run 07 database and parities from the scan shift check on its final netlist.
 
 ====== ============ ======= ======== ====== ============ ======= ========
 Chain  Domain       Flops   Parity   Chain  Domain       Flops   Parity
 ====== ============ ======= ======== ====== ============ ======= ========
-0      clk_core     1,619   1        8      clk_core     1,619   1
-1      clk_core     1,619   1        9      clk_core     1,619   1
-2      clk_core     1,619   1        10     clk_half     229     1
-3      clk_core     1,619   1        11     hclk         599     1
-4      clk_core     1,620   0        12     clk_quarter  1,398   0
-5      clk_core     1,619   1        13     clk_quarter  1,398   0
-6      clk_core     1,619   1        14     clk_quarter  1,398   0
-7      clk_core     1,619   1        15     clk_quarter  1,398   0
+0      clk_core     1,616   0        8      clk_core     1,616   0
+1      clk_core     1,616   0        9      clk_core     1,616   0
+2      clk_core     1,616   0        10     clk_half     229     1
+3      clk_core     1,616   0        11     hclk         599     1
+4      clk_core     1,616   0        12     clk_quarter  1,390   0
+5      clk_core     1,616   0        13     clk_quarter  1,391   1
+6      clk_core     1,616   0        14     clk_quarter  1,390   0
+7      clk_core     1,616   0        15     clk_quarter  1,390   0
 ====== ============ ======= ======== ====== ============ ======= ========
 
-The longest chain has 1,620 flops, so a full load takes 1,620 scan_clk cycles (16.2 us). Every chain shifted
-correctly in the scan shift check on the run 05 netlist. Shift hold is not met in run 05 (-380 ps at SS), where
-scan_clk reaches the hclk flops about 420 ps before the others.
+The longest chains have 1,616 flops, so a full load takes 1,616 scan_clk cycles (16.16 us). Every chain shifted
+correctly in the scan shift check on the run 07 netlist. Shift hold is not met in run 07. It misses by up to
+76.8 ps at SS on 74 endpoints, where the worst paths start at input ports such as ``scan_in[11]``, and by up to
+63.6 ps at FF on 530 endpoints, where the worst run from the AHB registers into the configuration shadow.
 
 10 Fixed Latencies
 ==================
@@ -331,7 +356,7 @@ own copy of the wideband stream by the frame latency, which is constant for ever
 every core reset.
 
 ========================================================= ======================== ==================================
-Latency                                                   Limit                    Measured (run 05 netlist)
+Latency                                                   Limit                    Measured (run 07 netlist)
 ========================================================= ======================== ==================================
 Last sample of a frame at the west port to its last bin   Constant, at most 28     27 clk_quarter cycles (108
 at the east port                                          clk_quarter cycles       clk_core cycles)
