@@ -805,3 +805,17 @@ The weaknesses below were found while the design was built. Each is open, and no
   reported with the other constellation.
 * In short bursts the engine can take a peak of the envelope floor over a weak 5.12 Msym/s line, so the rate is
   reported wrong.
+
+The implementation misses below stand in the release run (run 07) and in the sign-off pending list.
+
+=============================================== =============== =================================================
+Figure                                          Target          Run 07 after routing
+=============================================== =============== =================================================
+Window over the synchronous sinks, SS / FF      80 ps           117.1 / 118.3 ps
+Insertion, clk_core at SS                       350 ps          485.1 ps
+Insertion, clk_half / clk_quarter at SS         420 ps          476.5 / 511.9 ps
+Setup at SS, func                               met             -27 ps on 6 endpoints (twiddle ROM register)
+Hold in shift mode, SS / TT / FF                met             -77 / -31 / -64 ps
+Slew at SS                                      0.32 ns         135 pins over, worst 0.542 ns
+Clock-pin slew at TT                            60 ps           210.8 ps on one pin
+=============================================== =============== =================================================

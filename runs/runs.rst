@@ -71,6 +71,38 @@ where the stage reached reports them.
      - 2 (detailed route)
      - 28,783 with macros
 
+   * - 06 clock structure trials on run 04's placement
+     - 83e5de6
+     - clock trees
+     - met (+4.1 after the tree, both corners loaded)
+     - met
+     - 0
+     - met in the flow after repair
+     - not run
+     - not run
+     - not read
+   * - 07 second full pass (``make signoff``, build folder ``r06``)
+     - 1b047e3
+     - GDS and sign-off
+     - -27.1 (sign-off, extracted)
+     - met (+104.7)
+     - -76 setup
+     - func met (+1.7 FF), shift -77 SS
+     - 0 (global route)
+     - 0 (detailed route and sign-off DRC)
+     - 22,738, and 29,058 with macros
+
+   * - 08 trial: clock script of b3b2924 on run 07's placement
+     - b3b2924
+     - global route
+     - +4.5 (global route, both corners loaded)
+     - met
+     - 0
+     - +10.0 in the flow
+     - 0
+     - not run
+     - not read
+
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
 figures of those stages; run 05's sign-off timing is extracted, one corner at
@@ -84,4 +116,6 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-The records of the runs that decided something follow the table's numbering.
+Run 07 is the release run, made by one ``make signoff`` from a clean checkout (its build folder is named
+``r06``). The records of the runs that decided something follow the table's numbering, and the release run's
+report excerpts are in Run 07 Reports.
