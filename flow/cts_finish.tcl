@@ -329,7 +329,7 @@ create_clock -name shift_balance -period 10000 [get_ports scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 set_propagated_clock [get_clocks shift_balance]
 
-proc shift_means {} {
+proc shift_means {{corner_name slow}} {
   sta::worst_slack_cmd max
   set means {}
   dict for {clock_name pins} $::shift_sinks {
@@ -341,7 +341,7 @@ proc shift_means {} {
       set latest ""
       while {[$paths has_next]} {
         set path [$paths next]
-        if {[regexp {^\S+ slow \S+ shift_balance \^ \(clock prop} [$path tag]]} {
+        if {[regexp "^\\S+ $corner_name \\S+ shift_balance \\^ \\(clock prop" [$path tag]]} {
           set time [expr {[$path arrival] * 1e12}]
           if {$latest eq "" || $time > $latest} { set latest $time }
         }
@@ -408,8 +408,10 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set means [shift_means]
 }
+set fast_means [shift_means fast]
 dict for {clock_name mean} $means {
-  utl::info FLW 956 [format "shift %-11s mean %6.1f ps at SS after %d buffers" $clock_name $mean [dict get $added $clock_name]]
+  utl::info FLW 956 [format "shift %-11s mean %6.1f ps at SS, %6.1f ps at FF after %d buffers" \
+      $clock_name $mean [dict get $fast_means $clock_name] [dict get $added $clock_name]]
 }
 
 delete_clock [get_clocks shift_balance]

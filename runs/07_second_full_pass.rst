@@ -179,6 +179,28 @@ A first form of the move, which moved every tree buffer 30 um off its loads' cen
 H-tree level buffers and put the clk_core port registers 31.1 ps from their mean; the thresholds above keep the
 H-tree levels in place. The trial was not routed.
 
+Trial run 09: shift chains of SLVT cells
+----------------------------------------
+
+A second trial on run 07's placement built the shift-mode chains from BUFx4f SLVT cells, which scale from SS to
+FF more like the trees than BUFx2 RVT, and freed ``scan_mode`` for the repair after the tree. The four domains
+then agreed under scan_clk within 9 ps at SS and 11 ps at FF, hclk no longer early at FF:
+
+.. code-block:: text
+
+   shift clk_core    mean  671.8 ps at SS,  400.8 ps at FF after 1 buffers
+   shift clk_half    mean  674.5 ps at SS,  393.9 ps at FF after 10 buffers
+   shift clk_quarter mean  665.4 ps at SS,  393.7 ps at FF after 9 buffers
+   shift hclk        mean  670.0 ps at SS,  404.7 ps at FF after 30 buffers
+
+But the 49 chain buffers stand at the clock root and at the hclk multiplexer, and after them clk_half's mean had
+moved 73 ps later in functional mode, the functional balance no longer converged (clk_quarter 30 ps short) and
+repair after the tree added 9,762 hold buffers. A third trial (run 10) kept the BUFx2 chains and only freed
+``scan_mode`` for the repair: the functional balance chased the same way (seven buffers on clk_core's root
+against four), so the chase came from the ``scan_mode`` repair and not from the chain cells. Both changes were
+dropped; the clock script keeps only the report of the shift means at FF. The slew on the inverted
+``scan_mode`` net, and shift chains sized against both corners, remain open.
+
 Causes and next steps
 ---------------------
 
@@ -188,6 +210,9 @@ Causes and next steps
 - Shift hold: the scan-input delay chains are sized at SS only, and BUFx2 chains scale less than the trees
   from SS to FF; they must be sized against both corners. ``rst_core_n`` has its hold exception in the
   functional constraints only, and chain 11's scan input meets its first flop with no delay.
+- The ASAP7 SDFH cells give their D-pin hold checks the condition ``!SE``, yet the shift-mode reports list
+  D-pin endpoints (the hclk-to-clk_core pairs at FF, ``rst_core_n`` at TT) with ``scan_en`` held at 1. Whether
+  those checks should apply in shift mode was not settled; they are treated as real misses.
 - Slew: the inverted ``scan_mode`` net runs from the clock root to the hclk multiplexer, and under case analysis
   the resizer takes it for a constant; it needs the same treatment as ``scan_en``.
 - Clock window and insertion: the trial's changes, then the divider stage and the trunk, which together cost

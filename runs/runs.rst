@@ -103,6 +103,17 @@ where the stage reached reports them.
      - not run
      - not read
 
+   * - 09 and 10 trials: shift chains of SLVT cells, scan_mode freed for repair
+     - not committed
+     - clock trees, stopped
+     - not read
+     - not read
+     - not read
+     - 9,762 hold buffers after the tree (run 09)
+     - not run
+     - not run
+     - not read
+
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
 figures of those stages; run 05's sign-off timing is extracted, one corner at
