@@ -17,9 +17,10 @@ them. The clock trees of the same run are drawn over the macros in [runs/clock_t
 **Release 1.0, not signed off.** Release 1.0 is the design built by run 07, `make signoff` in a clean
 checkout of commit 1b047e3. The run was started at an earlier commit, stopped at the floorplan and again in the
 tree stage, and resumed each time in the same folder from the stage that stopped, after commits d163a7d and
-1b047e3 fixed the cause. No input of a stage that had already finished changed between those commits. The sign-off command gave SIGNOFF FAIL, failing only on three pending rows that the run
-itself closed (rtl, routing and record now pass, and their rows are removed), so the verdict on the current
-pending list is open: setup misses by 27 ps on 6 endpoints, shift-mode hold misses at every corner, slew on 135
+1b047e3 fixed the cause. No input of a stage that had already finished changed between those commits.
+
+The sign-off command gave SIGNOFF FAIL, failing only on three pending rows that the run itself closed (rtl,
+routing and record now pass, and their rows are removed). What remains failed under rows of the pending list: setup misses by 27 ps on 6 endpoints, shift-mode hold misses at every corner, slew on 135
 pins, one clock pin's slew, and the project's clock window and insertion limits. Every miss stands in
 `signoff/pending` with its figure and cause.
 
