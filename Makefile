@@ -21,7 +21,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases cases cases-current bench-lint ci signoff
+.PHONY: synth floorplan place cts shift-hold route finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases cases cases-current bench-lint ci signoff
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -40,8 +40,18 @@ place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check \
 	    CHECK_SDC=$(CURDIR)/constraints/func.sdc
 
+# The tree, then hold repair in shift mode on the tree's database, which
+# takes its place as the input of global routing.
 cts:
 	$(ORFS) cts
+	$(MAKE) shift-hold
+
+shift-hold: $(FLOW_RESULTS)/4_2_shift_hold.odb
+
+$(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -s $@
+	cp $@ $(FLOW_RESULTS)/4_cts.odb
 
 route:
 	$(ORFS) route
@@ -165,6 +175,7 @@ OWN_TARGETS = check-floorplan check-floorplan-cases check-utilization check-vt-s
               check-netlist-reset check-netlist-latency check-scan-shift check-netlist-cases
 
 signoff: cases-current
+	$(MAKE) cts
 	$(ORFS) finish
 	@status=0; \
 	signoff run signoff/auriga_ubd.toml -D run=$(RUN) -j $(NUM_CORES) --record || status=1; \

@@ -62,7 +62,7 @@ set_output_delay {*}$scan_clock -min 0    [get_ports {scan_out[*]}]
 
 # The tester drives and strobes every other port on scan_clk with the same
 # budget; with scan_en high no flop takes a functional input.
-set functional_inputs  [get_ports {rst_core_n fe_i[*] fe_q[*] fe_valid rpt_ready hresetn hsel haddr[*]
+set functional_inputs  [get_ports {fe_i[*] fe_q[*] fe_valid rpt_ready hresetn hsel haddr[*]
                                    htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set functional_outputs [get_ports {bp_power[*] bp_bin[*] bp_occupied bp_valid rpt_data[*] rpt_valid
                                    hreadyout hresp hrdata[*]}]
@@ -71,3 +71,11 @@ set_input_delay  {*}$scan_clock -max 4000 $functional_inputs
 set_input_delay  {*}$scan_clock -min 0    $functional_inputs
 set_output_delay {*}$scan_clock -max 4000 $functional_outputs
 set_output_delay {*}$scan_clock -min 0    $functional_outputs
+
+# rst_core_n is asynchronous to every clock and enters only the clk_core reset
+# synchronizer, whose first stage it must reach within one clk_core period,
+# as in functional mode; the tester holds it inactive through shift. The
+# zero input delay only makes the port a start point for that bound.
+set_input_delay 0 -clock scan_clk [get_ports rst_core_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]

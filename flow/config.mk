@@ -94,9 +94,21 @@ export CTS_ARGS     = -sink_clustering_enable -sink_clustering_size 30 -sink_clu
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC            = $(PROJECT_ROOT)/constraints/func.sdc
 
-# ps; sign-off extracts after routing and reads hold a few ps worse
-export SETUP_SLACK_MARGIN = 0
+# ps; sign-off extracts after routing. Run 07 met setup at global route
+# (+0.18 ps) and missed it by 27 ps after extraction, where the clk_core
+# leaves of one engine path moved 88 ps apart; hold read a few ps worse.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 10
+
+# percent; run 07's fanout-80 data nets, repaired at global route to the
+# 320 ps limit, read 360 to 370 ps at SS after extraction.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
+
+# Shift-mode hold repair after the tree (flow/shift_hold.tcl), in ps above
+# zero on placement wires.
+export SHIFT_SDC         = $(PROJECT_ROOT)/constraints/shift.sdc
+export SHIFT_HOLD_MARGIN = 20
 
 # report_checks -from does not end where scan_mode selects the clocks ahead
 # of the port budgets' reference pin, so the stage reports are left out.

@@ -181,6 +181,72 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 959 "$moved tree buffers moved to their loads"
+
+# ----------------------------------------------------------------------------
+# Divided clocks' buffers and the multiplexers' far inputs
+# ----------------------------------------------------------------------------
+
+# The tree builder moves the buffer that drives a divided tree to that
+# tree's centre: after the tree of trial run 11 the clk_half buffer stood
+# 104 um from its OAI21x1 multiplexer, which drove the wire with 216 ps of
+# slew and took 88 ps at SS. Each goes back beside its multiplexer, so that
+# the multiplexer drives one short wire and the BUFx16f the long one.
+foreach buffer_name {u_clkgen.u_half_buffer.u_cell u_clkgen.u_quarter_buffer.u_cell} {
+  set buffer [$block findInst $buffer_name]
+  set mux [[[$buffer findITerm A] getNet] getFirstOutput]
+  lassign [[$mux getInst] getLocation] x y
+  lassign [$buffer getLocation] old_x old_y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 962 [format "%s moved %.1f um back to %s" $buffer_name \
+      [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($micron)}] [[$mux getInst] getName]]
+}
+
+# The multiplexers' select and scan inputs come from the scan_mode and
+# scan_clk gates near the north pins; under case analysis the resizer takes
+# them for constants and never buffers them, and in run 07 the inverted
+# scan_mode net reached the clk_core multiplexer at the root with 542 ps of
+# slew at SS. Each input whose driver is more than 40 um away takes a chain
+# of BUFx4f, one for each 50 um on the line to its pin. The functional
+# clock inputs (the trunk, the hclk port and the divider flops) are left.
+set chained 0
+# The core and hclk multiplexers' output nets lie ahead of the buffers put
+# back above, which took over the nets' names.
+foreach mux_output [list [dict get $mux_outputs clk_core] [$block findNet u_clkgen.clk_half_muxed] \
+                         [$block findNet u_clkgen.clk_quarter_muxed] [dict get $mux_outputs hclk]] {
+  set mux [[$mux_output getFirstOutput] getInst]
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set source [$iterm getNet]
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set driver_inst [$driver getInst]
+    if {[[$driver_inst getMaster] isSequential] || [string match clkbuf_* [$driver_inst getName]]} { continue }
+    lassign [$driver_inst getLocation] start_x start_y
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {(abs($start_x - $pin_x) + abs($start_y - $pin_y)) / double($micron)}]
+    if {$distance <= 40.0} { continue }
+    set stages [expr {int(ceil($distance / 50.0))}]
+    set name "mux_input_[regsub -all {[^A-Za-z0-9]} [$mux getName] _]_[[$iterm getMTerm] getName]"
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set copy [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] ${name}_$stage]
+      set net  [odb::dbNet_create $block "${name}_${stage}_net"]
+      [$copy findITerm A] connect $source
+      [$copy findITerm Y] connect $net
+      set fraction [expr {($stage - 0.5) / $stages}]
+      $copy setLocation [expr {int($start_x + $fraction * ($pin_x - $start_x))}] \
+          [expr {int($start_y + $fraction * ($pin_y - $start_y))}]
+      $copy setPlacementStatus PLACED
+      set source $net
+    }
+    $iterm disconnect
+    $iterm connect $source
+    incr chained
+    utl::info FLW 963 [format "%s/%s: %d buffers over %.1f um from %s" [$mux getName] \
+        [[$iterm getMTerm] getName] $stages $distance [$driver_inst getName]]
+  }
+}
+utl::info FLW 964 "$chained multiplexer inputs buffered"
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -199,8 +265,11 @@ estimate_parasitics -placement
 
 # Under case analysis the resizer took scan_en for a constant and left it
 # driving every scan flop (22,612 pins) from its port buffer. Free of it,
-# the net is buffered to the library's load limits.
-repair_design
+# the net is buffered to the library's load limits. scan_mode stays held:
+# every trial that freed it for a repair (runs 09, 10 and 11) made the
+# functional balance chase; its nets into the clock multiplexers are
+# buffered by the section above instead.
+repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 
@@ -313,7 +382,11 @@ for {set round 0} {$round < 6} {incr round} {
 # divided trees miss the divider stage and hclk's short tree is far ahead
 # of the rest. Each multiplexer's scan input is delayed until the four
 # domains' mean arrivals under scan_clk lie within 10 ps of the latest.
-# These buffers carry no functional clock.
+# These buffers carry no functional clock. They are SLVT BUFx4f cells: the
+# BUFx2 RVT chains of run 07 scaled less from SS to FF than the SLVT trees,
+# so that hclk came 64 ps early at FF; SLVT chains left the four domains
+# within 9 ps at SS and 11 ps at FF (trial run 09).
+set ::shift_delay_cell BUFx4f_ASAP7_75t_SL
 set ::shift_sinks {}
 foreach clock_name {clk_core clk_half clk_quarter hclk} {
   set pins {}
@@ -398,7 +471,7 @@ for {set round 0} {$round < 6} {incr round} {
     for {set index 0} {$index < $count} {incr index} {
       set pin  [dict get $scan_inputs $clock_name]
       set name clkbuf_shift_${clock_name}_[incr ::balance_count]
-      insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $::delay_cell \
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $::shift_delay_cell \
           -buffer_name $name -net_name ${name}_net
     }
     dict incr added $clock_name $count
