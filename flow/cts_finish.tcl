@@ -83,23 +83,6 @@ insert_buffer -net [get_nets clk_core] -buffer_cell BUFx16f_ASAP7_75t_SL \
     -buffer_name clkbuf_clk_core_pin -net_name clk_core_trunk -location [list $pin_x $pin_y]
 utl::info FLW 937 [format "clk_core pin buffer at %.1f %.1f um" $pin_x $pin_y]
 
-# The tree builder moves the buffer that drives a divided tree to that
-# tree's centre: after the tree of trial run 11 the clk_half buffer stood
-# 104 um from its OAI21x1 multiplexer, which drove the wire with 216 ps of
-# slew and took 88 ps at SS. Each goes back beside its multiplexer, so that
-# the multiplexer drives one short wire and the BUFx16f the long one. This
-# comes before the SRAM branches, which start at the root buffer.
-foreach buffer_name {u_clkgen.u_half_buffer.u_cell u_clkgen.u_quarter_buffer.u_cell} {
-  set buffer [$block findInst $buffer_name]
-  set mux [[[$buffer findITerm A] getNet] getFirstOutput]
-  lassign [[$mux getInst] getLocation] x y
-  lassign [$buffer getLocation] old_x old_y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 962 [format "%s moved %.1f um back to %s" $buffer_name \
-      [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($micron)}] [[$mux getInst] getName]]
-}
-
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
@@ -200,8 +183,24 @@ foreach inst [$block getInsts] {
 utl::info FLW 959 "$moved tree buffers moved to their loads"
 
 # ----------------------------------------------------------------------------
-# Multiplexers' far inputs
+# Divided clocks' buffers and the multiplexers' far inputs
 # ----------------------------------------------------------------------------
+
+# The tree builder moves the buffer that drives a divided tree to that
+# tree's centre: after the tree of trial run 11 the clk_half buffer stood
+# 104 um from its OAI21x1 multiplexer, which drove the wire with 216 ps of
+# slew and took 88 ps at SS. Each goes back beside its multiplexer, so that
+# the multiplexer drives one short wire and the BUFx16f the long one.
+foreach buffer_name {u_clkgen.u_half_buffer.u_cell u_clkgen.u_quarter_buffer.u_cell} {
+  set buffer [$block findInst $buffer_name]
+  set mux [[[$buffer findITerm A] getNet] getFirstOutput]
+  lassign [[$mux getInst] getLocation] x y
+  lassign [$buffer getLocation] old_x old_y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 962 [format "%s moved %.1f um back to %s" $buffer_name \
+      [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($micron)}] [[$mux getInst] getName]]
+}
 
 # The multiplexers' select and scan inputs come from the scan_mode and
 # scan_clk gates near the north pins; under case analysis the resizer takes
@@ -328,42 +327,12 @@ proc root_loads {clock_name root} {
   return $loads
 }
 
-# clk_core is delayed at its root net, behind the core buffer. A divided
-# clock is delayed ahead of its BUFx16f, between the multiplexer and the
-# buffer, where each stage drives one short wire: behind the buffer a BUFx2
-# drove the whole root net to the H-tree's top and the SRAM branches, and
-# one stage cost clk_half 120 ps at SS (trial run 13), which the other
-# domains then chased. That net is dont_touch for the resizer (divider
-# paths), so the chain is built in the database directly.
 proc delay_root {clock_name count} {
-  if {$clock_name eq "clk_core"} {
-    for {set index 0} {$index < $count} {incr index} {
-      set root [dict get $::balance_roots $clock_name]
-      set name clkbuf_balance_${clock_name}_[incr ::balance_count]
-      insert_buffer -net [get_nets $root] -load_pins [root_loads $clock_name $root] \
-          -buffer_cell $::delay_cell -buffer_name $name -net_name ${name}_net
-    }
-    return
-  }
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::delay_cell]
-  set buffer [$block findInst [dict get $::divided_buffers $clock_name]]
-  set iterm  [$buffer findITerm A]
-  lassign [$buffer getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set name   clkbuf_balance_${clock_name}_[incr ::balance_count]
-    set delay  [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block ${name}_net]
-    set source [$iterm getNet]
-    $source setDoNotTouch 0
-    [$delay findITerm A] connect $source
-    $iterm disconnect
-    $source setDoNotTouch 1
-    $iterm connect $net
-    [$delay findITerm Y] connect $net
-    $net setDoNotTouch 1
-    $delay setLocation [expr {int($x)}] [expr {int($y)}]
-    $delay setPlacementStatus PLACED
+    set root [dict get $::balance_roots $clock_name]
+    set name clkbuf_balance_${clock_name}_[incr ::balance_count]
+    insert_buffer -net [get_nets $root] -load_pins [root_loads $clock_name $root] \
+        -buffer_cell $::delay_cell -buffer_name $name -net_name ${name}_net
   }
 }
 
@@ -377,8 +346,6 @@ proc slow_means {} {
 
 set ::balance_roots [dict create clk_core [[dict get $tree_roots clk_core] getName] \
                          clk_half clk_half_tree clk_quarter clk_quarter_tree]
-set ::divided_buffers [dict create clk_half u_clkgen.u_half_buffer.u_cell \
-                           clk_quarter u_clkgen.u_quarter_buffer.u_cell]
 set ::balance_count 0
 set ::delay_cell BUFx2_ASAP7_75t_R
 
@@ -405,30 +372,6 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$changed} { break }
   estimate_parasitics -placement
   set means [slow_means]
-}
-
-# Most crossings run from clk_core into the divided domains (the burst
-# buffers' write data, the configuration into the monitor), and with both
-# corners loaded the flow reads the divided clocks later still at FF. With
-# clk_core up to 10 ps ahead of them, trial run 12 took 9,184 hold buffers
-# after the tree, 360 of them on the burst buffers' inputs; so clk_core is
-# delayed until it is the latest domain at SS.
-set latest_divided [expr {max([dict get $means clk_half], [dict get $means clk_quarter])}]
-set core_mean [dict get $means clk_core]
-if {$core_mean < $latest_divided} {
-  set stage [expr {[dict get $added clk_core] ? max(5.0, ($core_mean - [dict get $start clk_core]) /
-                                                         [dict get $added clk_core]) : 25.0}]
-  set count [expr {int(ceil(($latest_divided - $core_mean) / $stage))}]
-  utl::info FLW 965 [format "clk_core %.1f ps ahead of the divided clocks: %d more" \
-      [expr {$latest_divided - $core_mean}] $count]
-  delay_root clk_core $count
-  dict incr added clk_core $count
-  estimate_parasitics -placement
-  set means [slow_means]
-}
-dict for {clock_name mean} $means {
-  utl::info FLW 966 [format "balance %-11s mean %6.1f ps at SS after %d buffers" $clock_name $mean \
-      [dict get $added $clock_name]]
 }
 
 # ----------------------------------------------------------------------------
