@@ -260,10 +260,11 @@ typical corner only.
        hclk arrives about 26 ps early, and the SDFH D-pin hold check stays active with ``scan_en`` at 1, so
        hclk-to-clk_core paths fail hold by about 26 ps.
      - ordinary
-     - None yet beyond the SS balance. Sizing the chains at both corners, or padding those paths, is the fix if
-       sign-off shows the miss.
-     - ``signoff run`` shift mode at FF, run 07
-     - See run 07
+     - Run 07's sign-off showed the miss (-64 ps at FF on 530 endpoints). The chains are now SLVT BUFx4f, which
+       left the four domains within 18 ps at FF in run 13, and a shift-mode hold stage after the tree repairs
+       the rest against the shift constraints at both corners (3,295 buffers in run 13).
+     - ``signoff run`` shift mode at SS, TT and FF, run 13
+     - Fixed: shift hold met at every corner in run 13
    * - K6
      - The divided domains' resets are registered on the divided clocks, which stop during the synchronized
        reset, so each divided domain takes one functional edge at the restart before its reset takes effect.

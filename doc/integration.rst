@@ -16,6 +16,14 @@ pass to GDS and the first with the clock structure of the Auriga-UBD Specificati
 signed off, and its open misses are listed in Auriga-UBD Runs. A figure that run 07 has not produced is given from
 run 05 (the first full pass) and marked as run 05's. Every figure is to be replaced by that of the release run.
 
+The release run is now run 13 (``make signoff`` of commit 7463aa5, recorded in Auriga-UBD Runs), whose
+figures have not yet been carried into this document, and ``make handoff`` has not been run on its database. The
+views and figures below are therefore run 07's. Run 13 differs from run 07 where an integrator would notice: it
+meets setup and hold in both modes at every corner (worst setup +25.8 ps, worst hold +1.1 ps), has no pin over
+the slew limit and no clock pin over 60 ps at TT, and its clock arrivals after routing are clk_core 442.2 /
+283.6 ps mean and hclk 142.7 / 90.8 ps mean at SS / FF (the project's clock check), with the clk_core port
+registers 11.2 / 10.2 ps from their mean. The shift-mode hold stage added 3,295 hold buffers on scan inputs.
+
 2 Hand-off Views
 ================
 

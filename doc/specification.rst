@@ -666,10 +666,16 @@ driven by a copy of the nearest leaf buffer of its domain, fed from that leaf's 
 the leaf and the pin. hclk has its own multiplexer and tree near the north pin and is not balanced with the others
 in functional mode.
 
+The tree builder moves the buffer that drives a divided tree to that tree's centre, so both divided buffers are
+put back beside their multiplexers after the tree, and the multiplexers' select and scan inputs, which come from
+the scan_mode and scan_clk gates near the north pins, take a BUFx4f for each 50 um of wire (run 13).
+
 In shift mode scan_clk enters every tree through its multiplexer's scan input, so the divided trees lack the
-divider stage and the hclk tree is far shorter than the rest. A delay chain on each multiplexer's scan input
-brings the four domains' mean arrivals under scan_clk within about 10 ps of each other at SS. These chains carry
-no functional clock.
+divider stage and the hclk tree is far shorter than the rest. A delay chain of SLVT BUFx4f cells on each
+multiplexer's scan input brings the four domains' mean arrivals under scan_clk within about 10 ps of each other
+at SS and within about 20 ps at FF; BUFx2 RVT chains scaled less from SS to FF than the SLVT trees. These chains
+carry no functional clock. Hold in shift mode is then repaired in a stage of its own after the tree, against the
+shift-mode constraints with both corners loaded.
 
 10.2 Targets
 ------------
@@ -806,16 +812,14 @@ The weaknesses below were found while the design was built. Each is open, and no
 * In short bursts the engine can take a peak of the envelope floor over a weak 5.12 Msym/s line, so the rate is
   reported wrong.
 
-The implementation misses below stand in the release run (run 07) and in the sign-off pending list.
+The implementation misses below stand in the release run (run 13) and in the project's pending list; run 07's
+figures are given beside them. Setup, hold in both modes, slew and clock-pin slew, which run 07 missed, are met
+in run 13.
 
-=============================================== =============== =================================================
-Figure                                          Target          Run 07 after routing
-=============================================== =============== =================================================
-Window over the synchronous sinks, SS / FF      80 ps           117.1 / 118.3 ps
-Insertion, clk_core at SS                       350 ps          485.1 ps
-Insertion, clk_half / clk_quarter at SS         420 ps          476.5 / 511.9 ps
-Setup at SS, func                               met             -27 ps on 6 endpoints (twiddle ROM register)
-Hold in shift mode, SS / TT / FF                met             -77 / -31 / -64 ps
-Slew at SS                                      0.32 ns         135 pins over, worst 0.542 ns
-Clock-pin slew at TT                            60 ps           210.8 ps on one pin
-=============================================== =============== =================================================
+=============================================== =============== =========================== ====================
+Figure                                          Target          Run 13 after routing        Run 07
+=============================================== =============== =========================== ====================
+Window over the synchronous sinks, SS / FF      80 ps           137.1 / 125.2 ps            117.1 / 118.3 ps
+Insertion, clk_core at SS                       350 ps          464.9 ps                    485.1 ps
+Insertion, clk_half / clk_quarter at SS         420 ps          479.9 / 557.9 ps            476.5 / 511.9 ps
+=============================================== =============== =========================== ====================

@@ -114,6 +114,28 @@ where the stage reached reports them.
      - not run
      - not read
 
+   * - 11 to 13 trials: shift chains of SLVT cells, shift-hold stage, divided buffers at their multiplexers
+     - 7463aa5 and uncommitted variants (Run 13 record)
+     - clock trees and shift hold, stopped
+     - +25.0 after the tree (trial 12, placement wires)
+     - met
+     - 0
+     - 9,184 hold buffers after the tree (trial 12)
+     - not run
+     - not run
+     - not read
+
+   * - 13 third full pass (``make signoff``, build folder ``r13``)
+     - 7463aa5
+     - GDS and sign-off
+     - +25.8 (sign-off, extracted)
+     - met
+     - 0
+     - met in both modes at every corner (+1.1)
+     - 0 (global route)
+     - 0 (detailed route and sign-off DRC)
+     - 22,629 (sign-off cell area)
+
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
 figures of those stages; run 05's sign-off timing is extracted, one corner at
@@ -127,6 +149,7 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-Run 07 is the release run, made by one ``make signoff`` from a clean checkout (its build folder is named
-``r06``). The records of the runs that decided something follow the table's numbering, and the release run's
-report excerpts are in Run 07 Reports.
+Run 13 is the release run, made by one ``make signoff`` from a clean checkout of 7463aa5 (build folder
+``r13``), with the sign-off command run once more on the same build after its stale pending rows were removed.
+Run 07 was the release run before it (its build folder is named ``r06``). The records of the runs that decided
+something follow the table's numbering; the report excerpts are in Run 07 Reports and Run 13 Reports.

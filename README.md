@@ -8,75 +8,72 @@ squared envelope, classifies the constellation from normalized C42, and reports 
 valid/ready link. It is implemented flat in ASAP7 with OpenROAD-flow-scripts at a 1.0 GHz core clock, two divided
 clocks, an asynchronous 200 MHz AHB-Lite clock and sixteen scan chains.
 
-![Routed layout, run 07](runs/layout_routed.png)
+![Routed layout, run 13](runs/layout_routed.png)
 
-The picture is the routed block of run 07: the delay line at the south edge left of centre, the two burst
+The picture is the routed block of run 13: the delay line at the south edge left of centre, the two burst
 buffers against the north edge, the four FFT stores in a 2 x 2 block at the south-east, and the logic around
 them. The clock trees of the same run are drawn over the macros in [runs/clock_tree_routed.png](runs/clock_tree_routed.png).
 
-**Release 1.0, not signed off.** Release 1.0 is the design built by run 07, `make signoff` in a clean
-checkout of commit 1b047e3. The run was started at an earlier commit, stopped at the floorplan and again in the
-tree stage, and resumed each time in the same folder from the stage that stopped, after commits d163a7d and
-1b047e3 fixed the cause. No input of a stage that had already finished changed between those commits.
-
-The sign-off command gave SIGNOFF FAIL, failing only on three pending rows that the run itself closed (rtl,
-routing and record now pass, and their rows are removed). What remains failed under rows of the pending list: setup misses by 27 ps on 6 endpoints, shift-mode hold misses at every corner, slew on 135
-pins, one clock pin's slew, and the project's clock window and insertion limits. Every miss stands in
-`signoff/pending` with its figure and cause.
+**Release 1.1.** Release 1.1 is the design built by run 13, `make signoff RUN=r13 NUM_CORES=8` in a clean checkout
+of commit 7463aa5, in one go. Inside that run the sign-off command passed every check and failed only on three
+pending rows under which nothing failed any more (slack, electrical, clocks); those rows were removed and the
+sign-off command was run once more on the same build: SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record). The project's own clock check still fails
+on the 80 ps clock window and the insertion limits, which three clock structures have missed (runs 05, 07 and 13);
+that miss stands in `signoff/pending` with its figures and cause. Every other own check passes.
 
 ## Targets and results
 
 The table gives every target with its measured figure and the run that made it. Runs are recorded in
-[runs/](runs/runs.rst); run 07's sign-off figures are in `runs/signoff.csv`.
+[runs/](runs/runs.rst); run 13's sign-off figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame latency, west last sample to east last bin | constant, at most 28 clk_quarter | 27 in every frame of every bench run; 27 (108 clk_core cycles) on the final netlist at all four alignments | `signoff` bench, run 07; `make check-netlist-latency`, run 07 |
-| Engine throughput, sustained | at most 4,096 clk_core a burst | 3,716 (`burst_cycles`) | `signoff` bench workload, run 07 |
-| Engine SRAM read to write-back | at most 9 clk_core | 8 (7 registers and the SRAM read) on every store | `make check-engine-depth`, run 07 |
-| Line and branch coverage | 90% | 95.6% and 91.7% | `signoff` coverage, run 07 |
-| Mutants, all and control | 85% and 70% | 90.0% (27 of 30) and 75.0% (15 of 20) | `signoff` mutants, run 07 |
-| Cells, synthesized | plan 158,000, at most 316,000 | 158,267 (LANES = 2) | `signoff` size, run 07 |
-| Outline | die at most 51,387 um2, aspect 1.65 to 1.75 | 293.706 x 174.960 um (51,387 um2), aspect 1.679; 55.3% starting utilization | `signoff` goals, `make check-utilization`, run 07 |
-| Setup at SS with 5% OCV, routed and extracted | met | func -27 ps on 6 endpoints (u_fft_engine state to the twiddle ROM register); shift +1,454 ps | `signoff` slack, run 07 |
-| Hold at SS, TT and FF | met | func met at every corner (FF +1.7 ps); shift -77, -31 and -64 ps | `signoff` slack, run 07 |
-| Clock window, all synchronous sinks | 80 ps at SS and FF | 117.1 ps SS, 118.3 ps FF after routing; 66.6 and 46.1 ps after the tree with the clock script committed after run 07 (trial) | `make check-clock-tree`, run 07 and trial run 08 |
-| Insertion, clk_core and divided clocks | 350 and 420 ps | clk_core 485.1 ps SS (335.7 FF), clk_half 476.5, clk_quarter 511.9 ps SS | `make check-clock-tree`, run 07 |
-| clk_core port registers from their mean | 25 ps | 15.4 ps SS, 13.6 ps FF | `make check-clock-tree`, run 07 |
-| SLVT share | at most 35% of cells | 4.4% of cells and of cell area | `make check-vt-share`, run 07 |
-| Slew, capacitance, fanout | library limits | 135 pins over the slew limit at SS (worst 0.542 ns on the clock multiplexers' select inputs) | `signoff` electrical, run 07 |
-| Clock-pin slew | 60 ps at TT | 210.8 ps on 1 of 22,551 clock pins | `signoff` clocks, run 07 |
-| Static IR drop | 3% per rail | 0.74% (5.1 mV) | `signoff` ir, run 07 |
-| Power, workload at TT | reported | 79.8 mW, of it 28.2 mW SRAM (estimate from the specification's macro figures) | `signoff` power, run 07 |
-| DRC, LVS, routing | clean | DRC 0 (on 108 of 540 windows), LVS pass, 0 router violations; the kit has no antenna rules | `signoff`, run 07 |
-| RTL to netlist, netlist to netlist | proved | rtl: 69,478 of 69,494 points proved, 16 by 20,000 random cycles; equiv passes | `signoff` rtl and equiv, run 07 |
-| Gate-level simulation | every bench run | 24 of 24 on the synthesized and the final netlist | `signoff` gatesim, run 07 |
-| Four-state reset, one core reset | no unknown control output | pass on the final netlist: no control output unknown after one core reset | `make check-netlist-reset`, run 07 |
-| Scan shift | every chain | 16 of 16 chains shift on the final netlist, 22,549 flops (the two divider flops are off the chains) | `make check-scan-shift`, run 07 |
-| Floorplan and scan targets | floorplan table | failed on run 07's placement (store channel 24 nm short, stacked stores' 1.104 um gap); passes on the CI placement of b956dab | `make check-floorplan` |
+| Frame latency, west last sample to east last bin | constant, at most 28 clk_quarter | 27 in every frame of every bench run; 27 (108 clk_core cycles) on the final netlist at all four alignments | `signoff` bench and goals, `make check-netlist-latency`, run 13 |
+| Engine throughput, sustained | at most 4,096 clk_core a burst | 3,716 (`burst_cycles`) | `signoff` bench workload, run 13 |
+| Engine SRAM read to write-back | at most 9 clk_core | 8 (7 registers and the SRAM read) on every store | `make check-engine-depth`, run 13 |
+| Line and branch coverage | 90% | 95.6% and 91.7% | `signoff` coverage, run 13 |
+| Mutants, all and control | 85% and 70% | 90.0% (27 of 30) and 75.0% (15 of 20) | `signoff` mutants, run 13 |
+| Cells, synthesized | plan 158,000, at most 316,000 | 158,267 (LANES = 2) | `signoff` size, run 13 |
+| Outline | die at most 51,387 um2, aspect 1.65 to 1.75 | 293.706 x 174.960 um (51,387 um2), aspect 1.679 | `signoff` goals, run 13 |
+| Setup at SS, TT and FF with 5% OCV, routed and extracted | met | func +25.8 ps SS (u_fft_engine state to the twiddle ROM register), +161.5 TT, +223.3 FF; shift +890 ps SS | `signoff` slack, run 13 |
+| Hold at SS, TT and FF | met | func +53.9, +28.5, +1.1 ps; shift +11.1, +11.8, +1.1 ps | `signoff` slack, run 13 |
+| Clock window, all synchronous sinks | 80 ps at SS and FF | 137.1 ps SS, 125.2 ps FF after routing; 80.1 and 73.3 ps after the tree | `make check-clock-tree`, run 13 |
+| Insertion, clk_core and divided clocks | 350 and 420 ps | clk_core 464.9 ps SS (307.0 FF), clk_half 479.9, clk_quarter 557.9 ps SS | `make check-clock-tree`, run 13 |
+| clk_core port registers from their mean | 25 ps | 11.2 ps SS, 10.2 ps FF (own check); 9.5 ps SS in the sign-off command | `make check-clock-tree`, `signoff` clocks, run 13 |
+| SLVT share | at most 35% of cells | 4.4% of cells, 4.5% of cell area | `make check-vt-share`, run 13 |
+| Slew, capacitance, fanout | library limits | 0 pins over at any corner; worst slew 0.303 ns at SS against 0.32 | `signoff` electrical, run 13 |
+| Clock-pin slew | 60 ps at TT | 52.5 ps worst of 22,551 clock pins | `signoff` clocks, run 13 |
+| Static IR drop | 3% per rail | 0.65% (4.5 mV) | `signoff` ir, run 13 |
+| Power, workload at TT | reported | 79.9 mW, of it 28.2 mW SRAM (estimate from the specification's macro figures) | `signoff` power, run 13 |
+| DRC, LVS, routing | clean | DRC 0 (on a sample of the die's windows), LVS pass, 0 router violations, 0 opens and shorts; the kit has no antenna rules | `signoff`, run 13 |
+| RTL to netlist, netlist to netlist | proved | rtl: 23,462 of 23,478 register next states and every output, clock, reset and macro input proved, the other 16 by 64 random runs of 20,000 cycles; equiv passes | `signoff` rtl and equiv, run 13 |
+| Gate-level simulation | every bench run | 24 of 24 on the synthesized and the final netlist | `signoff` gatesim, run 13 |
+| Four-state reset, one core reset | no unknown control output | pass on the final netlist | `make check-netlist-reset`, run 13 |
+| Scan shift | every chain | 16 of 16 chains shift on the final netlist, 22,549 flops (the two divider flops are off the chains) | `make check-scan-shift`, run 13 |
+| Floorplan and scan targets, utilization | floorplan table, 54 +- 3% | pass on run 13's placement; 55.3% starting utilization | `make check-floorplan`, `make check-utilization`, run 13 |
 
 ## Status
 
 - Closed: RTL, reference model and bench (exact timing phase), coverage and mutants, equivalence and the
   RTL-to-netlist match, constraints for both modes, floorplan, power grid and IR drop, routing without DRC or
-  router violations, LVS, functional hold at every corner, hand-off views (`make handoff`) and integration notes.
-- Open, each in `signoff/pending`: functional setup (-27 ps, a ROM decode that synthesis now keeps ahead of its
-  output register), shift-mode hold (scan-input delay chains sized at SS only, and no hold exception on
-  `rst_core_n` in shift mode), slew on the inverted `scan_mode` net and 134 other pins, one clock pin's slew, the
-  80 ps clock window and the insertion limits.
-- The insertion limits have been missed by three clock structures (runs 05 and 07 and the trial after run 07):
-  the divider stage and the trunk from the west pin cost about 200 ps at SS before the first tree level. The best
-  figure is clk_core 449.3 ps after the tree (trial, committed as `flow/cts_finish.tcl` at b3b2924).
-- Commits after 1b047e3 change documents, the store channel's blockage and the floorplan check's gap limit
-  (b956dab), and the clock script (b3b2924). They have not been through a whole run, so the figures above are
-  run 07's and HEAD would build a different database.
+  router violations, LVS, setup and hold in both modes at every corner, slew and clock-pin slew, hand-off views
+  (`make handoff`, last run on run 07's database) and integration notes (figures still run 07's).
+- Open, in `signoff/pending` as the project's own row `clock_tree`: the 80 ps window over the synchronous sinks
+  (137.1 ps at SS and 125.2 ps at FF after routing, its late end one clk_quarter branch) and the insertion limits
+  (clk_core 464.9 ps against 350, clk_half 479.9 and clk_quarter 557.9 ps against 420, at SS). Three clock
+  structures have missed them (runs 05, 07 and 13); the part ahead of the trees costs 104 ps for clk_core and
+  206 ps for the divided clocks, and the balance that brings clk_core to the divided clocks adds about 130 ps.
+- Hold is met with many buffers: 8,917 after the tree, 3,295 in the shift-mode stage and 420 at global routing in
+  run 13, mostly on crossings from clk_core into the divided clocks and on scan inputs.
+- Not run on run 13: `make handoff` and `signoff run --release`. A change to the clock balance written during run
+  13 was committed and reverted without a run (Run 13 record).
 
 ## Sign-off
 
-`make signoff` rebuilds every result from a clean checkout: the flow to GDS, `signoff run
+`make signoff` rebuilds every result from a clean checkout: the flow to GDS with the shift-mode hold stage, `signoff run
 signoff/auriga_ubd.toml --record`, and the project's own checks with their bad cases. Only SIGNOFF PASS is
-signed off. In run 07 the flow took about 2 h 20 min at eight threads (55 minutes of it in detailed routing, 24 GB), the
-sign-off command 32 minutes and the own checks about 20 minutes. `signoff run --release` has not been run, because the block is not signed off.
+signed off. In run 13 the flow took about 1 h 50 min at eight threads (45 minutes of it in detailed routing), the
+sign-off command 25 minutes and the own checks about 19 minutes.
 
 ## RTL Freeze
 
@@ -95,8 +92,8 @@ platform in `$FLOW_HOME`, Yosys with the slang front end, OpenROAD, Verilator an
 | `make ci` | The test command (`.ci/run` calls it): committed cases equal to the model's, lint, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its bad input |
 | `make cases` | Regenerates `tests/cases/` from the reference model in `model/` |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow/$(RUN)` |
-| `make cts`, `make route`, `make finish` | Clock trees with the project's clock script, routing and the final database, GDS included |
-| `make signoff` | Rebuilds every result from a clean checkout to GDS, runs `signoff run signoff/auriga_ubd.toml --record` and every own check below with its bad case (run 07) |
+| `make cts`, `make route`, `make finish` | Clock trees with the project's clock script and the shift-mode hold stage (`make shift-hold`), routing and the final database, GDS included |
+| `make signoff` | Rebuilds every result from a clean checkout to GDS, runs `signoff run signoff/auriga_ubd.toml --record` and every own check below with its bad case (run 13) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and both modes' SDC of the final database into `build/handoff/$(RUN)`, each read back once |
 | `make check-clock-tree`, `check-utilization`, `check-vt-share`, `check-engine-depth` | Own checks on a database (`CLOCK_DATABASE=`, `DATABASE=`), each with a bad case under `tests/cases/` run by the matching `-cases` target |
 | `make check-netlist-reset`, `check-netlist-latency`, `check-scan-shift` | Own Icarus runs on a netlist (`NETLIST=`): four-state reset, frame latency, scan shift through every chain |
