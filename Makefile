@@ -21,7 +21,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts shift-hold route finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases cases cases-current bench-lint ci signoff
+.PHONY: synth floorplan place cts shift-hold route finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets cases cases-current bench-lint ci signoff
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -88,6 +88,17 @@ check-clock-tree:
 	$(CHECK_CLOCK_TREE) CORNER=BC CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_LABEL="$(CLOCK_STAGE) FF" \
 	    RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_STAGE)_ff CHECK_EDIT= || status=1; \
 	exit $$status
+
+# Estimated against routed delay of every clock net, one corner (WC or BC);
+# an empty CLOCK_SPEF extracts the routed wires again.
+CLOCK_NETS_CORNER ?= WC
+CLOCK_SPEF        ?=
+
+report-clock-nets:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_net_delays.tcl CHECK_SDC=$(CURDIR)/constraints/func.sdc \
+	    CORNERS= CORNER=$(CLOCK_NETS_CORNER) CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_SPEF=$(CLOCK_SPEF) \
+	    CHECK_LABEL="$(CLOCK_STAGE) $(if $(filter BC,$(CLOCK_NETS_CORNER)),FF,SS)" \
+	    RUN_LOG_NAME_STEM=clock_nets_$(CLOCK_STAGE)_$(if $(filter BC,$(CLOCK_NETS_CORNER)),ff,ss)
 
 # The bad case moves one SRAM clock pin to the tree's root, ahead of every
 # flop, and must be reported as a window miss at FF.
@@ -171,7 +182,7 @@ ci: cases-current bench-lint
 # command on all of it, and the project's own checks with their bad cases.
 # Each step runs even if an earlier check failed; the target fails at the end.
 OWN_TARGETS = check-floorplan check-floorplan-cases check-utilization check-vt-share \
-              check-engine-depth check-own-cases check-clock-tree check-clock-tree-cases \
+              check-engine-depth check-own-cases check-clock-tree check-clock-tree-cases report-clock-nets \
               check-netlist-reset check-netlist-latency check-scan-shift check-netlist-cases
 
 signoff: cases-current

@@ -4,7 +4,7 @@ Auriga-UBD Design Review
 
 The table lists every fault that the reviews showed with a failing case (O for ordinary operation, L for limits
 and resets, B for budgets, R for the second review of the plan, K for the review of the clock structure that
-replaced the first one), with its fix in the Auriga-UBD Specification and the bench run or flow run that covers
+replaced the first one, F for the review of the fourth clock structure), with its fix in the Auriga-UBD Specification and the bench run or flow run that covers
 it. W rows are weaknesses found while the design was built, and row C1 is the change of lane count that followed
 the first synthesis.
 
@@ -278,4 +278,71 @@ typical corner only.
      - None needed. The synthesized netlist of run 07 has no clock-gate cell, so no sink passes one.
      - Run 07 synthesized netlist
      - Not applicable
-
+   * - F1
+     - The stage budget puts clk_core at 350 ps and the divided clocks at 375 ps at SS, but the balance steps
+       delay clk_core until it is not ahead of either divided clock, so the balanced state needs clk_core at
+       375 ps or more (388 ps with the divided stages timed from the library), 25 to 38 ps over its limit.
+     - major
+     - None in this structure. The balance keeps clk_core level with the divided clocks, because the window and
+       the hold repair on clk_core-to-divided crossings depend on it, and the clk_core insertion limit is missed
+       instead. The miss stands in the pending list with the measured figures.
+     - ``make check-clock-tree`` after the tree and after routing, trial run 16 and run 17
+     - Open
+   * - F2
+     - clk_core's balance stages stand on its root net behind the core buffer. At an assumed 48 fF root-net load
+       a BUFx2 takes 118 ps with 238 ps of output slew, so five stages would cost about 138 ps, not 40.
+     - major
+     - None needed. The root net behind the core buffer drives the H-tree's top buffer and up to two SRAM
+       branches, and the SLVT BUFx2 stages measured 15.7 to 21.4 ps each at SS (trial run 15 stage table). The
+       120 ps stage of run 13 was a divided clock's root net, which carries that domain's SRAM branches.
+     - ``make check-clock-tree`` stage table, trial run 15
+     - Not a fault
+   * - F3
+     - The targets section bounded hold repair at FF by the window plus the 8 ps uncertainty and left out the
+       5% OCV on the parted clock paths: a full 80 ps window needs 102.5 ps at FF and 112.5 ps at SS.
+     - minor
+     - The targets section now gives the bound with OCV and says that hold repair is sized from the timer.
+     - Specification, clock tree targets
+     - Fixed
+   * - F4
+     - The domains are balanced at SS only. The divider path scales by about 0.54 from SS to FF, the BUFx2 stages
+       by 0.62 and the tree by 0.70, so clk_core, made level at SS, is about 14.5 ps late at FF, and
+       divided-to-clk_core crossings then need about 68 ps of hold at FF.
+     - minor
+     - None in the balance. Hold is repaired at both corners after the tree and at global routing, and the hold
+       cells are counted by stage in the run record against run 13's.
+     - Hold cells by stage and hold slack at every corner, run 17
+     - Open: measured
+   * - F5
+     - The clocking section gives the divider no reset and no phase, so the divided clocks could stay unknown or
+       start in any phase after reset.
+     - minor
+     - None needed. The reset sequence (section 5) holds the divider clear through its D inputs for the whole
+       synchronized reset, which fixes both divided clocks' phase at the release; the reviewer had the clock tree
+       section only.
+     - Four-state reset check on the netlist and the frame-latency runs at every alignment, runs 13 and 17
+     - Not a fault
+   * - F6
+     - The divided multiplexers are inverting OAI21 cells and the core multiplexer a non-inverting AO21, so one
+       scan_clk fed to all three would clock the divided trees on the falling edge in shift mode.
+     - minor
+     - None needed. The multiplexers and the gates on their scan inputs are synthesized from one clock
+       multiplexer wrapper, so each scan input carries the polarity that its cell needs, and the scan shift
+       simulation through every chain of the netlist passes.
+     - ``make check-scan-shift``, runs 13 and 17
+     - Not a fault
+   * - F7
+     - The section counts three SRAM clock pins on clk_half, where the delay line and three burst buffers give
+       four.
+     - minor
+     - None needed. The block is built with two lanes (``LANES`` = 2), so clk_half has two burst buffers and the
+       delay line.
+     - Synthesized netlist, run 17
+     - Not a fault
+   * - F8
+     - The section plans no divided clock or phase at a port on a divided clock.
+     - minor
+     - None needed. Every port of the block is registered on clk_core (section 7), and the divided domains meet
+       the ports through crossings inside the block.
+     - Port budgets in the sign-off, run 17
+     - Not a fault

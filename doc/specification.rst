@@ -628,8 +628,9 @@ between macros.
 9.3 Power Grid and IR Drop
 --------------------------
 
-The grid uses M1 and M2 rails, M5 and M6 straps and macro grids on M4 and M5, with the supply pins on the top
-straps for the chip grid. Signals are routed on M1 to M7. Static IR drop must stay within 3% on each rail. The
+The grid uses M1 and M2 rails, M5 and M6 straps, sparse M7 straps (a pair every 10.8 um) and macro grids on M4
+and M5. The supply pins are the M7 straps, where the chip grid lands, and the abstract leaves them open. Signals
+are routed on M2 to M7, and clock nets on M5 to M7. Static IR drop must stay within 3% on each rail. The
 block is one level, so the whole 3% is its own, measured from its supply pins. The macros are counted as active
 at the powers below.
 
@@ -651,31 +652,54 @@ The cells' share comes from the activity of the workload run. SLVT cells are at 
 
 clk_core enters at the west pin, where one SLVT BUFx16f drives the trunk to the clock root. The root lies at the
 centre of the clk_core sinks' bounding box, which is also where the tree builder centres the clk_core H-tree. The
-three synchronous clock multiplexers, the two divider flops and the divided clocks' BUFx16f buffers are placed
-together there. The divider flops are clocked from the core multiplexer's output with nothing between, and each
-drives its clock multiplexer directly, so no inverter stands in a clock path. Where synthesis maps the multiplexer
-to an inverting OAI21 that reads the flop's QN, as in run 07, the flop takes the SLVT DFFHQNx3 cell. Where it maps
-an AO21 behind an inverter, the flop is rebuilt as the SLVT DFFHQx4, whose Q drives the multiplexer. The divider
-flops stay off the scan chains, since their outputs are clocks and not data.
+three synchronous clock multiplexers (SLVT AO21x2 for clk_core, the strongest AO21 of the library, and OAI21x1
+for the divided clocks), the two divider flops (SLVT DFFHQNx3) and the divided clocks' BUFx16f buffers are placed
+together there. The divider flops are clocked from the core multiplexer's output with nothing between, each
+drives its clock multiplexer directly, and they stay off the scan chains, since their outputs are clocks.
 
 Each clock is built as an H-tree of SLVT BUFx12f and BUFx16f cells from its buffer at the root, with leaf clusters
-of at most 30 sinks within 25 um. clk_core passes one more BUFx16f (the core buffer). After the tree, the root of
-each domain that arrives earlier than the latest is delayed by a chain of BUFx2 cells until the three mean arrivals
-agree at SS, so clk_core's chain takes the place of the divider stage on the divided paths. Each SRAM clock pin is
-driven by a copy of the nearest leaf buffer of its domain, fed from that leaf's parent and placed halfway between
-the leaf and the pin. hclk has its own multiplexer and tree near the north pin and is not balanced with the others
-in functional mode.
+of at most 20 sinks within 15 um. clk_core passes one more BUFx16f (the core buffer). The structure of run 13 is
+changed in five places, each against a cause that run 13's stage tables show.
 
-The tree builder moves the buffer that drives a divided tree to that tree's centre, so both divided buffers are
-put back beside their multiplexers after the tree, and the multiplexers' select and scan inputs, which come from
-the scan_mode and scan_clk gates near the north pins, take a BUFx4f for each 50 um of wire (run 13).
+* The tree is estimated on M5 wires, and its nets are routed on M5 to M7 only. The tree builder puts the upper half
+  of its levels on a double-spacing non-default rule, and the nets made ahead of the tree (the trunk from the pin,
+  the multiplexer outputs, the divided and balance stages) take the same rule. Run 13 routed its clock nets on M2
+  to M7, and its window grew from 80.1 ps after the tree to 137.1 ps after routing.
+* The H-tree's last level stands at the branch points of the domain's bounding box, not at its sinks. A tree
+  buffer whose loads are three or more, with over 250 um of wire to them and their centre over 30 um away, keeps
+  its place and drives one wire to a new BUFx16f at that centre, which drives the loads. No tree buffer is moved,
+  since a moved buffer leaves its input wire and its driver sized for the old place (run 13: a clk_quarter branch
+  buffer moved 50.5 um cost 85.5 ps, its leaf 74.5 ps).
+* Leaf clusters hold 20 sinks within 15 um, not 30 within 25 um, which took 41 ps off the latest clk_quarter sink
+  after the tree (trial runs 14 and 15).
+* The balance stages are SLVT BUFx2 cells, which scale from SS to FF like the tree. clk_core's stages stand on its
+  root net behind the core buffer. A divided clock's stages stand between its multiplexer and its BUFx16f, where
+  each drives one short wire; behind the buffer a BUFx2 would drive the whole root net (120 ps in one stage).
+* Hold repair may take the library's RVT hold buffers (HB1xp67 to HB4xp67), which the platform's don't-use list of
+  every xp cell had removed.
+
+After the tree, the domains are balanced in three steps at SS. The roots of the earlier domains are delayed until
+the three mean arrivals lie within 10 ps of the latest. clk_core is then delayed until it is not ahead of either
+divided clock, because most crossings run from clk_core into the divided domains and each ps that clk_core leads
+is a ps of hold repair on them. Last, while the domain that holds the earliest sink can take one more stage and
+still end before the latest sink, it takes it, which narrows the window. Each SRAM clock pin is driven by a copy of
+the nearest leaf buffer of its domain, or by a branch of copies from the domain's root where no leaf lies within
+50 um. hclk has its own multiplexer and tree near the north pin and is not balanced with the others in
+functional mode. The multiplexers' select and scan inputs, which come from the scan_mode and scan_clk gates near
+the north pins, take a BUFx4f for each 50 um of wire.
 
 In shift mode scan_clk enters every tree through its multiplexer's scan input, so the divided trees lack the
 divider stage and the hclk tree is far shorter than the rest. A delay chain of SLVT BUFx4f cells on each
 multiplexer's scan input brings the four domains' mean arrivals under scan_clk within about 10 ps of each other
-at SS and within about 20 ps at FF; BUFx2 RVT chains scaled less from SS to FF than the SLVT trees. These chains
-carry no functional clock. Hold in shift mode is then repaired in a stage of its own after the tree, against the
-shift-mode constraints with both corners loaded.
+at SS and within about 20 ps at FF. These chains carry no functional clock. Hold in shift mode is then repaired in
+a stage of its own after the tree, against the shift-mode constraints with both corners loaded.
+
+Two changes were considered and not made. A divided root near the divided sinks, taken from the trunk on its way
+from the west pin, cannot shorten the divided paths here: clk_quarter's 5,561 sinks span x = 2 to 255 um (10th to
+90th percentile 9 to 205 um), so the tree builder centres its H-tree near x = 128 um wherever its buffer stands,
+and the divided buffer would drive the same length of wire to it that the trunk drives now. clk_half (232 sinks
+and three SRAMs) already reaches its root through one BUFx16f. The AO21x2 multiplexer is the strongest AO21 of the library;
+other multiplexer forms were not tried.
 
 10.2 Targets
 ------------
@@ -693,66 +717,40 @@ clk_core port registers, west and east, from their mean arrival              25
 ============================================================================ ==========
 
 The window bounds the skew within each domain and the arrival difference of every register pair between the
-three clocks. It also bounds hold repair at FF, where the divided trees run late, to 80 ps plus the 8 ps hold
-uncertainty on a crossing path. The west and east port registers are about 283 um apart, and the 25 ps target
+three clocks. Hold on a crossing path needs at most the window, plus the 8 ps hold uncertainty, plus the 5% OCV
+on both clock paths after the core multiplexer, where launch and capture part. At a full 80 ps window this is
+about 103 ps at FF and 113 ps at SS, and hold repair is sized from the timer, not from this bound. The west and east port registers are about 283 um apart, and the 25 ps target
 keeps them inside the sign-off window for port registers with margin.
 
 10.3 Stage Budget
 -----------------
 
-The budget below gives the latest sink's path stage by stage at SS, with late OCV, and at FF. The divided path
-spends 110 ps (SS) on the divider stage, so the divided trees are budgeted one H-tree level shallower
-than the clk_core tree and clk_core takes a balance chain of about the divider stage less that level. Both paths
-then reach the same 350 ps at SS, which meets the clk_core limit and leaves 70 ps below the divided clocks'
-limit, and the window is the spread of the leaf stage and the balance error.
+The budget below gives the latest sink's path stage by stage at SS and FF. The divided path spends about 110 ps
+(SS) on the divider flop, its multiplexer and its buffer where clk_core spends 20 ps on the core buffer, so the
+divided trees are budgeted one H-tree level shallower than the clk_core tree and clk_core takes a balance chain of
+40 ps. clk_core then reaches its 350 ps limit and the divided clocks 375 ps, 45 ps inside theirs. The window is
+the divided clocks' latest sink less clk_core's earliest, which the leaf and branch spread of about 40 ps puts near
+65 ps, inside 80.
 
 =========================================== ============ ============ ============ ============
 Stage                                       clk_core SS  Divided SS   clk_core FF  Divided FF
 =========================================== ============ ============ ============ ============
-Pin buffer                                  25           25           15           15
-Trunk to the root and core multiplexer      55           55           40           40
-Divider flop, clock to Q                                   60                        35
-Divided clock multiplexer                                  25                        15
-Core or divided clock buffer                25           25           15           15
-Balance chain                               60           0            35           0
-Tree root and H-tree levels, 25 ps each     125 (5)      100 (4)      85 (5)       70 (4)
-Branch level                                30           30           20           20
+Pin buffer                                  30           30           17           17
+Trunk to the root and core multiplexer      60           60           45           45
+Divider flop, clock to Q                                 65                        40
+Divided clock multiplexer                                20                        10
+Core or divided clock buffer                20           25           12           15
+Balance chain                               40           0            25           0
+Tree root and H-tree levels, 27 ps each     135 (5)      110 (4)      95 (5)       75 (4)
+Branch level                                35           35           25           25
 Leaf buffer and leaf net                    30           30           20           20
-Total                                       350          350          230          230
+Total                                       350          375          239          247
+Limit                                       350          420          350          420
 =========================================== ============ ============ ============ ============
 
 The measured stages of each domain's latest sink are printed by the project's clock-tree check (``make
-check-clock-tree``) and recorded with each run. On run 04's placement (run 06 record), the structure above gave
-the latest sinks below after the tree, at SS.
-
-=========================================== ============ ============ ============
-Stage                                       clk_core     clk_half     clk_quarter
-=========================================== ============ ============ ============
-Pin buffer                                  29.7         29.7         29.7
-Trunk to the root and core multiplexer      60.7         60.7         60.7
-Divider flop, clock to Q                                 69.5         68.7
-Divided clock multiplexer                                54.0         27.6
-Core or divided clock buffer                23.2         71.3         25.0
-Balance chain                               108.5        60.2         31.7
-Tree root and H-tree levels                 134.7 (5)    53.7 (2)     104.2 (4)
-Branch level                                35.7                      32.2
-Leaf buffer and leaf net                    71.1         95.8         69.8
-Total                                       463.7        494.8        449.6
-=========================================== ============ ============ ============
-
-Three stages are over their budget. The latest leaves hang at the end of long wires from a branch buffer that
-drives up to 16 leaf buffers, and that wire, not the 30 sinks within 25 um, makes the leaf stage about 70 ps
-against 30. The clk_quarter tree has only one H-tree level fewer than the clk_core tree (four against five),
-because the tree builder splits regions until each holds at most 15 leaf clusters, and 187 clusters need four
-splits against five for 540. The divider stage (flop, multiplexer and buffer, 110 ps at SS against the core
-buffer's 25) is therefore only partly absorbed by clk_core's deeper tree. The root of every domain that arrives
-earlier than the latest is delayed by a balance chain, clk_core by about 85 ps and the divided clocks by the
-rest of the difference. The clk_half buffer drives a long wire to its tree, whose sinks lie 90 um west of the
-root, and the latest clk_half sink was a burst buffer's clock pin, whose copy buffer now stands halfway between
-its leaf and the pin. With these, the insertion limits are missed by about 110 ps on clk_core and 30 to 75 ps on
-the divided clocks, and the window by 14 ps at SS. The divider flops are the divided clocks' sources and are not
-counted as clk_core sinks in these figures.The routed
-figures stand in section 12.
+check-clock-tree``) after the tree and after routing, and each run records them. The release run's tables stand
+in its run record. Section 12 compares its figures after routing with run 13's.
 
 11 Sign-off Names and Measurements
 ==================================

@@ -79,16 +79,18 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_connect.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# SLVT buffers on M5 wire estimates. Clusters of 30 sinks within 25 um keep
-# the leaf stage short; at 50 um the latest clk_core leaf came 21 ps later.
+# SLVT buffers on M5 wire estimates, routed on M5 to M7 (routing section)
+# with double spacing on the upper half of the levels. Clusters of 20 sinks
+# within 15 um: with 30 within 25 um the latest clk_quarter leaf came 41 ps
+# later at SS after the tree (trial runs 14 and 15 on run 13's placement).
 # The SRAM clock pins are hung on the register tree afterwards, and the
 # domains balanced at their roots and, for shift mode, at the scan inputs
 # of their multiplexers.
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
-export CTS_ARGS     = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 25 \
+export CTS_ARGS     = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 15 \
                       -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-                      -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none
+                      -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr half
 
 # Repair waits for the constraints to be read against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -126,3 +128,8 @@ export SKIP_REPORT_METRICS = 1
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock nets stay on the layers that the tree was estimated on.
+export MIN_CLOCK_ROUTING_LAYER = M5
+export MAX_CLOCK_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_layers.tcl

@@ -83,6 +83,23 @@ insert_buffer -net [get_nets clk_core] -buffer_cell BUFx16f_ASAP7_75t_SL \
     -buffer_name clkbuf_clk_core_pin -net_name clk_core_trunk -location [list $pin_x $pin_y]
 utl::info FLW 937 [format "clk_core pin buffer at %.1f %.1f um" $pin_x $pin_y]
 
+# The tree builder moves the buffer that drives a divided tree to that
+# tree's centre: after the tree of trial run 11 the clk_half buffer stood
+# 104 um from its OAI21x1 multiplexer, which drove the wire with 216 ps of
+# slew and took 88 ps at SS. Each goes back beside its multiplexer, so that
+# the multiplexer drives one short wire and the BUFx16f the long one. This
+# comes before the SRAM branches, which start at the root buffer.
+foreach buffer_name {u_clkgen.u_half_buffer.u_cell u_clkgen.u_quarter_buffer.u_cell} {
+  set buffer [$block findInst $buffer_name]
+  set mux [[[$buffer findITerm A] getNet] getFirstOutput]
+  lassign [[$mux getInst] getLocation] x y
+  lassign [$buffer getLocation] old_x old_y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 962 [format "%s moved %.1f um back to %s" $buffer_name \
+      [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($micron)}] [[$mux getInst] getName]]
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
@@ -144,63 +161,60 @@ foreach entry $::sram_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
-# Tree buffers far from their loads
+# Tree buffers
 # ----------------------------------------------------------------------------
 
-# A few branch buffers of the tree builder stand far from the leaves they
-# drive (run 07: one at x = 146 um drove seven leaves between x = 47 and
-# 83 um, and its latest leaf came 109 ps after the branch). Each such buffer
-# is moved to the centre of its loads, so that one wire from its parent
-# replaces seven. H-tree level buffers, which drive two loads from the start
-# of their branch by design, move only when 80 um off; moving every buffer
-# 30 um off its loads' centre put the clk_core port registers 31 ps from
-# their mean.
-set moved 0
+# The tree builder's buffers stay where it put them. Runs 07 and 13 moved a
+# branch buffer that stood far from its loads to their centre, which left
+# its input wire, sized for the old place, driving the new length: in run 13
+# clkbuf_4_8__f of clk_quarter moved 50.5 um and cost 85.5 ps after routing,
+# its leaf another 74.5 ps.
+#
+# The H-tree's last level stands at the branch points of the domain's
+# bounding box, not at its sinks, so where a domain's sinks gather on one
+# side a branch buffer drives its leaf buffers over long wires (trial run
+# 15: clkbuf_5_19_0 of clk_quarter drove seven loads 58 to 71 um away, 442
+# um of wire, and its leaf stage cost 79 ps at SS). Such a buffer keeps its
+# place and drives one wire to a new BUFx16f at its loads' centre, which
+# drives the loads.
+set far_buffers {}
 foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_([1-9][0-9]*_|leaf_)} [$inst getName]]} { continue }
+  if {![regexp {^clkbuf_([0-9]+_[0-9]+_|leaf_)} [$inst getName]]} { continue }
+  lassign [$inst getLocation] x y
   set sum_x 0.0
   set sum_y 0.0
+  set length 0.0
   set count 0
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {![$iterm isInputSignal]} { continue }
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set sum_x  [expr {$sum_x + $load_x}]
+    set sum_y  [expr {$sum_y + $load_y}]
+    set length [expr {$length + (abs($load_x - $x) + abs($load_y - $y)) / double($micron)}]
     incr count
   }
-  if {!$count} { continue }
-  set centre_x [expr {int($sum_x / $count)}]
-  set centre_y [expr {int($sum_y / $count)}]
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-  if {($count > 2 && $distance > 50 * $micron) || $distance > 80 * $micron} {
-    utl::info FLW 958 [format "%s moved %.1f um to the centre of its %d loads" [$inst getName] \
-        [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($micron)}] $count]
-    $inst setLocation $centre_x $centre_y
-    incr moved
+  if {$count < 3} { continue }
+  set centre_x [expr {$sum_x / $count / $micron}]
+  set centre_y [expr {$sum_y / $count / $micron}]
+  set offset [expr {abs($centre_x - $x / double($micron)) + abs($centre_y - $y / double($micron))}]
+  if {$length > 250.0 && $offset > 30.0} {
+    lappend far_buffers [list $inst $centre_x $centre_y $offset $length $count]
   }
 }
-utl::info FLW 959 "$moved tree buffers moved to their loads"
-
-# ----------------------------------------------------------------------------
-# Divided clocks' buffers and the multiplexers' far inputs
-# ----------------------------------------------------------------------------
-
-# The tree builder moves the buffer that drives a divided tree to that
-# tree's centre: after the tree of trial run 11 the clk_half buffer stood
-# 104 um from its OAI21x1 multiplexer, which drove the wire with 216 ps of
-# slew and took 88 ps at SS. Each goes back beside its multiplexer, so that
-# the multiplexer drives one short wire and the BUFx16f the long one.
-foreach buffer_name {u_clkgen.u_half_buffer.u_cell u_clkgen.u_quarter_buffer.u_cell} {
-  set buffer [$block findInst $buffer_name]
-  set mux [[[$buffer findITerm A] getNet] getFirstOutput]
-  lassign [[$mux getInst] getLocation] x y
-  lassign [$buffer getLocation] old_x old_y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 962 [format "%s moved %.1f um back to %s" $buffer_name \
-      [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($micron)}] [[$mux getInst] getName]]
+foreach entry $far_buffers {
+  lassign $entry inst centre_x centre_y offset length count
+  set net_name [[[$inst findITerm Y] getNet] getName]
+  set name "clkbuf_near_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"
+  insert_buffer -net [get_nets $net_name] -buffer_cell BUFx16f_ASAP7_75t_SL -buffer_name $name \
+      -location [list $centre_x $centre_y]
+  utl::info FLW 958 [format "%s: %d loads over %.0f um, centre %.1f um away, buffered at %.1f %.1f" \
+      [$inst getName] $count $length $offset $centre_x $centre_y]
 }
+utl::info FLW 959 "[llength $far_buffers] tree buffers buffered at their loads"
+
+# ----------------------------------------------------------------------------
+# Multiplexers' far inputs
+# ----------------------------------------------------------------------------
 
 # The multiplexers' select and scan inputs come from the scan_mode and
 # scan_clk gates near the north pins; under case analysis the resizer takes
@@ -327,12 +341,42 @@ proc root_loads {clock_name root} {
   return $loads
 }
 
+# clk_core is delayed at its root net, behind the core buffer. A divided
+# clock is delayed ahead of its BUFx16f, between the multiplexer and the
+# buffer, where each stage drives one short wire: behind the buffer a BUFx2
+# drove the whole root net to the H-tree's top and the SRAM branches, and
+# one stage cost clk_half 120 ps at SS (trial run 13), which the other
+# domains then chased. That net is dont_touch for the resizer (divider
+# paths), so the chain is built in the database directly.
 proc delay_root {clock_name count} {
+  if {$clock_name eq "clk_core"} {
+    for {set index 0} {$index < $count} {incr index} {
+      set root [dict get $::balance_roots $clock_name]
+      set name clkbuf_balance_${clock_name}_[incr ::balance_count]
+      insert_buffer -net [get_nets $root] -load_pins [root_loads $clock_name $root] \
+          -buffer_cell $::balance_cell -buffer_name $name -net_name ${name}_net
+    }
+    return
+  }
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::balance_cell]
+  set buffer [$block findInst [dict get $::divided_buffers $clock_name]]
+  set iterm  [$buffer findITerm A]
+  lassign [$buffer getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set root [dict get $::balance_roots $clock_name]
-    set name clkbuf_balance_${clock_name}_[incr ::balance_count]
-    insert_buffer -net [get_nets $root] -load_pins [root_loads $clock_name $root] \
-        -buffer_cell $::delay_cell -buffer_name $name -net_name ${name}_net
+    set name   clkbuf_balance_${clock_name}_[incr ::balance_count]
+    set delay  [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    set source [$iterm getNet]
+    $source setDoNotTouch 0
+    [$delay findITerm A] connect $source
+    $iterm disconnect
+    $source setDoNotTouch 1
+    $iterm connect $net
+    [$delay findITerm Y] connect $net
+    $net setDoNotTouch 1
+    $delay setLocation [expr {int($x)}] [expr {int($y)}]
+    $delay setPlacementStatus PLACED
   }
 }
 
@@ -346,8 +390,14 @@ proc slow_means {} {
 
 set ::balance_roots [dict create clk_core [[dict get $tree_roots clk_core] getName] \
                          clk_half clk_half_tree clk_quarter clk_quarter_tree]
+set ::divided_buffers [dict create clk_half u_clkgen.u_half_buffer.u_cell \
+                           clk_quarter u_clkgen.u_quarter_buffer.u_cell]
 set ::balance_count 0
 set ::delay_cell BUFx2_ASAP7_75t_R
+
+# Balance stages are SLVT, like the tree, so that they scale with it from SS
+# to FF. Run 13's RVT BUFx2 stages left the window at FF uneven.
+set ::balance_cell BUFx2_ASAP7_75t_SL
 
 # one buffer each to learn a stage's delay, then the rest, then a correction
 set start [slow_means]
@@ -372,6 +422,55 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$changed} { break }
   estimate_parasitics -placement
   set means [slow_means]
+}
+
+# Most crossings run from clk_core into the divided domains (the burst
+# buffers' write data, the configuration into the monitor), and with both
+# corners loaded the flow reads the divided clocks later still at FF. With
+# clk_core up to 10 ps ahead of them, trial run 12 took 9,184 hold buffers
+# after the tree, 360 of them on the burst buffers' inputs; so clk_core is
+# delayed until it is the latest domain at SS.
+set latest_divided [expr {max([dict get $means clk_half], [dict get $means clk_quarter])}]
+set core_mean [dict get $means clk_core]
+if {$core_mean < $latest_divided} {
+  set stage [expr {[dict get $added clk_core] ? max(5.0, ($core_mean - [dict get $start clk_core]) /
+                                                         [dict get $added clk_core]) : 25.0}]
+  set count [expr {int(ceil(($latest_divided - $core_mean) / $stage))}]
+  utl::info FLW 965 [format "clk_core %.1f ps ahead of the divided clocks: %d more" \
+      [expr {$latest_divided - $core_mean}] $count]
+  delay_root clk_core $count
+  dict incr added clk_core $count
+  estimate_parasitics -placement
+  set means [slow_means]
+}
+# The window runs from the earliest sink of the three domains to the latest.
+# While the domain that holds the earliest sink can take one more stage and
+# still end before the latest sink, it takes it.
+for {set round 0} {$round < 4} {incr round} {
+  set top 0
+  set bottom 1e30
+  foreach clock_name {clk_core clk_half clk_quarter} {
+    lassign [domain_arrivals $clock_name slow] mean early late count
+    dict set lates $clock_name $late
+    set top [expr {max($top, $late)}]
+    if {$early < $bottom} {
+      set bottom $early
+      set earliest $clock_name
+    }
+  }
+  set stage [expr {[dict get $added $earliest] ? max(5.0, ([dict get $means $earliest] -
+                  [dict get $start $earliest]) / [dict get $added $earliest]) : 20.0}]
+  if {[dict get $lates $earliest] + $stage > $top} { break }
+  utl::info FLW 967 [format "window %.1f ps, %s holds the earliest sink: 1 more" [expr {$top - $bottom}] $earliest]
+  delay_root $earliest 1
+  dict incr added $earliest 1
+  estimate_parasitics -placement
+  set means [slow_means]
+}
+
+dict for {clock_name mean} $means {
+  utl::info FLW 966 [format "balance %-11s mean %6.1f ps at SS after %d buffers" $clock_name $mean \
+      [dict get $added $clock_name]]
 }
 
 # ----------------------------------------------------------------------------
@@ -562,11 +661,44 @@ if {[llength $divider_loads]} {
 report_domains "balanced"
 
 # ----------------------------------------------------------------------------
+# Head nets on the tree's rule
+# ----------------------------------------------------------------------------
+
+# The tree builder gives its upper levels a non-default rule (double
+# spacing). The nets made here ahead of the tree (the trunk from the pin,
+# the multiplexer outputs and the balance stages) are as long as its upper
+# levels and take the same rule.
+set rules [$block getNonDefaultRules]
+if {![llength $rules]} { utl::error FLW 971 "no non-default rule from the tree builder" }
+set rule [lindex $rules 0]
+set ruled 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getNonDefaultRule] ne "NULL"} { continue }
+  if {[regexp {^(clkbuf_clk_core_pin|clkbuf_balance_|u_clkgen\.u_(core|half|quarter|hclk)_(buffer|mux))} \
+           [[$driver getInst] getName]] ||
+      [$net getName] in {u_clkgen.clk_core_muxed u_clkgen.clk_half_muxed u_clkgen.clk_quarter_muxed}} {
+    $net setNonDefaultRule $rule
+    incr ruled
+  }
+}
+foreach net_name {u_clkgen.clk_core_muxed u_clkgen.clk_half_muxed u_clkgen.clk_quarter_muxed} {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} { $net setNonDefaultRule $rule; incr ruled }
+}
+utl::info FLW 972 "$ruled head nets on rule [$rule getName]"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 detailed_placement
 estimate_parasitics -placement
+
+# The platform's don't-use list (every xp cell) also covers the library's
+# hold buffers, which left every hold fix of run 13 a stack of BUFx2 (8,917
+# cells after the tree). Hold repair may take the RVT hold buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -25,6 +25,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 estimate_parasitics -placement
 
 # Worst hold and setup slack, in the library's ps, and the failing hold

@@ -18,7 +18,7 @@ if {$open_pins} {
   utl::error FLW 921 "$open_pins supply pins are unconnected"
 }
 
-# Each net must be one grid that reaches its M6 pins. Cell rails are judged
+# Each net must be one grid that reaches its M7 pins. Cell rails are judged
 # after placement, since the floorplan's tie cells still sit off the rows.
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

@@ -81,6 +81,33 @@ if {$check eq "abstract"} {
   puts [format "LEF       %.3f x %.3f um, %d signal pins, VDD %d and VSS %d shapes, %d blockages" \
     $width $height [dict size $signals] [dict get $supplies VDD] [dict get $supplies VSS] $blockages]
 
+  # The chip grid lands on the supply pins, so no blockage on their layer may
+  # overlap them.
+  set open 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set covered 0
+        foreach blockage [$master getObstructions] {
+          if {[$blockage getTechLayer] eq [$shape getTechLayer]
+              && min([$blockage xMax], [$shape xMax]) > max([$blockage xMin], [$shape xMin])
+              && min([$blockage yMax], [$shape yMax]) > max([$blockage yMin], [$shape yMin])} {
+            set covered 1
+            break
+          }
+        }
+        if {$covered} {
+          fail [format "LEF: %s shape on %s at (%.3f, %.3f) under a blockage" [$mterm getName] \
+            [[$shape getTechLayer] getName] [expr {[$shape xMin] / double($micron)}] [expr {[$shape yMin] / double($micron)}]]
+        } else {
+          incr open
+        }
+      }
+    }
+  }
+  puts [format "LEF       %d supply shapes free of blockages" $open]
+
   # Each corner's model against the abstract
   foreach corner $corners {
     set cell [lindex [get_lib_cells ${design}_$corner/$design] 0]
