@@ -21,7 +21,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts shift-hold route finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets cases cases-current bench-lint ci signoff
+.PHONY: synth floorplan place cts shift-hold route finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells cases cases-current bench-lint ci signoff
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -99,6 +99,15 @@ report-clock-nets:
 	    CORNERS= CORNER=$(CLOCK_NETS_CORNER) CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_SPEF=$(CLOCK_SPEF) \
 	    CHECK_LABEL="$(CLOCK_STAGE) $(if $(filter BC,$(CLOCK_NETS_CORNER)),FF,SS)" \
 	    RUN_LOG_NAME_STEM=clock_nets_$(CLOCK_STAGE)_$(if $(filter BC,$(CLOCK_NETS_CORNER)),ff,ss)
+
+# Hold buffers and cell area after each stage that repairs hold
+HOLD_STAGES = 4_1_cts 4_2_shift_hold 5_1_grt 6_final
+
+report-hold-cells:
+	@for stage in $(HOLD_STAGES); do \
+	    HOLD_DATABASE=$(FLOW_RESULTS)/$$stage.odb openroad -threads 1 -no_splash -exit \
+	        scripts/hold_cells.tcl < /dev/null 2>&1 | grep -E 'hold buffers|rror' || exit 1; \
+	done
 
 # The bad case moves one SRAM clock pin to the tree's root, ahead of every
 # flop, and must be reported as a window miss at FF.
@@ -182,7 +191,7 @@ ci: cases-current bench-lint
 # command on all of it, and the project's own checks with their bad cases.
 # Each step runs even if an earlier check failed; the target fails at the end.
 OWN_TARGETS = check-floorplan check-floorplan-cases check-utilization check-vt-share \
-              check-engine-depth check-own-cases check-clock-tree check-clock-tree-cases report-clock-nets \
+              check-engine-depth check-own-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells \
               check-netlist-reset check-netlist-latency check-scan-shift check-netlist-cases
 
 signoff: cases-current

@@ -810,14 +810,14 @@ The weaknesses below were found while the design was built. Each is open, and no
 * In short bursts the engine can take a peak of the envelope floor over a weak 5.12 Msym/s line, so the rate is
   reported wrong.
 
-The implementation misses below stand in the release run (run 13) and in the project's pending list; run 07's
-figures are given beside them. Setup, hold in both modes, slew and clock-pin slew, which run 07 missed, are met
-in run 13.
+The implementation misses below stand in the release run (run 13) and in the project's pending list, with the
+figures of run 17, which built the fourth clock structure and was not released because its sign-off failed on
+three small misses (one hold endpoint at -2.0 ps at FF, 46 data pins and 2 clock pins over their slew limits).
 
-=============================================== =============== =========================== ====================
-Figure                                          Target          Run 13 after routing        Run 07
-=============================================== =============== =========================== ====================
-Window over the synchronous sinks, SS / FF      80 ps           137.1 / 125.2 ps            117.1 / 118.3 ps
-Insertion, clk_core at SS                       350 ps          464.9 ps                    485.1 ps
-Insertion, clk_half / clk_quarter at SS         420 ps          479.9 / 557.9 ps            476.5 / 511.9 ps
-=============================================== =============== =========================== ====================
+=============================================== =============== ======================= =======================
+Figure                                          Target          Run 13 after routing    Run 17 after routing
+=============================================== =============== ======================= =======================
+Window over the synchronous sinks, SS / FF      80 ps           137.1 / 125.2 ps        87.0 / 75.7 ps
+Insertion, clk_core at SS                       350 ps          464.9 ps                432.3 ps
+Insertion, clk_half / clk_quarter at SS         420 ps          479.9 / 557.9 ps        396.3 / 421.8 ps
+=============================================== =============== ======================= =======================

@@ -135,6 +135,26 @@ where the stage reached reports them.
      - 0 (global route)
      - 0 (detailed route and sign-off DRC)
      - 22,629 (sign-off cell area)
+   * - 14 to 16 tree trials on run 13's placement
+     - fb118d2 as written
+     - global routing (trial 14 stopped there)
+     - +19.7 (trial 16, global routing)
+     - met
+     - 0
+     - met at global routing (+10.0)
+     - 0 (global route)
+     - not run
+     - 22,471 (trial 16, global routing)
+   * - 17 fourth clock structure (``make signoff``, build folder ``r17``)
+     - fb118d2
+     - GDS and sign-off
+     - +21.0 (sign-off, extracted)
+     - met
+     - 0
+     - -2.0 at FF on one endpoint, both modes
+     - 0 (global route)
+     - 0 (detailed route and sign-off DRC)
+     - 22,450 (sign-off cell area)
 
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
@@ -149,7 +169,8 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-Run 13 is the release run, made by one ``make signoff`` from a clean checkout of 7463aa5 (build folder
-``r13``), with the sign-off command run once more on the same build after its stale pending rows were removed.
+Run 17 built the fourth clock structure from a clean checkout of fb118d2 and failed sign-off on three small misses
+(Run 17 record), so it is not a release. Run 13 is the release run, made by one ``make signoff`` from a clean
+checkout of 7463aa5 (build folder ``r13``), with the sign-off command run once more on the same build after its stale pending rows were removed.
 Run 07 was the release run before it (its build folder is named ``r06``). The records of the runs that decided
 something follow the table's numbering; the report excerpts are in Run 07 Reports and Run 13 Reports.

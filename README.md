@@ -17,9 +17,16 @@ them. The clock trees of the same run are drawn over the macros in [runs/clock_t
 **Release 1.1.** Release 1.1 is the design built by run 13, `make signoff RUN=r13 NUM_CORES=8` in a clean checkout
 of commit 7463aa5, in one go. Inside that run the sign-off command passed every check and failed only on three
 pending rows under which nothing failed any more (slack, electrical, clocks); those rows were removed and the
-sign-off command was run once more on the same build: SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record). The project's own clock check still fails
-on the 80 ps clock window and the insertion limits, which three clock structures have missed (runs 05, 07 and 13);
-that miss stands in `signoff/pending` with its figures and cause. Every other own check passes.
+sign-off command was run once more on the same build: SIGNOFF PASS (28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record). It is still the current release.
+
+**Run 17, not released.** Run 17 (`make signoff RUN=r17 NUM_CORES=8` in a clean checkout of commit fb118d2, in
+one go) built the fourth clock structure, the hold-buffer recovery and the M7 supply pins. It gave SIGNOFF FAIL on
+three small misses: hold -2.0 ps at FF on one endpoint, 46 data pins over the slew limit at SS and 2 clock pins
+over 60 ps at TT. They stand in `signoff/pending`, and release 1.2 was not made. Against run 13 it halved the
+hold buffers (5,772 against 12,632), cut the clock window after routing from 137.1 to 87.0 ps at SS and met
+every clock figure at FF, but power rose by 4.9 mW in the clock tree. The picture above and the table below are
+run 13's unless a row names run 17.
 
 ## Targets and results
 
@@ -37,8 +44,8 @@ The table gives every target with its measured figure and the run that made it. 
 | Outline | die at most 51,387 um2, aspect 1.65 to 1.75 | 293.706 x 174.960 um (51,387 um2), aspect 1.679 | `signoff` goals, run 13 |
 | Setup at SS, TT and FF with 5% OCV, routed and extracted | met | func +25.8 ps SS (u_fft_engine state to the twiddle ROM register), +161.5 TT, +223.3 FF; shift +890 ps SS | `signoff` slack, run 13 |
 | Hold at SS, TT and FF | met | func +53.9, +28.5, +1.1 ps; shift +11.1, +11.8, +1.1 ps | `signoff` slack, run 13 |
-| Clock window, all synchronous sinks | 80 ps at SS and FF | 137.1 ps SS, 125.2 ps FF after routing; 80.1 and 73.3 ps after the tree | `make check-clock-tree`, run 13 |
-| Insertion, clk_core and divided clocks | 350 and 420 ps | clk_core 464.9 ps SS (307.0 FF), clk_half 479.9, clk_quarter 557.9 ps SS | `make check-clock-tree`, run 13 |
+| Clock window, all synchronous sinks | 80 ps at SS and FF | run 13: 137.1 ps SS, 125.2 ps FF after routing; run 17: 87.0 ps SS, 75.7 ps FF after routing (78.4 and 67.4 after the tree) | `make check-clock-tree`, runs 13 and 17 |
+| Insertion, clk_core and divided clocks | 350 and 420 ps | run 13: clk_core 464.9 ps SS (307.0 FF), clk_half 479.9, clk_quarter 557.9 ps SS; run 17: clk_core 432.3 ps SS (299.1 FF), clk_half 396.3, clk_quarter 421.8 ps SS | `make check-clock-tree`, runs 13 and 17 |
 | clk_core port registers from their mean | 25 ps | 11.2 ps SS, 10.2 ps FF (own check); 9.5 ps SS in the sign-off command | `make check-clock-tree`, `signoff` clocks, run 13 |
 | SLVT share | at most 35% of cells | 4.4% of cells, 4.5% of cell area | `make check-vt-share`, run 13 |
 | Slew, capacitance, fanout | library limits | 0 pins over at any corner; worst slew 0.303 ns at SS against 0.32 | `signoff` electrical, run 13 |
@@ -54,19 +61,22 @@ The table gives every target with its measured figure and the run that made it. 
 
 ## Status
 
-- Closed: RTL, reference model and bench (exact timing phase), coverage and mutants, equivalence and the
-  RTL-to-netlist match, constraints for both modes, floorplan, power grid and IR drop, routing without DRC or
-  router violations, LVS, setup and hold in both modes at every corner, slew and clock-pin slew, hand-off views
-  (`make handoff`, last run on run 07's database) and integration notes (figures still run 07's).
-- Open, in `signoff/pending` as the project's own row `clock_tree`: the 80 ps window over the synchronous sinks
-  (137.1 ps at SS and 125.2 ps at FF after routing, its late end one clk_quarter branch) and the insertion limits
-  (clk_core 464.9 ps against 350, clk_half 479.9 and clk_quarter 557.9 ps against 420, at SS). Three clock
-  structures have missed them (runs 05, 07 and 13); the part ahead of the trees costs 104 ps for clk_core and
-  206 ps for the divided clocks, and the balance that brings clk_core to the divided clocks adds about 130 ps.
-- Hold is met with many buffers: 8,917 after the tree, 3,295 in the shift-mode stage and 420 at global routing in
-  run 13, mostly on crossings from clk_core into the divided clocks and on scan inputs.
-- Not run on run 13: `make handoff` and `signoff run --release`. A change to the clock balance written during run
-  13 was committed and reverted without a run (Run 13 record).
+- Closed in release 1.1 (run 13): RTL, reference model and bench (exact timing phase), coverage and mutants,
+  equivalence and the RTL-to-netlist match, constraints for both modes, floorplan, power grid and IR drop, routing
+  without DRC or router violations, LVS, setup and hold in both modes at every corner, slew and clock-pin slew,
+  hand-off views (`make handoff`, last run on run 07's database) and integration notes (figures still run 07's).
+- Built in run 17 and not released: the fourth clock structure (clock nets routed on M5 to M7 under a
+  double-spacing rule, far tree buffers buffered at their loads, leaf clusters of 20 within 15 um, SLVT balance
+  stages), hold repair with the library's hold buffers (5,772 hold buffers against 12,632, 585 against 921 um2),
+  and supply pins on M7 straps that the abstract leaves open (IR drop 0.73% / 0.67%).
+- Open, in `signoff/pending`: run 17's sign-off misses (hold -2.0 ps at FF on one endpoint, 46 data pins over the
+  slew limit at SS, 2 clock pins over 60 ps at TT), which want a scripted ECO on the routed database; and the
+  project's own row `clock_tree`: after routing in run 17 the window is 87.0 ps at SS (limit 80) and the insertion
+  at SS clk_core 432.3 ps (350) and clk_quarter 421.8 ps (420); every FF figure and clk_half are met. Four clock
+  structures have missed these (runs 05, 07, 13 and 17). The divided clocks start about 100 ps behind clk_core
+  (divider flop, its multiplexer and buffer), and clk_core is delayed to meet them.
+- Run 17's power at TT is 84.8 mW against 79.9 mW, 4.9 mW more in the clock tree from the smaller leaf clusters.
+- Not run on run 17: `make handoff` and `signoff run --release`.
 
 ## Sign-off
 
