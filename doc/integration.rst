@@ -319,7 +319,9 @@ VDD    0.74% (5.1 mV)         2.26% (15.9 mV)                            3% (21 
 VSS    0.53% (3.7 mV)         2.47% (17.3 mV)                            3% (21 mV at 0.70 V)
 ====== ====================== ========================================== =====================================
 
-The trial on run 13's placement gave the drops below, from the old M6 pins and from the M7 pins on the same
+Run 17, the first full run with the M7 pins, measured 0.73% (5.1 mV) on VDD and 0.67% (4.7 mV) on VSS in its
+sign-off, with every cell placed and the SRAMs counted as above; run 17 was not released. The trial on run 13's
+placement gave the drops below, from the old M6 pins and from the M7 pins on the same
 placement. Only the cells placed at that stage are counted (64.4 mW of the workload's 79.9 mW), since the clock
 tree and the hold buffers come later.
 

@@ -96,6 +96,28 @@ No ECO stage ran in run 17. The figures below are run 17's; run 13's are from it
      - 79.9 mW
      - 84.8 mW
 
+Own checks and hand-off
+-----------------------
+
+.. list-table:: Own checks of run 17
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and scan targets
+     - pass on run 17's placement; every bad case reported
+   * - utilization, SLVT share, engine read to write-back
+     - pass: 55.3%, SLVT 4.9% of cells and 5.2% of cell area, 8 clk_core cycles; every bad case reported
+   * - four-state reset, frame latency, scan shift on the final netlist
+     - pass: no control output unknown; 27 clk_quarter at all four alignments; 16 chains, 1,664 shifts; every
+       bad case detected
+   * - clock tree after the tree and after routing
+     - fail at SS (window and insertion, below), pass at FF; the bad case is reported
+
+``make handoff RUN=r17`` wrote the views from run 17's final database and read each back: HANDOFF PASSED. The
+abstract's M7 blockage was cut around the 54 supply pins (27 for each net, 163 rectangles), and its read-back
+found every supply pin free of blockages.
+
 Clock trees
 -----------
 
@@ -173,6 +195,26 @@ clk_quarter's buffer at the loads costs 61.4 ps, the wire from its
 branch buffer 63 um away. The window's ends are both SRAM clock pins: a burst buffer on clk_half at 345.2 ps and
 an FFT store on clk_core at 432.3 ps.
 
+``make report-clock-nets`` compared each of the 1,355 clock nets' stage delay (driver cell and worst wire, late,
+no derate) on the tree's M5 estimate with the routed, extracted figure at SS. The ten largest differences:
+
+.. code-block:: text
+
+   clk_core    level 14 clknet_6_24_0       fanout 13  estimated 45.6  extracted 67.4  +21.7 ps
+   clk_quarter level 11 clknet_5_18_0       fanout  5  estimated 42.4  extracted 56.1  +13.7 ps
+   clk_quarter level 10 net16724            fanout  1  estimated 38.4  extracted 48.5  +10.1 ps
+   clk_quarter level 10 net16725            fanout  1  estimated 32.4  extracted 42.3   +9.9 ps
+   clk_half    level  9 clk_half_tree       fanout  3  estimated 44.9  extracted 35.2   -9.7 ps
+   clk_core    level 15 clknet_leaf_219     fanout 16  estimated 31.9  extracted 41.5   +9.6 ps
+   clk_core    level 12 clknet_3_4_0        fanout  2  estimated 28.7  extracted 38.0   +9.4 ps
+   clk_core    level 14 clknet_6_39_0       fanout 13  estimated 44.1  extracted 51.5   +7.4 ps
+   clk_quarter level 11 clknet_5_19_0       fanout  6  estimated 35.6  extracted 42.2   +6.7 ps
+   clk_core    level 14 clknet_6_21_0       fanout 16  estimated 56.3  extracted 49.8   -6.5 ps
+
+On run 13's routed database the same report gave +23.1 ps as its largest difference, and clk_quarter's upper
+nets added about 47 ps along that domain's latest path. In run 17 the window grew from 78.4 ps after the tree to
+87.0 ps after routing, against 80.1 to 137.1 ps in run 13.
+
 Hold cells, area and power
 --------------------------
 
@@ -238,4 +280,4 @@ Open
   87.0 ps (80). The divided clocks start about 100 ps behind clk_core, and clk_core is delayed to meet them.
 - Power rose by 4.9 mW in the clock tree with the smaller leaf clusters.
 - Detailed routing took twice run 13's time and memory; the cause was not found.
-- Not run on run 17: ``make handoff`` and ``signoff run --release``.
+- Not run on run 17: ``signoff run --release``.

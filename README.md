@@ -76,7 +76,8 @@ The table gives every target with its measured figure and the run that made it. 
   structures have missed these (runs 05, 07, 13 and 17). The divided clocks start about 100 ps behind clk_core
   (divider flop, its multiplexer and buffer), and clk_core is delayed to meet them.
 - Run 17's power at TT is 84.8 mW against 79.9 mW, 4.9 mW more in the clock tree from the smaller leaf clusters.
-- Not run on run 17: `make handoff` and `signoff run --release`.
+- `make handoff` on run 17 passed with every view read back, the abstract's M7 supply pins free of blockages.
+  Not run on run 17: `signoff run --release`.
 
 ## Sign-off
 
