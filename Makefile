@@ -21,7 +21,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts shift-hold route finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells cases cases-current bench-lint ci signoff
+.PHONY: synth floorplan place cts shift-hold route eco finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells cases cases-current bench-lint ci signoff
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -55,6 +55,22 @@ $(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.
 
 route:
 	$(ORFS) route
+
+# Post-route fixes for what extraction finds: the shift pass lists the
+# shift-mode hold endpoints, the functional pass repairs and reroutes, and
+# the shift pass runs again on the result.
+# Its detailed routing costs a full routing (Run 17 record); it is not yet
+# part of make signoff.
+eco: $(FLOW_RESULTS)/5_2_eco.odb
+
+$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift \
+	    ECO_MODE=shift ECO_DATABASE=5_2_route.odb ECO_HOLD_PINS=$(FLOW_RESULTS)/5_2_eco_shift_hold.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	    ECO_MODE=func ECO_HOLD_PINS=$(FLOW_RESULTS)/5_2_eco_shift_hold.txt
+	test -s $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift_check \
+	    ECO_MODE=shift ECO_DATABASE=5_2_eco.odb ECO_HOLD_PINS=$(FLOW_RESULTS)/5_2_eco_shift_left.txt
 
 finish:
 	$(ORFS) finish

@@ -57,7 +57,7 @@ lies where the flow's estimates stop at global routing.
   estimate, which this net's routed wire exceeded.
 - Clock-pin slew: 2 of 22,551 clock pins over 60 ps at TT (80.8 ps), in the FFT butterfly.
 
-No ECO stage ran in run 17. The figures below are run 17's; run 13's are from its recorded sign-off.
+No ECO stage ran in run 17 (see the ECO trial below). The figures below are run 17's; run 13's are from its recorded sign-off.
 
 .. list-table:: Sign-off, run 13 against run 17
    :header-rows: 1
@@ -95,6 +95,22 @@ No ECO stage ran in run 17. The figures below are run 17's; run 13's are from it
    * - power at TT, workload
      - 79.9 mW
      - 84.8 mW
+
+ECO trial
+---------
+
+``flow/eco.tcl`` (``make eco``) was written after run 17 and tried on a copy of its routed database. It extracts
+the routed wires, times both corners in each mode and finds by query every data pin over 304 ps (0.32 ns less
+5%), every clock pin over 60 ps at SS and every hold endpoint within 5 ps at either corner in either mode. On run
+17 it found the two nets with 98 pins over the limit (net16342, fanout 107, and net12428, fanout 84), the two
+clock pins (86.3 and 71.3 ps at SS) and four hold endpoints, and fixed them with 10 cells: a BUFx6f SLVT in front
+of the far loads of each net, a BUFx4f SLVT ahead of each clock pin and an HB1xp67 ahead of each hold pin. Legal
+placement moved three cells, and incremental global routing took the 27 changed nets. ``detailed_route`` on that
+database then grew as a full routing does (44 GB at 20% of its first iteration at 12 threads, against 28 GB
+at that point in run 17 at eight) and was stopped, because a full routing, the finish stage and the sign-off
+would not end within the session. So no figure after the ECO exists. The session read a SPEF into the slow corner
+only until each corner was given its own ``read_spef -corner``; with that it reproduced sign-off's slews and hold
+slack.
 
 Own checks and hand-off
 -----------------------
@@ -275,7 +291,8 @@ Open
 ----
 
 - Sign-off: hold -2.0 ps at FF on one endpoint, 46 data pins over the slew limit at SS and 2 clock pins over
-  60 ps at TT. Each wants a scripted ECO on the routed database; none was run in run 17.
+  60 ps at TT. ``make eco`` finds and fixes them on the routed database, but its detailed routing costs a full
+  routing and has not been run to the end (ECO trial above).
 - Clock targets at SS after routing: clk_core insertion 432.3 ps (350), clk_quarter 421.8 ps (420), window
   87.0 ps (80). The divided clocks start about 100 ps behind clk_core, and clk_core is delayed to meet them.
 - Power rose by 4.9 mW in the clock tree with the smaller leaf clusters.
