@@ -297,4 +297,6 @@ Open
   87.0 ps (80). The divided clocks start about 100 ps behind clk_core, and clk_core is delayed to meet them.
 - Power rose by 4.9 mW in the clock tree with the smaller leaf clusters.
 - Detailed routing took twice run 13's time and memory; the cause was not found.
-- Not run on run 17: ``signoff run --release``.
+- ``signoff run signoff/auriga_ubd.toml -D run=r17 -j 8 --release`` on run 17's build gave SIGNOFF FAIL with
+  the same three checks failing (slack, clocks, electrical) and 26 passing, record included; it named no other
+  bar.

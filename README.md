@@ -77,7 +77,7 @@ The table gives every target with its measured figure and the run that made it. 
   (divider flop, its multiplexer and buffer), and clk_core is delayed to meet them.
 - Run 17's power at TT is 84.8 mW against 79.9 mW, 4.9 mW more in the clock tree from the smaller leaf clusters.
 - `make handoff` on run 17 passed with every view read back, the abstract's M7 supply pins free of blockages.
-  Not run on run 17: `signoff run --release`.
+  `signoff run --release` on run 17 fails on the same three checks and names no other bar.
 
 ## Sign-off
 
