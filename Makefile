@@ -21,7 +21,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts shift-hold route eco finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells cases cases-current bench-lint ci signoff
+.PHONY: synth floorplan place cts shift-hold route eco eco-install finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells report-data-nets report-hold-crossings cases cases-current bench-lint ci signoff
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -58,9 +58,8 @@ route:
 
 # Post-route fixes for what extraction finds: the shift pass lists the
 # shift-mode hold endpoints, the functional pass repairs and reroutes, and
-# the shift pass runs again on the result.
-# Its detailed routing costs a full routing (Run 17 record); it is not yet
-# part of make signoff.
+# the shift pass runs again on the result. eco-install makes the result the
+# input of fill and keeps the routed database as 5_2_route_main.odb.
 eco: $(FLOW_RESULTS)/5_2_eco.odb
 
 $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc
@@ -71,6 +70,11 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl constrai
 	test -s $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift_check \
 	    ECO_MODE=shift ECO_DATABASE=5_2_eco.odb ECO_HOLD_PINS=$(FLOW_RESULTS)/5_2_eco_shift_left.txt
+
+eco-install: $(FLOW_RESULTS)/5_2_eco.odb
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_main.odb
+	cp $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_RESULTS)/5_2_route.odb
+	touch $(FLOW_RESULTS)/5_2_eco.odb
 
 finish:
 	$(ORFS) finish
@@ -124,6 +128,27 @@ report-hold-cells:
 	    HOLD_DATABASE=$(FLOW_RESULTS)/$$stage.odb openroad -threads 1 -no_splash -exit \
 	        scripts/hold_cells.tcl < /dev/null 2>&1 | grep -E 'hold buffers|rror' || exit 1; \
 	done
+
+# Global-route estimate against sign-off extraction: data-net slew and hold
+# loss, each mode and corner loaded alone
+DATA_NETS_SPEF ?= $(CURDIR)/build/signoff/auriga_ubd/parasitics
+
+report-data-nets:
+	@for mode in func shift; do for corner in WC BC; do \
+	    label=$$( [ $$corner = WC ] && echo SS || echo FF ); \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/data_net_estimates.tcl CORNERS= CORNER=$$corner \
+	        CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc CHECK_DATABASE=$(FLOW_RESULTS)/5_1_grt.odb \
+	        CHECK_SPEF=$(DATA_NETS_SPEF)/$$label.spef CHECK_LABEL="$$mode $$label" \
+	        RUN_LOG_NAME_STEM=data_nets_$${mode}_$$label > /dev/null || exit 1; \
+	    grep -E "^$$mode $$label:" $(FLOW_LOGS)/data_nets_$${mode}_$$label.log || exit 1; \
+	done; done
+
+# Hold buffers by launch and capture clock, on the final database at FF
+report-hold-crossings:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_crossings.tcl CORNERS= CORNER=BC \
+	    CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb \
+	    CHECK_SPEF=$(DATA_NETS_SPEF)/FF.spef CHECK_LABEL="func FF" RUN_LOG_NAME_STEM=hold_crossings_func_FF > /dev/null
+	grep -E "^func FF:" $(FLOW_LOGS)/hold_crossings_func_FF.log
 
 # The bad case moves one SRAM clock pin to the tree's root, ahead of every
 # flop, and must be reported as a window miss at FF.
@@ -212,6 +237,8 @@ OWN_TARGETS = check-floorplan check-floorplan-cases check-utilization check-vt-s
 
 signoff: cases-current
 	$(MAKE) cts
+	$(ORFS) $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) eco-install
 	$(ORFS) finish
 	@status=0; \
 	signoff run signoff/auriga_ubd.toml -D run=$(RUN) -j $(NUM_CORES) --record || status=1; \

@@ -727,10 +727,14 @@ keeps them inside the sign-off window for port registers with margin.
 
 The budget below gives the latest sink's path stage by stage at SS and FF. The divided path spends about 110 ps
 (SS) on the divider flop, its multiplexer and its buffer where clk_core spends 20 ps on the core buffer, so the
-divided trees are budgeted one H-tree level shallower than the clk_core tree and clk_core takes a balance chain of
-40 ps. clk_core then reaches its 350 ps limit and the divided clocks 375 ps, 45 ps inside theirs. The window is
-the divided clocks' latest sink less clk_core's earliest, which the leaf and branch spread of about 40 ps puts near
-65 ps, inside 80.
+divided trees are budgeted one H-tree level shallower than the clk_core tree. The balance steps of section 10.1
+delay clk_core until it is not ahead of either divided clock, so clk_core's balance chain is budgeted at 65 ps and
+clk_core ends level with the divided clocks at 375 ps. That is 25 ps over the clk_core insertion limit of 350 ps.
+The limit stands, and the structure misses it while it keeps clk_core level with the divided clocks, which the
+window and the hold repair on clk_core-to-divided crossings need; the miss is listed in section 12 and in the
+pending list with each run's measured figure. The divided clocks end 45 ps inside their limit. The window is the
+latest sink of any domain less the earliest, which the leaf and branch spread of about 40 ps puts near 65 ps,
+inside 80.
 
 =========================================== ============ ============ ============ ============
 Stage                                       clk_core SS  Divided SS   clk_core FF  Divided FF
@@ -740,11 +744,11 @@ Trunk to the root and core multiplexer      60           60           45        
 Divider flop, clock to Q                                 65                        40
 Divided clock multiplexer                                20                        10
 Core or divided clock buffer                20           25           12           15
-Balance chain                               40           0            25           0
+Balance chain                               65           0            40           0
 Tree root and H-tree levels, 27 ps each     135 (5)      110 (4)      95 (5)       75 (4)
 Branch level                                35           35           25           25
 Leaf buffer and leaf net                    30           30           20           20
-Total                                       350          375          239          247
+Total                                       375          375          254          247
 Limit                                       350          420          350          420
 =========================================== ============ ============ ============ ============
 

@@ -74,6 +74,8 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_PINS_ARGS               = -min_distance 4 -min_distance_in_tracks
 export PLACE_DENSITY                 = 0.62
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_connect.tcl
+export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/fanout.tcl
+export MAX_DATA_FANOUT               = 32
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -98,13 +100,20 @@ export PROJECT_SDC            = $(PROJECT_ROOT)/constraints/func.sdc
 
 # ps; sign-off extracts after routing. Run 07 met setup at global route
 # (+0.18 ps) and missed it by 27 ps after extraction, where the clk_core
-# leaves of one engine path moved 88 ps apart; hold read a few ps worse.
+# leaves of one engine path moved 88 ps apart. Hold: on run 17 the
+# extracted hold slack of the endpoints under 40 ps at FF fell short of
+# the global-route estimate by 12.1 ps at the 99.9th percentile (shift
+# mode) and 22.3 ps at worst, on an endpoint estimated at 29.9 ps. No
+# endpoint estimated at 15 ps or more failed; one at 10.0 ps read -2.0 ps
+# (make report-data-nets).
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 15
 
-# percent; run 07's fanout-80 data nets, repaired at global route to the
-# 320 ps limit, read 360 to 370 ps at SS after extraction.
-export SLEW_MARGIN = 20
+# percent; the repair target is the 320 ps limit less the margin. On run
+# 17, nets of up to 31 loads that read over 200 ps extracted had at most
+# 1.34 times their global-route slew at SS (a two-load net over 67 um) and
+# 1.20 at FF, so 25% covers them. Larger fanouts are split (fanout.tcl).
+export SLEW_MARGIN = 25
 export CAP_MARGIN  = 10
 
 # Shift-mode hold repair after the tree (flow/shift_hold.tcl), in ps above

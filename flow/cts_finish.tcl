@@ -212,6 +212,42 @@ foreach entry $far_buffers {
 }
 utl::info FLW 959 "[llength $far_buffers] tree buffers buffered at their loads"
 
+# The tree builder hangs a sink that joins no cluster on the branch net
+# itself. Such a net drives up to 21 leaf buffers, and in run 17 its far
+# register pins read 80.8 ps of slew at TT after routing, over the clock
+# limit, one leaf stage ahead of their neighbours. Each such register gets
+# a leaf buffer of its own beside its clock pin.
+set lone {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set leaves 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      incr leaves
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {$leaves && [llength $registers]} { lappend lone $net $registers }
+}
+set index 0
+foreach {net registers} $lone {
+  foreach iterm $registers {
+    incr index
+    set inst [$iterm getInst]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    lassign [$inst getLocation] x y
+    insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $pin_name] \
+        -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name clkbuf_lone_$index \
+        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    utl::info FLW 968 "$pin_name: on branch net [$net getName], behind clkbuf_lone_$index"
+  }
+}
+utl::info FLW 969 "$index register clock pins on branch nets given a leaf buffer"
+
 # ----------------------------------------------------------------------------
 # Multiplexers' far inputs
 # ----------------------------------------------------------------------------
@@ -687,6 +723,7 @@ foreach net_name {u_clkgen.clk_core_muxed u_clkgen.clk_half_muxed u_clkgen.clk_q
   if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} { $net setNonDefaultRule $rule; incr ruled }
 }
 utl::info FLW 972 "$ruled head nets on rule [$rule getName]"
+source $::env(FLOW_SCRIPTS)/ndr_layers.tcl
 
 # ----------------------------------------------------------------------------
 # Repair

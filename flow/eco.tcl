@@ -20,6 +20,7 @@ if {$mode eq "shift"} {
   read_db $::env(RESULTS_DIR)/5_2_route.odb
 }
 set block [ord::get_db_block]
+source $::env(FLOW_SCRIPTS)/ndr_layers.tcl
 set dbu   [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
@@ -237,9 +238,30 @@ foreach net $dirty {
 utl::info FLW 988 "[llength $dirty] nets to route: [lmap net $dirty { $net getName }]"
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_grt.odb
 
+# The main routing's options, as detail_route.tcl gives them
 set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 {*}$arguments
+# Every other net keeps its wires: its paths are marked FIXED for the
+# router, which then routes the changed nets alone, and are ROUTED again
+# after it.
+if {[llength $dirty]} {
+  source $::env(FLOW_SCRIPTS)/wire_type.tcl
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [set_path_type $net FIXED]} { lappend kept $net }
+  }
+  utl::info FLW 989 "[llength $kept] routed nets kept as they are"
+  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
+      -drc_report_iter_step 5 {*}$arguments
+  foreach net $kept { set_path_type $net ROUTED }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 
 # ----------------------------------------------------------------------------

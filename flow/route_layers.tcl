@@ -10,3 +10,6 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
 utl::info FLW 970 "clock nets on $::env(MIN_CLOCK_ROUTING_LAYER) to $::env(MAX_CLOCK_ROUTING_LAYER)"
+
+# The fanout bound of placement repair holds for the repair at global route.
+source $::env(FLOW_SCRIPTS)/fanout.tcl
