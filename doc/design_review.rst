@@ -283,11 +283,11 @@ typical corner only.
        delay clk_core until it is not ahead of either divided clock, so the balanced state needs clk_core at
        375 ps or more (388 ps with the divided stages timed from the library), 25 to 38 ps over its limit.
      - major
-     - None in this structure. The balance keeps clk_core level with the divided clocks, because the window and
-       the hold repair on clk_core-to-divided crossings depend on it, and the clk_core insertion limit is missed
-       instead. The miss stands in the pending list with the measured figures.
-     - ``make check-clock-tree`` after the tree and after routing, trial run 16 and run 17
-     - Open
+     - The stage budget (section 10.3) now follows the balance rule: clk_core's balance chain is 65 ps and
+       clk_core ends level with the divided clocks at 375 ps, 25 ps over its limit, which is shown as the listed
+       miss. The limits are unchanged.
+     - Specification, stage budget; ``make check-clock-tree`` after routing, run 18
+     - Fixed in the text; the clk_core insertion stays a listed miss
    * - F2
      - clk_core's balance stages stand on its root net behind the core buffer. At an assumed 48 fF root-net load
        a BUFx2 takes 118 ps with 238 ps of output slew, so five stages would cost about 138 ps, not 40.

@@ -659,12 +659,17 @@ drives its clock multiplexer directly, and they stay off the scan chains, since 
 
 Each clock is built as an H-tree of SLVT BUFx12f and BUFx16f cells from its buffer at the root, with leaf clusters
 of at most 20 sinks within 15 um. clk_core passes one more BUFx16f (the core buffer). The structure of run 13 is
-changed in five places, each against a cause that run 13's stage tables show.
+changed in six places, each against a cause that run 13's stage tables or run 17's sign-off show.
 
 * The tree is estimated on M5 wires, and its nets are routed on M5 to M7 only. The tree builder puts the upper half
   of its levels on a double-spacing non-default rule, and the nets made ahead of the tree (the trunk from the pin,
   the multiplexer outputs, the divided and balance stages) take the same rule. Run 13 routed its clock nets on M2
-  to M7, and its window grew from 80.1 ps after the tree to 137.1 ps after routing.
+  to M7, and its window grew from 80.1 ps after the tree to 137.1 ps after routing. The rules cover every layer
+  of the kit. Above M7, where nothing is routed, they take M7's width and spacing, since the detailed router
+  widens each of its windows by the largest spacing of any rule, and the tree builder's doubled 2 um Pad spacing
+  doubled run 17's routing time and memory.
+* A register that the tree builder leaves on a branch net, because it joined no cluster, gets a BUFx4f leaf
+  buffer of its own beside its clock pin. In run 17 two such pins read 80.8 ps of slew at TT after routing.
 * The H-tree's last level stands at the branch points of the domain's bounding box, not at its sinks. A tree
   buffer whose loads are three or more, with over 250 um of wire to them and their centre over 30 um away, keeps
   its place and drives one wire to a new BUFx16f at that centre, which drives the loads. No tree buffer is moved,

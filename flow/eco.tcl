@@ -248,19 +248,26 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# Every other net keeps its wires: its paths are marked FIXED for the
-# router, which then routes the changed nets alone, and are ROUTED again
-# after it.
+# Every net is routed again from its guides. The router sweeps the whole
+# die in every mode: with the untouched nets' paths marked FIXED
+# (wire_type.tcl) it kept them, but on run 17's routed database it held
+# 17.3 GB at 10% and 27.1 GB at 20% of its first iteration, against 8.0
+# and 13.8 GB for a routing from no wires, and it was stopped before the
+# machine's 48 GB ran out. So the stage destroys every wire and keeps the
+# guides.
 if {[llength $dirty]} {
-  source $::env(FLOW_SCRIPTS)/wire_type.tcl
-  set kept {}
+  set cleared 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [set_path_type $net FIXED]} { lappend kept $net }
+    if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
   }
-  utl::info FLW 989 "[llength $kept] routed nets kept as they are"
+  utl::info FLW 989 "$cleared more nets routed again from their guides"
   log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
       -drc_report_iter_step 5 {*}$arguments
-  foreach net $kept { set_path_type $net ROUTED }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 
