@@ -9,8 +9,11 @@
 # about twice the shapes of run 13's, which had no rule: detailed routing
 # took 90 min and 47 GB against 45 min and 23 GB. Nothing is routed above
 # the top routing layer, so the rules there take that layer's values.
+# The tree stage clears the flow's layer variables, so the top routing
+# layer comes from the block, where the floorplan stage set it.
 set tech      [ord::get_db_tech]
-set top_layer [$tech findLayer $::env(MAX_ROUTING_LAYER)]
+set top_layer [$tech findRoutingLayer [[ord::get_db_block] getMaxRoutingLayer]]
+if {$top_layer eq "NULL"} { utl::error FLW 976 "no top routing layer in the block" }
 foreach rule [[ord::get_db_block] getNonDefaultRules] {
   set top_rule [$rule getLayerRule $top_layer]
   if {$top_rule eq "NULL"} { continue }
