@@ -143,12 +143,19 @@ report-data-nets:
 	    grep -E "^$$mode $$label:" $(FLOW_LOGS)/data_nets_$${mode}_$$label.log || exit 1; \
 	done; done
 
-# Hold buffers by launch and capture clock, on the final database at FF
+# Hold buffers by launch and capture clock, on the final database at FF, in
+# four sessions that share the buffers
 report-hold-crossings:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_crossings.tcl CORNERS= CORNER=BC \
-	    CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb \
-	    CHECK_SPEF=$(DATA_NETS_SPEF)/FF.spef CHECK_LABEL="func FF" RUN_LOG_NAME_STEM=hold_crossings_func_FF > /dev/null
-	grep -E "^func FF:" $(FLOW_LOGS)/hold_crossings_func_FF.log
+	@for slice in 0 1 2 3; do \
+	    $(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/hold_crossings.tcl CORNERS= CORNER=BC \
+	        CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb \
+	        CHECK_SPEF=$(DATA_NETS_SPEF)/FF.spef CHECK_LABEL="func FF" CHECK_SLICE=$$slice/4 \
+	        RUN_LOG_NAME_STEM=hold_crossings_func_FF_$$slice > /dev/null & \
+	done; status=0; for job in 1 2 3 4; do wait -n || status=1; done; \
+	grep -hE "^func FF: " $(FLOW_LOGS)/hold_crossings_func_FF_[0-3].log | awk \
+	    '/hold buffers/ { total += $$3; lost += $$6; next } { key = $$3 " " $$4 " " $$5; sum[key] += $$6 } \
+	     END { printf "func FF: %d hold buffers, %d on no timed path\n", total, lost; \
+	           for (key in sum) printf "func FF: %-28s %6d\n", key, sum[key] }' | sort; exit $$status
 
 # The bad case moves one SRAM clock pin to the tree's root, ahead of every
 # flop, and must be reported as a window miss at FF.

@@ -21,10 +21,16 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# CHECK_SLICE k/n takes every n-th buffer from the k-th, so that n sessions
+# can share the work.
+lassign [split [expr {[info exists ::env(CHECK_SLICE)] ? $::env(CHECK_SLICE) : "0/1"}] /] slice slices
 set counts {}
 set buffers 0
 set unclocked 0
+set index -1
 foreach inst [get_cells hold*] {
+  incr index
+  if {$index % $slices != $slice} { continue }
   incr buffers
   set pin [get_pins -of_objects $inst -filter "direction==input"]
   set path [lindex [find_timing_paths -path_delay min -through $pin -group_path_count 1] 0]
