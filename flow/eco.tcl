@@ -158,6 +158,14 @@ foreach pin [split [string trim [read $stream]] \n] {
 }
 close $stream
 
+# Extraction drops the router's patches from the wires in this session, so
+# a database with nothing to mend is passed on as the file it was.
+if {![dict size $slews] && ![dict size $clocks] && ![dict size $holds]} {
+  utl::info FLW 990 "nothing to mend; 5_2_route.odb passed on unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_eco.odb
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
@@ -275,6 +283,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 # After
 # ----------------------------------------------------------------------------
 
+# Written ahead of extraction, which drops the router's patches (run 17's
+# trial lost them and broke 34,010 V1 enclosures and 12,000 corner
+# spacings).
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
 extract $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM)_after.spef
 report_state "after"
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
