@@ -309,10 +309,13 @@ typical corner only.
        by 0.62 and the tree by 0.70, so clk_core, made level at SS, is about 14.5 ps late at FF, and
        divided-to-clk_core crossings then need about 68 ps of hold at FF.
      - minor
-     - None in the balance. Hold is repaired at both corners after the tree and at global routing, and the hold
-       cells are counted by stage in the run record against run 13's.
-     - Hold cells by stage and hold slack at every corner, run 17
-     - Open: measured
+     - None in the balance. In run 18 after routing, clk_core's mean arrival at FF lies 18.5 ps behind clk_half's
+       and 18.0 ps behind clk_quarter's (9.5 and 17.9 ps at SS). Of the 5,954 hold buffers, counted at FF by the
+       clocks of the worst hold path through each (``make report-hold-crossings``), 52 lie on clk_half-to-clk_core
+       and 136 on clk_quarter-to-clk_core paths, against 844 and 564 the other way and 3,285 inside clk_core. Hold
+       is met at every corner after the ECO stage. The late clk_core costs under 200 hold buffers, which is kept.
+     - Clock check and hold buffers by crossing, run 18
+     - Kept: measured, hold met
    * - F5
      - The clocking section gives the divider no reset and no phase, so the divided clocks could stay unknown or
        start in any phase after reset.

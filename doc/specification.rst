@@ -820,13 +820,13 @@ The weaknesses below were found while the design was built. Each is open, and no
   reported wrong.
 
 The implementation misses below stand in the release run (run 13) and in the project's pending list, with the
-figures of run 17, which built the fourth clock structure and was not released because its sign-off failed on
-three small misses (one hold endpoint at -2.0 ps at FF, 46 data pins and 2 clock pins over their slew limits).
+figures of runs 17 and 18, which built the fourth clock structure and were not released. Run 18 failed only the
+sign-off's record comparison (section 10.3 gives clk_core's insertion as a listed miss of the structure).
 
-=============================================== =============== ======================= =======================
-Figure                                          Target          Run 13 after routing    Run 17 after routing
-=============================================== =============== ======================= =======================
-Window over the synchronous sinks, SS / FF      80 ps           137.1 / 125.2 ps        87.0 / 75.7 ps
-Insertion, clk_core at SS                       350 ps          464.9 ps                432.3 ps
-Insertion, clk_half / clk_quarter at SS         420 ps          479.9 / 557.9 ps        396.3 / 421.8 ps
-=============================================== =============== ======================= =======================
+=============================================== =============== ==================== ==================== ====================
+Figure                                          Target          Run 13 after routing Run 17 after routing Run 18 after routing
+=============================================== =============== ==================== ==================== ====================
+Window over the synchronous sinks, SS / FF      80 ps           137.1 / 125.2 ps     87.0 / 75.7 ps       90.9 / 85.4 ps
+Insertion, clk_core at SS                       350 ps          464.9 ps             432.3 ps             446.3 ps
+Insertion, clk_half / clk_quarter at SS         420 ps          479.9 / 557.9 ps     396.3 / 421.8 ps     407.2 / 432.6 ps
+=============================================== =============== ==================== ==================== ====================

@@ -155,6 +155,16 @@ where the stage reached reports them.
      - 0 (global route)
      - 0 (detailed route and sign-off DRC)
      - 22,450 (sign-off cell area)
+   * - 18 release attempt (``make signoff`` stopped in its ECO stage, taken on with the fixed stage)
+     - 5a7cf9d, ECO 17f2384
+     - GDS and sign-off
+     - +16.4 (sign-off, extracted)
+     - met
+     - 0
+     - met in both modes at every corner (+4.7)
+     - 0 (global route)
+     - 0 (detailed route, ECO routing and sign-off DRC)
+     - 22,654 (sign-off cell area)
 
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
@@ -169,7 +179,8 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-Run 17 built the fourth clock structure from a clean checkout of fb118d2 and failed sign-off on three small misses
+Run 18 passed every sign-off check but the record comparison of power (Run 18 record); it was stopped in its ECO
+stage and taken on from its routed database, so it is not a release. Run 17 built the fourth clock structure from a clean checkout of fb118d2 and failed sign-off on three small misses
 (Run 17 record), so it is not a release. Run 13 is the release run, made by one ``make signoff`` from a clean
 checkout of 7463aa5 (build folder ``r13``), with the sign-off command run once more on the same build after its stale pending rows were removed.
 Run 07 was the release run before it (its build folder is named ``r06``). The records of the runs that decided

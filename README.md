@@ -20,13 +20,16 @@ pending rows under which nothing failed any more (slack, electrical, clocks); th
 sign-off command was run once more on the same build: SIGNOFF PASS (28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record). It is still the current release.
 
-**Run 17, not released.** Run 17 (`make signoff RUN=r17 NUM_CORES=8` in a clean checkout of commit fb118d2, in
-one go) built the fourth clock structure, the hold-buffer recovery and the M7 supply pins. It gave SIGNOFF FAIL on
-three small misses: hold -2.0 ps at FF on one endpoint, 46 data pins over the slew limit at SS and 2 clock pins
-over 60 ps at TT. They stand in `signoff/pending`, and release 1.2 was not made. Against run 13 it halved the
-hold buffers (5,772 against 12,632), cut the clock window after routing from 137.1 to 87.0 ps at SS and met
-every clock figure at FF, but power rose by 4.9 mW in the clock tree. The picture above and the table below are
-run 13's unless a row names run 17.
+**Run 18, not released.** Run 18 was started as release 1.2's run (`make signoff RUN=r18 NUM_CORES=12` in a clean
+checkout of commit 5a7cf9d) and stopped in its ECO stage, because a trial on run 17 had just shown that the
+stage wrote its database after extraction, which drops the router's patches. The same build was taken on from its
+routed database with the fixed stage (commit 17f2384) and the sign-off command ran on it with its own `--out`:
+SIGNOFF FAIL on one check only, `record`, since power at TT (85.1 mW) differs from the 79.9 mW recorded with release 1.1 and only a `--record` run writes the new figure; slack, electrical, clocks, drc, routing, lvs and the other 22 checks passed. The run record is [runs/18_release_attempt.rst](runs/18_release_attempt.rst). Run 18 found the cause
+of run 17's doubled detailed routing (the tree builder's rules doubled the Pad layer's 2 um spacing, which the
+router takes as every window's halo): its detailed routing took 36 min and 23.8 GB at twelve threads, with no
+swap, against 90 min and 46 GB. The picture above and the table below are run 13's unless a row names a later run.
+Run 18's routed layout and clock trees are in [runs/18_layout_routed.png](runs/18_layout_routed.png) and
+[runs/18_clock_tree_routed.png](runs/18_clock_tree_routed.png).
 
 ## Targets and results
 
@@ -44,8 +47,8 @@ The table gives every target with its measured figure and the run that made it. 
 | Outline | die at most 51,387 um2, aspect 1.65 to 1.75 | 293.706 x 174.960 um (51,387 um2), aspect 1.679 | `signoff` goals, run 13 |
 | Setup at SS, TT and FF with 5% OCV, routed and extracted | met | func +25.8 ps SS (u_fft_engine state to the twiddle ROM register), +161.5 TT, +223.3 FF; shift +890 ps SS | `signoff` slack, run 13 |
 | Hold at SS, TT and FF | met | func +53.9, +28.5, +1.1 ps; shift +11.1, +11.8, +1.1 ps | `signoff` slack, run 13 |
-| Clock window, all synchronous sinks | 80 ps at SS and FF | run 13: 137.1 ps SS, 125.2 ps FF after routing; run 17: 87.0 ps SS, 75.7 ps FF after routing (78.4 and 67.4 after the tree) | `make check-clock-tree`, runs 13 and 17 |
-| Insertion, clk_core and divided clocks | 350 and 420 ps | run 13: clk_core 464.9 ps SS (307.0 FF), clk_half 479.9, clk_quarter 557.9 ps SS; run 17: clk_core 432.3 ps SS (299.1 FF), clk_half 396.3, clk_quarter 421.8 ps SS | `make check-clock-tree`, runs 13 and 17 |
+| Clock window, all synchronous sinks | 80 ps at SS and FF | run 13: 137.1 ps SS, 125.2 ps FF after routing; run 17: 87.0 / 75.7 ps after routing (78.4 / 67.4 after the tree); run 18: 90.9 / 85.4 ps after routing (71.2 / 62.5 after the tree) | `make check-clock-tree`, runs 13, 17 and 18 |
+| Insertion, clk_core and divided clocks | 350 and 420 ps | run 13: clk_core 464.9 ps SS (307.0 FF), clk_half 479.9, clk_quarter 557.9 ps SS; run 17: clk_core 432.3 ps SS (299.1 FF), clk_half 396.3, clk_quarter 421.8 ps SS; run 18: clk_core 446.3 ps SS (312.9 FF), clk_half 407.2, clk_quarter 432.6 ps SS | `make check-clock-tree`, runs 13, 17 and 18 |
 | clk_core port registers from their mean | 25 ps | 11.2 ps SS, 10.2 ps FF (own check); 9.5 ps SS in the sign-off command | `make check-clock-tree`, `signoff` clocks, run 13 |
 | SLVT share | at most 35% of cells | 4.4% of cells, 4.5% of cell area | `make check-vt-share`, run 13 |
 | Slew, capacitance, fanout | library limits | 0 pins over at any corner; worst slew 0.303 ns at SS against 0.32 | `signoff` electrical, run 13 |
@@ -65,24 +68,30 @@ The table gives every target with its measured figure and the run that made it. 
   equivalence and the RTL-to-netlist match, constraints for both modes, floorplan, power grid and IR drop, routing
   without DRC or router violations, LVS, setup and hold in both modes at every corner, slew and clock-pin slew,
   hand-off views (`make handoff`, last run on run 07's database) and integration notes (figures still run 07's).
-- Built in run 17 and not released: the fourth clock structure (clock nets routed on M5 to M7 under a
-  double-spacing rule, far tree buffers buffered at their loads, leaf clusters of 20 within 15 um, SLVT balance
-  stages), hold repair with the library's hold buffers (5,772 hold buffers against 12,632, 585 against 921 um2),
-  and supply pins on M7 straps that the abstract leaves open (IR drop 0.73% / 0.67%).
-- Open, in `signoff/pending`: run 17's sign-off misses (hold -2.0 ps at FF on one endpoint, 46 data pins over the
-  slew limit at SS, 2 clock pins over 60 ps at TT), which want a scripted ECO on the routed database; and the
-  project's own row `clock_tree`: after routing in run 17 the window is 87.0 ps at SS (limit 80) and the insertion
-  at SS clk_core 432.3 ps (350) and clk_quarter 421.8 ps (420); every FF figure and clk_half are met. Four clock
-  structures have missed these (runs 05, 07, 13 and 17). The divided clocks start about 100 ps behind clk_core
-  (divider flop, its multiplexer and buffer), and clk_core is delayed to meet them.
-- Run 17's power at TT is 84.8 mW against 79.9 mW, 4.9 mW more in the clock tree from the smaller leaf clusters.
-- `make handoff` on run 17 passed with every view read back, the abstract's M7 supply pins free of blockages.
-  `signoff run --release` on run 17 fails on the same three checks and names no other bar.
+- Built in runs 17 and 18 and not released: the fourth clock structure (clock nets routed on M5 to M7 under a
+  double-spacing rule whose layers above M7 take M7's values, far tree buffers buffered at their loads, leaf
+  clusters of 20 within 15 um, a leaf buffer for each register left on a branch net, SLVT balance stages), hold
+  repair with the library's hold buffers (5,954 against 12,632), supply pins on M7 straps that the abstract
+  leaves open (IR drop 0.70%), data nets split at 32 loads, slew and hold margins set from the global-route
+  estimates against extraction (`make report-data-nets`), and the post-route ECO stage inside `make signoff`.
+- Open: release 1.2. The next `make signoff` of the current commit, with `--record`, is expected to pass, since
+  run 18 failed only the record comparison; it was not run in one go here (run 18 record).
+- Open: the ECO stage's routing is not incremental. The router visits every window whatever it is given; keeping
+  the untouched nets as FIXED took more memory than routing from no wires, so the stage routes every net again
+  from its guides (27 min and 28.3 GB at twelve threads in run 18).
+- Open, in `signoff/pending`: the project's own row `clock_tree`. After routing in run 18 the window is 90.9 ps
+  at SS and 85.4 ps at FF (limit 80) and the insertion at SS clk_core 446.3 ps (350) and clk_quarter 432.6 ps
+  (420); clk_half is met. Four clock structures have missed these (runs 05, 07, 13, and 17 and 18). The divided
+  clocks start about 100 ps behind clk_core, and clk_core is delayed to meet them.
+- Power at TT is 85.1 mW in run 18 against 79.9 mW in run 13, 4.9 mW more in the clock tree from the smaller
+  leaf clusters.
+- `make handoff` last passed on run 17; the integration notes outside sections 3 and 7 still carry run 07's
+  figures.
 
 ## Sign-off
 
 `make signoff` rebuilds every result from a clean checkout: the flow to GDS with the shift-mode hold stage, `signoff run
-signoff/auriga_ubd.toml --record`, and the project's own checks with their bad cases. Only SIGNOFF PASS is
+signoff/auriga_ubd.toml --record`, and the project's own checks with their bad cases. After detailed routing `make eco` extracts the routed block, buffers slew and clock-pin misses and delays hold misses, and routes again; its log lists every cell it adds. Only SIGNOFF PASS is
 signed off. In run 13 the flow took about 1 h 50 min at eight threads (45 minutes of it in detailed routing), the
 sign-off command 25 minutes and the own checks about 19 minutes.
 
@@ -105,6 +114,8 @@ platform in `$FLOW_HOME`, Yosys with the slang front end, OpenROAD, Verilator an
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow/$(RUN)` |
 | `make cts`, `make route`, `make finish` | Clock trees with the project's clock script and the shift-mode hold stage (`make shift-hold`), routing and the final database, GDS included |
 | `make signoff` | Rebuilds every result from a clean checkout to GDS, runs `signoff run signoff/auriga_ubd.toml --record` and every own check below with its bad case (run 13) |
+| `make eco` | The post-route ECO stage on `5_2_route.odb` (part of `make signoff`) |
+| `make report-data-nets`, `report-hold-crossings`, `report-hold-cells`, `report-clock-nets` | Global-route estimates against sign-off extraction, hold buffers by launch and capture clock, hold buffers by stage, clock-net delays |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and both modes' SDC of the final database into `build/handoff/$(RUN)`, each read back once |
 | `make check-clock-tree`, `check-utilization`, `check-vt-share`, `check-engine-depth` | Own checks on a database (`CLOCK_DATABASE=`, `DATABASE=`), each with a bad case under `tests/cases/` run by the matching `-cases` target |
 | `make check-netlist-reset`, `check-netlist-latency`, `check-scan-shift` | Own Icarus runs on a netlist (`NETLIST=`): four-state reset, frame latency, scan shift through every chain |
