@@ -21,7 +21,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts shift-hold route eco eco-install finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells report-data-nets report-hold-crossings cases cases-current bench-lint ci signoff
+.PHONY: synth floorplan place cts shift-hold route eco eco-install finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells report-data-nets report-hold-crossings report-clock-power check-clock-power-cases cases cases-current bench-lint ci signoff
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -119,6 +119,24 @@ report-clock-nets:
 	    CORNERS= CORNER=$(CLOCK_NETS_CORNER) CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_SPEF=$(CLOCK_SPEF) \
 	    CHECK_LABEL="$(CLOCK_STAGE) $(if $(filter BC,$(CLOCK_NETS_CORNER)),FF,SS)" \
 	    RUN_LOG_NAME_STEM=clock_nets_$(CLOCK_STAGE)_$(if $(filter BC,$(CLOCK_NETS_CORNER)),ff,ss)
+
+# Clock power at TT by domain and part (scripts/clock_power_parts.py): the
+# clock cells of the final database against the sign-off run's power table
+CLOCK_POWER_DIR ?= $(CURDIR)/build/signoff/auriga_ubd/power
+
+report-clock-power:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_cells.tcl CORNERS= CORNER=TC \
+	    CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb \
+	    RUN_LOG_NAME_STEM=clock_cells > /dev/null
+	python3 scripts/clock_power_parts.py $(FLOW_LOGS)/clock_cells.log $(CLOCK_POWER_DIR) "$(RUN)"
+
+# Each bad input must stop the breakdown with an error.
+check-clock-power-cases:
+	@for log in tests/cases/clock_power/*.log; do \
+	    if python3 scripts/clock_power_parts.py $$log tests/cases/clock_power/instances.tsv > /dev/null 2>&1; then \
+	        echo "$$log: not reported"; exit 1; \
+	    else echo "$$log: reported"; fi; \
+	done
 
 # Hold buffers and cell area after each stage that repairs hold
 HOLD_STAGES = 4_1_cts 4_2_shift_hold 5_1_grt 6_final
@@ -224,7 +242,7 @@ bench-lint:
 cases-current: cases
 	git diff --exit-code --stat -- tests/cases
 
-ci: cases-current bench-lint
+ci: cases-current bench-lint check-clock-power-cases
 	signoff run signoff/auriga_ubd.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) synth floorplan place
 	signoff run signoff/auriga_ubd.toml --early $(FLOW_RESULTS)/3_place.odb
