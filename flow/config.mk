@@ -85,6 +85,10 @@ export MAX_DATA_FANOUT               = 32
 # with double spacing on the upper half of the levels. Clusters of 20 sinks
 # within 15 um: with 30 within 25 um the latest clk_quarter leaf came 41 ps
 # later at SS after the tree (trial runs 14 and 15 on run 13's placement).
+# Their leaf buffers are BUFx8. As BUFx16f they took 10.7 of the tree's
+# 20.3 mW at TT in internal power alone (placement estimates); built with
+# BUFx8 on run 18's placement, the tree took 13.2 mW and its window fell
+# from 71.2 / 62.5 to 58.3 / 50.5 ps at SS / FF (trial run 20).
 # The SRAM clock pins are hung on the register tree afterwards, and the
 # domains balanced at their roots and, for shift mode, at the scan inputs
 # of their multiplexers.
@@ -92,7 +96,8 @@ export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export CTS_ARGS     = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 15 \
                       -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-                      -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr half
+                      -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr half \
+                      -sink_clustering_buffer BUFx8_ASAP7_75t_SL
 
 # Repair waits for the constraints to be read against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
