@@ -21,7 +21,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts shift-hold route eco eco-install finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells report-data-nets report-hold-crossings report-clock-power check-clock-power-cases cases cases-current bench-lint ci signoff
+.PHONY: synth floorplan place cts shift-hold route eco eco-finish finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells report-data-nets report-hold-crossings report-clock-power check-clock-power-cases cases cases-current bench-lint ci signoff
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -56,25 +56,57 @@ $(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.
 route:
 	$(ORFS) route
 
-# Post-route fixes for what extraction finds: the shift pass lists the
-# shift-mode hold endpoints, the functional pass repairs and reroutes, and
-# the shift pass runs again on the result. eco-install makes the result the
-# input of fill and keeps the routed database as 5_2_route_main.odb.
+# Post-route fixes for what extraction finds, in rounds (flow/eco.tcl). A
+# round extracts the database, lists what each mode misses at SS and at FF,
+# each in a session with one corner loaded, as sign-off times them, and edits
+# and routes again where a list holds anything. The first round mends every
+# listed endpoint, those within the hold margin too; a later round runs only
+# for a miss (a pin over its slew limit or a negative hold slack), up to
+# ECO_ROUNDS edits. The last lists time the result. Each session's time and
+# peak memory go to 5_2_eco_times.log.
+ECO_ROUNDS ?= 3
+ECO_WORK    = $(FLOW_RESULTS)/eco
+ECO_PASS    = /usr/bin/time -a -o $(FLOW_LOGS)/5_2_eco_times.log -f "$$stem: %e s, peak %M kB" \
+              $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem
+
 eco: $(FLOW_RESULTS)/5_2_eco.odb
 
 $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift \
-	    ECO_MODE=shift ECO_DATABASE=5_2_route.odb ECO_HOLD_PINS=$(FLOW_RESULTS)/5_2_eco_shift_hold.txt
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	    ECO_MODE=func ECO_HOLD_PINS=$(FLOW_RESULTS)/5_2_eco_shift_hold.txt
+	rm -rf $(ECO_WORK) $@ $(FLOW_LOGS)/5_2_eco*
+	mkdir -p $(ECO_WORK) $(FLOW_LOGS)
+	@database=5_2_route.odb; round=1; \
+	while true; do \
+	    tag=$(ECO_WORK)/round$$round; \
+	    stem=5_2_eco_$${round}_extract; \
+	    $(ECO_PASS) ECO_MODE=extract ECO_DATABASE=$$database ECO_SPEF=$$tag.spef > /dev/null || exit 1; \
+	    for pass in "func WC SS" "func BC FF" "shift WC SS" "shift BC FF"; do \
+	        set -- $$pass; stem=5_2_eco_$${round}_$$1_$$3; \
+	        $(ECO_PASS) ECO_MODE=list CORNERS= CORNER=$$2 ECO_DATABASE=$$database ECO_SPEF=$$tag.spef \
+	            ECO_SDC=$(CURDIR)/constraints/$$1.sdc ECO_LABEL="round $$round $$1 $$3" \
+	            ECO_LIST=$${tag}_$$1_$$3.txt > /dev/null & \
+	    done; \
+	    status=0; for job in 1 2 3 4; do wait -n || status=1; done; [ $$status = 0 ] || exit 1; \
+	    grep -h "FLW-098[012]" $(FLOW_LOGS)/5_2_eco_$${round}_*_[SF][SF].log; \
+	    lists="$${tag}_func_SS.txt $${tag}_func_FF.txt $${tag}_shift_SS.txt $${tag}_shift_FF.txt"; \
+	    if [ $$round = 1 ]; then due=$$(cat $$lists | wc -l); \
+	    else due=$$(awk '$$1 != "hold" || $$3 < 0' $$lists | wc -l); fi; \
+	    [ $$due = 0 ] && break; \
+	    if [ $$round -gt $(ECO_ROUNDS) ]; then \
+	        echo "ECO: after $(ECO_ROUNDS) rounds these remain:"; cat $$lists; break; \
+	    fi; \
+	    stem=5_2_eco_$$round; \
+	    $(ECO_PASS) ECO_MODE=edit CORNERS= CORNER=WC ECO_DATABASE=$$database ECO_ROUND=$$round \
+	        ECO_LISTS="$$lists" > /dev/null || exit 1; \
+	    grep -h "FLW-09\(7[6-9]\|8[4-9]\)" $(FLOW_LOGS)/$$stem.log | cut -c1-200; \
+	    database=5_2_eco.odb; round=$$((round + 1)); \
+	done; \
+	if [ $$database = 5_2_route.odb ]; then echo "ECO: no edit made, 5_2_route.odb passed on"; cp $(FLOW_RESULTS)/5_2_route.odb $@; fi; \
+	cat $(FLOW_LOGS)/5_2_eco_times.log
 	test -s $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift_check \
-	    ECO_MODE=shift ECO_DATABASE=5_2_eco.odb ECO_HOLD_PINS=$(FLOW_RESULTS)/5_2_eco_shift_left.txt
 
-eco-install: $(FLOW_RESULTS)/5_2_eco.odb
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_main.odb
-	cp $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_RESULTS)/5_2_route.odb
-	touch $(FLOW_RESULTS)/5_2_eco.odb
+eco-finish: $(FLOW_RESULTS)/5_2_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
+	$(ORFS) do-5_route do-5_route.sdc do-finish do-gds
 
 finish:
 	$(ORFS) finish
@@ -263,8 +295,7 @@ OWN_TARGETS = check-floorplan check-floorplan-cases check-utilization check-vt-s
 signoff: cases-current
 	$(MAKE) cts
 	$(ORFS) $(FLOW_RESULTS)/5_2_route.odb
-	$(MAKE) eco-install
-	$(ORFS) finish
+	$(MAKE) eco-finish
 	@status=0; \
 	signoff run signoff/auriga_ubd.toml -D run=$(RUN) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) check-clock-tree CLOCK_DATABASE=$(FLOW_RESULTS)/4_cts.odb CLOCK_STAGE=cts || status=1; \

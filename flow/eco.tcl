@@ -3,38 +3,41 @@
 # Post-route slew, clock-pin slew and hold fixes
 # ----------------------------------------------------------------------------
 
-# Run by 'make eco' on the detailed-routed database, before fill. The shift
-# pass (ECO_MODE shift) times ECO_DATABASE in scan-shift mode and lists its
-# hold endpoints in ECO_HOLD_PINS; the functional pass reads that list,
-# repairs everything on 5_2_route.odb and writes 5_2_eco.odb. Both passes
-# time the extracted wires at both corners, as sign-off does.
+# Run by 'make eco' on the detailed-routed database, before fill, in rounds.
+# Each round has three kinds of session (ECO_MODE):
+#
+#   extract  extracts ECO_DATABASE's wires into ECO_SPEF.
+#   list     times ECO_DATABASE on ECO_SPEF in one mode (ECO_SDC) with one
+#            corner loaded, as sign-off does, and writes what it would mend
+#            to ECO_LIST: 'slew NET PIN PS', 'clock PIN PS', 'hold PIN PS'.
+#   edit     reads the lists (ECO_LISTS), edits ECO_DATABASE, routes it
+#            again and writes 5_2_eco.odb. It needs no timing.
+#
+# Timing sits in one-corner sessions because a session with the slow and
+# the fast corner loaded gives a divided clock the other corner's delays:
+# on run 18's final database such a session read func hold at SS as 19.1 ps
+# on a clk_half SRAM path whose clock arrived with FF delays, where sign-off
+# and a session with SS alone read 51.4 ps.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set mode $::env(ECO_MODE)
-if {$mode eq "shift"} {
-  read_db $::env(RESULTS_DIR)/$::env(ECO_DATABASE)
-} else {
-  read_db $::env(RESULTS_DIR)/5_2_route.odb
-}
+read_db $::env(RESULTS_DIR)/$::env(ECO_DATABASE)
 set block [ord::get_db_block]
 source $::env(FLOW_SCRIPTS)/ndr_layers.tcl
 set dbu   [$block getDbUnitsPerMicron]
-
-set ::clock_tree_built 1
-read_sdc [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(PROJECT_SDC)}]
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Limits (ps)
 # ----------------------------------------------------------------------------
 
-# The session reads sign-off's slews to the picosecond at SS and FF (FF
-# reads about 5% above SS on the long data nets), so the margins cover only
-# the rerouted wires. Clock pins are read at SS against the TT limit, which
-# is conservative: SS reads 7 to 17% above TT on the clock pins of run 17.
+# A one-corner session reads sign-off's slews to the picosecond at SS and FF
+# (FF reads about 5% above SS on the long data nets), so the margins cover
+# only the rerouted wires. Clock pins are read against the TT limit at SS and
+# FF, which is conservative: SS reads 7 to 17% above TT on the clock pins of
+# run 17.
 set data_slew_limit  [expr {320.0 * (1.0 - 0.05)}]
 set clock_slew_limit 60.0
 set hold_margin      5.0
@@ -44,81 +47,125 @@ set clock_buffer BUFx4f_ASAP7_75t_SL
 set hold_buffer  HB1xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
-# Procedures
+# Extraction
 # ----------------------------------------------------------------------------
 
-# A read_spef without -corner annotates the first corner only, which leaves
-# the fast corner on pin loads alone, so each corner reads the file.
-proc extract {spef} {
+if {$mode eq "extract"} {
   define_process_corner -ext_model_index 0 X
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  log_cmd write_spef $spef
-  foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $spef
-  }
+  log_cmd write_spef $::env(ECO_SPEF)
+  exit
 }
 
-# {pin slack} for every hold endpoint below the margin at either corner
-proc hold_endpoints {} {
-  set found {}
-  foreach corner $::env(CORNERS) {
-    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                     -endpoint_path_count 1 -slack_max $::hold_margin] {
-      set pin [get_full_name [get_property $end endpoint]]
-      set slack [get_property $end slack]
-      if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
-        dict set found $pin $slack
-      }
-    }
-  }
-  return $found
-}
+# ----------------------------------------------------------------------------
+# Lists
+# ----------------------------------------------------------------------------
 
-# {net {pins}}: data loads whose worst slew over both corners is over the limit
-proc slew_nets {} {
-  set found {}
+if {$mode eq "list"} {
+  set label $::env(ECO_LABEL)
+  # The constraints are read on the extracted wires, as sign-off reads them:
+  # the port budgets take a register near the domain's mean arrival as their
+  # reference (at_mean_arrival). Read with pin loads only, run 18's stage
+  # took one 50 ps behind the mean at SS and read setup at -3.7 ps where
+  # sign-off read +16.4 ps. The wires are read again after the constraints,
+  # as sign-off does, so that every net's model holds them.
+  log_cmd read_spef $::env(ECO_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  log_cmd read_spef $::env(ECO_SPEF)
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    utl::info FLW 979 "$label: port budget reference $key: [get_full_name $pin]"
+  }
+
+  set stream [open $::env(ECO_LIST) w]
+  set slews 0
   foreach net [get_nets *] {
     set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
     if {[llength $loads] < 2} { continue }
     foreach pin $loads {
-      if {[get_property $pin slew_max] > $::data_slew_limit} {
-        dict lappend found [get_full_name $net] [get_full_name $pin]
+      set slew [get_property $pin slew_max]
+      if {$slew > $data_slew_limit} {
+        puts $stream [format "slew %s %s %.1f" [get_full_name $net] [get_full_name $pin] $slew]
+        incr slews
       }
     }
   }
-  return $found
-}
+  utl::info FLW 980 [format "%s: %d data pins over %.0f ps" $label $slews $data_slew_limit]
 
-proc clock_pins {} {
-  set found {}
+  set clocks 0
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
-    if {$slew > $::clock_slew_limit} { dict set found [get_full_name $pin] $slew }
+    if {$slew > $clock_slew_limit} {
+      puts $stream [format "clock %s %.1f" [get_full_name $pin] $slew]
+      utl::info FLW 981 [format "%s: clock pin %s %.1f ps" $label [get_full_name $pin] $slew]
+      incr clocks
+    }
   }
-  return $found
+  utl::info FLW 981 [format "%s: %d clock pins over %.0f ps" $label $clocks $clock_slew_limit]
+
+  utl::info FLW 982 [format "%s: hold worst %.1f ps, setup worst %.1f ps" $label \
+      [sta::worst_slack -min] [sta::worst_slack -max]]
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 \
+                   -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    puts $stream [format "hold %s %.1f" $pin $slack]
+    utl::info FLW 983 [format "%s: hold %s %.1f ps" $label $pin $slack]
+  }
+  close $stream
+  report_check_types -max_slew -violators
+  exit
 }
 
-proc report_state {label} {
-  set slews [slew_nets]
-  set count 0
-  dict for {net pins} $slews { incr count [llength $pins] }
-  utl::info FLW 980 [format "%s: %d data pins over %.0f ps on %d nets" $label $count \
-      $::data_slew_limit [dict size $slews]]
-  set clocks [clock_pins]
-  utl::info FLW 981 [format "%s: %d clock pins over %.0f ps" $label [dict size $clocks] $::clock_slew_limit]
-  dict for {pin slew} $clocks {
-    utl::info FLW 981 [format "%s: clock pin %s %.1f ps" $label $pin $slew]
+# ----------------------------------------------------------------------------
+# Edit: the lists, merged
+# ----------------------------------------------------------------------------
+
+if {$mode ne "edit"} { utl::error FLW 978 "ECO_MODE $mode: not extract, list or edit" }
+set round $::env(ECO_ROUND)
+
+# slews: {net {pins}}, clocks: {pin slew}, holds: {pin slack}, each pin once
+# with its worst figure over the lists
+set slews  {}
+set clocks {}
+set holds  {}
+set seen   {}
+foreach file $::env(ECO_LISTS) {
+  set stream [open $file]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {$line eq ""} { continue }
+    switch -- [lindex $line 0] {
+      slew {
+        lassign $line - net pin value
+        if {![dict exists $seen $pin]} {
+          dict set seen $pin 1
+          dict lappend slews $net $pin
+        }
+      }
+      clock {
+        lassign $line - pin value
+        if {![dict exists $clocks $pin] || $value > [dict get $clocks $pin]} { dict set clocks $pin $value }
+      }
+      hold {
+        lassign $line - pin value
+        if {![dict exists $holds $pin] || $value < [dict get $holds $pin]} { dict set holds $pin $value }
+      }
+      default { utl::error FLW 977 "$file: unparsed line: $line" }
+    }
   }
-  foreach corner $::env(CORNERS) {
-    utl::info FLW 982 [format "%s: %s %s hold worst %.1f ps, setup worst %.1f ps" $label $::mode \
-        $corner [sta::worst_slack -min -corner $corner] [sta::worst_slack -max -corner $corner]]
-  }
-  set holds [hold_endpoints]
-  dict for {pin slack} $holds {
-    utl::info FLW 983 [format "%s: %s hold %s %.1f ps" $label $::mode $pin $slack]
-  }
-  report_check_types -max_slew -violators
-  return [list $slews $clocks $holds]
+  close $stream
+}
+utl::info FLW 976 [format "round %d: %d slew nets, %d clock pins, %d hold endpoints" $round \
+    [dict size $slews] [dict size $clocks] [dict size $holds]]
+if {![dict size $slews] && ![dict size $clocks] && ![dict size $holds]} {
+  utl::error FLW 975 "round $round: the lists hold nothing to mend"
+}
+
+# Cell and net names: eco_<kind>_<n> in the first round, eco_r<round>_<kind>_<n> after
+proc eco_name {kind index} {
+  if {$::round == 1} { return eco_${kind}_$index }
+  return eco_r${::round}_${kind}_$index
 }
 
 proc db_net {pin} {
@@ -139,34 +186,6 @@ proc pin_centre {pins} {
 }
 
 # ----------------------------------------------------------------------------
-# Before
-# ----------------------------------------------------------------------------
-
-extract $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).spef
-lassign [report_state "before"] slews clocks holds
-
-if {$mode eq "shift"} {
-  set stream [open $::env(ECO_HOLD_PINS) w]
-  dict for {pin slack} $holds { puts $stream $pin }
-  close $stream
-  exit
-}
-
-set stream [open $::env(ECO_HOLD_PINS)]
-foreach pin [split [string trim [read $stream]] \n] {
-  if {$pin ne "" && ![dict exists $holds $pin]} { dict set holds $pin shift }
-}
-close $stream
-
-# Extraction drops the router's patches from the wires in this session, so
-# a database with nothing to mend is passed on as the file it was.
-if {![dict size $slews] && ![dict size $clocks] && ![dict size $holds]} {
-  utl::info FLW 990 "nothing to mend; 5_2_route.odb passed on unchanged"
-  file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_eco.odb
-  exit
-}
-
-# ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
@@ -181,8 +200,8 @@ set index 0
 dict for {net pins} $slews {
   incr index
   insert_buffer -net $net -load_pins $pins -buffer_cell $slew_buffer -location [pin_centre $pins] \
-      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
-  utl::info FLW 984 "$net: [llength $pins] loads moved behind eco_slew_$index"
+      -buffer_name [eco_name slew $index] -net_name [eco_name slew_net $index]
+  utl::info FLW 984 "$net: [llength $pins] loads moved behind [eco_name slew $index]"
   lappend dirty [sta::sta_to_db_net [get_nets $net]] [db_net [lindex $pins 0]]
 }
 
@@ -193,19 +212,21 @@ dict for {pin slew} $clocks {
   incr index
   set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
   insert_buffer -net $net -load_pins [list $pin] -buffer_cell $clock_buffer \
-      -location [pin_centre [list $pin]] -buffer_name eco_clock_$index -net_name eco_clock_net_$index
-  utl::info FLW 985 "$pin: behind eco_clock_$index on $net"
+      -location [pin_centre [list $pin]] \
+      -buffer_name [eco_name clock $index] -net_name [eco_name clock_net $index]
+  utl::info FLW 985 "$pin: behind [eco_name clock $index] on $net"
   lappend dirty [sta::sta_to_db_net [get_nets $net]] [db_net $pin]
 }
 
 # Hold endpoints: one delay cell ahead of the pin
 set index 0
-dict for {pin slack} $holds {
+foreach pin [dict keys $holds] {
   incr index
   set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
   insert_buffer -net $net -load_pins [list $pin] -buffer_cell $hold_buffer \
-      -location [pin_centre [list $pin]] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  utl::info FLW 986 "$pin: behind eco_hold_$index on $net"
+      -location [pin_centre [list $pin]] \
+      -buffer_name [eco_name hold $index] -net_name [eco_name hold_net $index]
+  utl::info FLW 986 "$pin: behind [eco_name hold $index] on $net"
   lappend dirty [sta::sta_to_db_net [get_nets $net]] [db_net $pin]
 }
 
@@ -283,9 +304,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 # After
 # ----------------------------------------------------------------------------
 
-# Written ahead of extraction, which drops the router's patches (run 17's
-# trial lost them and broke 34,010 V1 enclosures and 12,000 corner
-# spacings).
+# The next round's extraction and lists time the result.
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
-extract $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM)_after.spef
-report_state "after"
