@@ -11,18 +11,18 @@ integrated on its own with its own front end, recorder, report consumer, AHB-Lit
 The block runs clk_core at 1.0 GHz, generates clk_half and clk_quarter inside, and takes hclk (200 MHz) and
 scan_clk (100 MHz) as further clock inputs. Its ports and registers are specified in the Auriga-UBD Interface.
 
-Every figure in this document names the run that made it. The views and figures come from run 07, the second full
-pass to GDS and the first with the clock structure of the Auriga-UBD Specification, section 10. Run 07 is not
-signed off, and its open misses are listed in Auriga-UBD Runs. A figure that run 07 has not produced is given from
-run 05 (the first full pass) and marked as run 05's. Every figure is to be replaced by that of the release run.
+Every figure in this document names the run that made it. The views and figures are those of run 19, which is
+release 1.2. Run 19 is ``make signoff RUN=r19 NUM_CORES=12`` in a clean clone of commit d4f8a16, run in one go, and
+the views were written from its final database by ``make handoff`` (section 2). The sign-off command gave SIGNOFF
+PASS on run 19, with 28 checks passed and six that had nothing to judge. Setup and hold are met in both modes at
+SS, TT and FF, with a worst setup slack of 16.4 ps and a worst hold slack of 4.7 ps. Paths that touch the SRAMs are
+estimates, because their timing views are typical only (section 8). The few figures that run 19 did not produce are
+given from an earlier run and marked as that run's.
 
-The release run is now run 13 (``make signoff`` of commit 7463aa5, recorded in Auriga-UBD Runs), whose
-figures have not yet been carried into this document, and ``make handoff`` has not been run on its database. The
-views and figures below are therefore run 07's. Run 13 differs from run 07 where an integrator would notice: it
-meets setup and hold in both modes at every corner (worst setup +25.8 ps, worst hold +1.1 ps), has no pin over
-the slew limit and no clock pin over 60 ps at TT, and its clock arrivals after routing are clk_core 442.2 /
-283.6 ps mean and hclk 142.7 / 90.8 ps mean at SS / FF (the project's clock check), with the clk_core port
-registers 11.2 / 10.2 ps from their mean. The shift-mode hold stage added 3,295 hold buffers on scan inputs.
+Run 19 does not meet the project's own clock-tree check after routing, which stands as an open item of the
+project, so ``make signoff`` ended with an error. The window over the sinks of clk_core, clk_half and clk_quarter
+is 90.9 ps at SS and 85.4 ps at FF against 80 ps, and the insertion at SS is 446.3 ps on clk_core against 350 ps
+and 432.6 ps on clk_quarter against 420 ps (section 4).
 
 2 Hand-off Views
 ================
@@ -30,21 +30,21 @@ registers 11.2 / 10.2 ps from their mean. The shift-mode hold stage added 3,295 
 ``make handoff RUN=<run>`` writes the views below from the final database of a flow run into
 ``build/handoff/<run>/``. Each Liberty view is written in a session with only its own corner loaded, and each is
 read back once by the tool that will use it. The target fails if a view is missing or empty or a read-back fails.
-The table lists the views and their sizes for the run 07 database.
+The table lists the views and their sizes for the run 19 database.
 
 ========================== ============================================================ =============
-File                       Contents                                                     Size (run 07)
+File                       Contents                                                     Size (run 19)
 ========================== ============================================================ =============
-``auriga_ubd.gds``         Layout, a copy of the flow's final GDS                       209.0 MB
-``auriga_ubd.lef``         Abstract with pins, supply pins and blockages                40.0 kB
-``auriga_ubd_ss.lib``      Timing model at SS (0.63 V), functional mode                 197.1 kB
-``auriga_ubd_tt.lib``      Timing model at TT (0.70 V)                                  196.7 kB
-``auriga_ubd_ff.lib``      Timing model at FF (0.77 V)                                  196.5 kB
-``auriga_ubd.v``           Final netlist without supplies, fill, taps and decaps        20.5 MB
-``auriga_ubd_pwr.v``       Final netlist with VDD and VSS on every cell, for LVS        37.9 MB
-``auriga_ubd.spef``        Extracted parasitics, one file for every corner              255.2 MB
-``auriga_ubd_func.sdc``    Functional-mode constraints as the routed block reads them   95.2 kB
-``auriga_ubd_shift.sdc``   Scan-shift constraints as the routed block reads them        111.0 kB
+``auriga_ubd.gds``         Layout, a copy of the flow's final GDS                       207.2 MB
+``auriga_ubd.lef``         Abstract with pins, supply pins and blockages                46.5 kB
+``auriga_ubd_ss.lib``      Timing model at SS (0.63 V), functional mode                 197.2 kB
+``auriga_ubd_tt.lib``      Timing model at TT (0.70 V)                                  196.9 kB
+``auriga_ubd_ff.lib``      Timing model at FF (0.77 V)                                  196.6 kB
+``auriga_ubd.v``           Final netlist without supplies, fill, taps and decaps        20.3 MB
+``auriga_ubd_pwr.v``       Final netlist with VDD and VSS on every cell, for LVS        37.7 MB
+``auriga_ubd.spef``        Extracted parasitics, one file for every corner              251.2 MB
+``auriga_ubd_func.sdc``    Functional-mode constraints as the routed block reads them   102.5 kB
+``auriga_ubd_shift.sdc``   Scan-shift constraints as the routed block reads them        96.9 kB
 ``pin_table.rst``          Pin positions of section 3                                   7.9 kB
 ========================== ============================================================ =============
 
@@ -57,22 +57,22 @@ derate (on the run 05 database a TT model written without the SDC's derates was 
 applies to them as to any cell. The Liberty views describe the functional mode only, and scan shift is timed from
 the netlist with the shift-mode SDC.
 
-The read-back of the run 07 views gave the results below.
+The read-back of the run 19 views gave the results below, and the target passed.
 
 =================================== =============================================================================
-Read-back                           Result (run 07)
+Read-back                           Result (run 19)
 =================================== =============================================================================
-LEF and Liberty in OpenROAD, under  238 signal pins and the VDD and VSS pins (32 shapes each) in the LEF, each
-a top with one instance             signal pin with the same direction in all three models, setup, hold,
-                                    clock-to-output and clock-tree arcs at every corner, and one combinational
-                                    arc (``hresetn`` to ``hreadyout``)
-Clock-to-output through the models  clk_core to ``bp_valid`` 770.6, 593.0 and 495.1 ps at SS, TT and FF, and
-                                    hclk to ``hrdata[0]`` 955.5, 661.9 and 500.1 ps
-Netlist and SPEF in OpenROAD        162,181 instances and 238 ports, all nets annotated except 132 drivers that
-                                    have no load (tie outputs, clock-tree dummy loads, unused SRAM outputs)
+LEF and Liberty in OpenROAD, under  238 signal pins and the VDD and VSS pins (27 shapes each, none under a
+a top with one instance             blockage) in the LEF, each signal pin with the same direction in all three
+                                    models, setup, hold, clock-to-output and clock-tree arcs at every corner, and
+                                    one combinational arc (``hresetn`` to ``hreadyout``)
+Clock-to-output through the models  clk_core to ``bp_valid`` 739.3, 570.3 and 478.6 ps at SS, TT and FF, and
+                                    hclk to ``hrdata[0]`` 941.7, 655.3 and 493.1 ps
+Netlist and SPEF in OpenROAD        158,822 instances and 238 ports, all nets annotated except 211 drivers that
+                                    have no load
 Both SDC views on that netlist      No warning, clocks clk_core, clk_half, clk_quarter and hclk in func and
                                     scan_clk in shift
-Netlist with supplies in Yosys      352,876 cells, every one on VDD and VSS
+Netlist with supplies in Yosys      351,291 cells, every one on VDD and VSS
 GDS in KLayout                      One top cell ``auriga_ubd`` of 293.706 x 174.960 um, equal to the LEF, with
                                     the SRAM cells empty (section 8)
 =================================== =============================================================================
@@ -84,7 +84,7 @@ The block is a rectangle of 293.706 x 174.960 um with the core inset by 2.16 um 
 blocks M1 to M6 over the whole outline and M7 everywhere except on the M7 supply pins (section 7), because the
 block has wires on every layer up to M7. The SoC can route over the block only on M8 and M9, and reaches the
 supply pins with V7 vias from M8. Pins sit on three edges and none on the south edge. The tables below are
-generated by ``scripts/pin_table.tcl`` from the run 07 database (``make handoff`` writes them beside the views),
+generated by ``scripts/pin_table.tcl`` from the run 19 database (``make handoff`` writes them beside the views),
 with positions in um from the south-west corner of the unrotated block.
 
 The 27 pins of the west edge are on M4, in order of y (um).
@@ -188,39 +188,40 @@ its north pin and is not balanced with the other clocks in functional mode. The 
 Auriga-UBD Specification, section 10.1.
 
 The table gives the clock-tree insertion from each clock pin to the block's sinks, as the mean over the sinks and
-the latest sink, measured by ``make check-clock-tree`` on the routed run 07 database with extracted wires and one
+the latest sink, measured by ``make check-clock-tree`` on the final run 19 database with extracted wires and one
 corner loaded. The divided clocks include the divider, and SRAM clock pins count as sinks.
 
 ==================== ========== ============ ========== ========== ========== ==========
 Clock                Pin        Period (ns)  SS mean    SS latest  FF mean    FF latest
                                              (ps)       (ps)       (ps)       (ps)
 ==================== ========== ============ ========== ========== ========== ==========
-clk_core             west       1.0          439.6      485.1      289.2      335.7
-clk_core port regs   west       1.0          440.4      455.3      290.6      304.2
-clk_half             internal   2.0          401.3      476.5      257.4      330.4
-clk_quarter          internal   4.0          439.0      511.9      294.2      369.7
-hclk                 north      5.0          147.9      155.1      93.7       101.1
+clk_core             west       1.0          405.1      446.3      272.6      312.9
+clk_core port regs   west       1.0          405.7      427.6      272.3      293.7
+clk_half             internal   2.0          395.6      407.2      254.1      263.6
+clk_quarter          internal   4.0          387.2      432.6      254.6      289.3
+hclk                 north      5.0          139.3      142.8      88.7       92.0
 ==================== ========== ============ ========== ========== ========== ==========
 
-The insertion targets of the Auriga-UBD Specification, section 10.2 (350 ps for clk_core, 420 ps for the divided
-clocks) are missed in run 07, and so is its window of 80 ps over all sinks of the three clocks (117.1 ps at SS
-and 118.3 ps at FF).
+Run 19 misses the insertion targets of the Auriga-UBD Specification, section 10.2 (350 ps for clk_core, 420 ps for
+the divided clocks) at SS on clk_core and clk_quarter, and clk_half meets its target. It also misses the window of
+80 ps over all sinks of the three clocks (90.9 ps at SS and 85.4 ps at FF). At both corners the earliest sink of
+the window is a clk_half SRAM clock pin and the latest a clk_core SRAM clock pin.
 
 In shift mode scan_clk enters each of the four trees at its multiplexer's scan input, so it bypasses the divider
 stage of the divided clocks, and the hclk tree is far shorter than the others. A delay chain on each scan input
 makes up the difference, so that the four domains' mean arrivals under scan_clk agree within about 10 ps at SS by
 design. These chains carry no functional clock. The clock-tree check does not measure scan_clk. The sign-off
-command gives scan_clk a mean arrival at the port registers of 620.8 ps at SS and 366.0 ps at FF in shift mode,
-with every port register of the four domains within 24.5 ps (SS) and 60.8 ps (FF) of that mean (run 07).
+command gives scan_clk a mean arrival at its 744 port registers of 550.1 ps at SS and 345.5 ps at FF in shift
+mode, with every one of them within 40.0 ps (SS) and 34.1 ps (FF) of that mean (run 19).
 
 The port budgets of section 6 count from the mean clock arrival at the block's port registers. They hold as
-given when the SoC clocks the registers that face the clk_core ports at that arrival, about 440 ps (SS) and
-291 ps (FF) after the clk_core pin, and those that face the AHB ports about 148 ps (SS) and 94 ps (FF) after the
-hclk pin (run 07). The sign-off command, with its own set of port registers (120 for clk_core), puts these
-means about 35 ps (clk_core) and 13 ps (hclk) lower at SS. In shift mode the registers that face the scan ports
-are clocked at the scan_clk arrival above. The setup, hold and clock-to-output arcs of the Liberty views count
-from the clock pins, so they include the trees, and the views also carry clock-tree arcs of clk_core and hclk. The
-two instances need no timing relation to each other.
+given when the SoC clocks the registers that face the clk_core ports at that arrival, about 406 ps (SS) and
+272 ps (FF) after the clk_core pin, and those that face the AHB ports about 139 ps (SS) and 89 ps (FF) after the
+hclk pin (run 19). The sign-off command, with its own set of port registers (120 for clk_core and 594 for hclk),
+puts these means about 31 ps (clk_core) and 12 ps (hclk) lower at SS. In shift mode the registers that face the
+scan ports are clocked at the scan_clk arrival above. The setup, hold and clock-to-output arcs of the Liberty views
+count from the clock pins, so they include the trees, and the views also carry clock-tree arcs of clk_core and
+hclk. The two instances need no timing relation to each other.
 
 5 Resets
 ========
@@ -288,42 +289,41 @@ below them are not pins. The abstract leaves every M7 supply pin free of blockag
 abstract fails if a blockage overlaps a supply pin. The M7 straps take about 8% of the M7 tracks, so the block's
 own signal and clock wires on M7 run between them.
 
-In a trial on run 13's placement the grid had 27 M7 pin straps for each net, from y = 2.151 to 172.809 um, the
-first VSS strap at x = 4.736 um and the first VDD strap at x = 5.120 um. Each crossing held four V6 bar cuts of
-0.288 x 0.032 um.
+The run 19 abstract has 27 M7 pin straps for each net, from y = 2.151 to 172.809 um, with the first VSS strap at
+x = 4.736 um and the first VDD strap at x = 5.120 um. Run 19 did not report its V6 cuts. In a trial on run 13's
+placement each crossing held four V6 bar cuts of 0.288 x 0.032 um.
 
-Power over the workload run of the testbench is 79.8 mW at TT, which is 114 mA at 0.70 V (run 07). It is an
+Power over the workload run of the testbench is 85.1 mW at TT, which is 122 mA at 0.70 V (run 19). It is an
 estimate, because the SRAMs' share rests on their abstract models. It is made up as below, from the same run.
 
 ============================== ============
 Group                          Power (mW)
 ============================== ============
 SRAMs (estimate, section 8)    28.2
-Sequential cells               25.5
-Clock tree                     15.0
-Combinational cells            11.0
-Total                          79.8
+Sequential cells               25.6
+Clock tree                     20.0
+Combinational cells            11.3
+Total                          85.1
 ============================== ============
 
-The static IR drop is measured at TT with every supply pin held at its rail along its whole length, and each
-active SRAM counted at the power of the Auriga-UBD Specification, section 9.3. The drop of the chip grid up to the
-pins adds to the block's own, so the limit of 3% per rail is shared between the two levels as below. The block's
-drops are estimates, since they count the SRAMs at those powers. Run 07 had its supply pins on the M6 straps and
-measured from them, so its figures leave out the V6 vias and the M7 straps of the present grid.
+The static IR drop is measured at 0.70 V from the 27 M7 pin straps of each net, with every supply pin held at
+its rail along its whole length and every cell at its power in the workload run at TT. Each SRAM is counted at
+its share of the power estimate above, 3.0 to 4.3 mW each in run 19, which is more than the 1.5 mW (256x64) and
+2.5 mW (256x128) of the Auriga-UBD Specification, section 9.3. The block's drops are therefore estimates. The
+drop of the chip grid up to the pins adds to the block's own, so the limit of 3% per rail is shared between the
+two levels as below.
 
 ====== ====================== ========================================== =====================================
 Rail   Block's own drop       Left for the chip grid, up to the pins     Limit per rail
-       (run 07, M6 pins)
+       (run 19, M7 pins)
 ====== ====================== ========================================== =====================================
-VDD    0.74% (5.1 mV)         2.26% (15.9 mV)                            3% (21 mV at 0.70 V)
-VSS    0.53% (3.7 mV)         2.47% (17.3 mV)                            3% (21 mV at 0.70 V)
+VDD    0.63% (4.4 mV)         2.37% (16.6 mV)                            3% (21 mV at 0.70 V)
+VSS    0.70% (4.9 mV)         2.30% (16.1 mV)                            3% (21 mV at 0.70 V)
 ====== ====================== ========================================== =====================================
 
-Run 17, the first full run with the M7 pins, measured 0.73% (5.1 mV) on VDD and 0.67% (4.7 mV) on VSS in its
-sign-off, with every cell placed and the SRAMs counted as above; run 17 was not released. The trial on run 13's
-placement gave the drops below, from the old M6 pins and from the M7 pins on the same
-placement. Only the cells placed at that stage are counted (64.4 mW of the workload's 79.9 mW), since the clock
-tree and the hold buffers come later.
+The trial on run 13's placement gave the drops below, from the old M6 pins and from the M7 pins on the same
+placement. Only the cells placed at that stage are counted (64.4 mW of run 13's 79.9 mW for the workload), since
+the clock tree and the hold buffers come later.
 
 ====== ====================== ======================
 Rail   From the M6 straps     From the M7 pins
@@ -343,8 +343,8 @@ every figure that rests on them is an estimate. Each has consequences for the So
 * Timing. Both modes derate the SRAM arcs by 10% at every corner (0.90 early, 1.10 late). Every data port is
   registered next to its pin, so no arc of the Liberty views passes through an SRAM, but the block's own timing
   inside does.
-* Power. 28.2 mW of the 79.8 mW of run 07 is the SRAMs' estimate, and the IR drop counts each active 256x64 at
-  1.5 mW and each 256x128 at 2.5 mW.
+* Power. 28.2 mW of the 85.1 mW of run 19 is the SRAMs' estimate, and the IR drop of run 19 counts each SRAM at
+  its share of it (section 7).
 * Layout. The platform ships no layout for them, so the GDS holds the seven SRAM cells empty. The SoC's DRC and
   LVS see nothing inside their outlines (16.72 x 42.0 um and 16.72 x 84.0 um) until real macros are merged.
 * Supplies. Their Liberty has no supply pins. The netlist with supplies connects VDD and VSS to them, but a
@@ -353,13 +353,13 @@ every figure that rests on them is an estimate. Each has consequences for the So
 9 Scan
 ======
 
-The block has sixteen scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, which hold all 22,549 scan flops.
-The two divider flops are not on the chains, because their outputs are clocks. In shift mode ``scan_mode`` and
-``scan_en`` are 1, and scan_clk at 100 MHz clocks every flop through the block's clock multiplexers and the clock
-gates' test enables. Shift is the only test mode that is constrained. Each chain stays in one functional clock
-domain, so none needs a lockup latch. The flops shift through their inverting output, so a chain with odd parity
-delivers its bits inverted at ``scan_out``. The table gives each chain, with lengths from the scan plan of the
-run 07 database and parities from the scan shift check on its final netlist.
+The block has sixteen scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, which hold all 22,549 scan flops
+(run 19). The two divider flops are not on the chains, because their outputs are clocks. In shift mode
+``scan_mode`` and ``scan_en`` are 1, and scan_clk at 100 MHz clocks every flop through the block's clock
+multiplexers and the clock gates' test enables. Shift is the only test mode that is constrained. Each chain stays
+in one functional clock domain, so none needs a lockup latch. The flops shift through their inverting output, so a
+chain with odd parity delivers its bits inverted at ``scan_out``. The table gives each chain, with lengths from the
+scan plan of the run 19 database and parities from the scan shift check on its final netlist.
 
 ====== ============ ======= ======== ====== ============ ======= ========
 Chain  Domain       Flops   Parity   Chain  Domain       Flops   Parity
@@ -375,19 +375,21 @@ Chain  Domain       Flops   Parity   Chain  Domain       Flops   Parity
 ====== ============ ======= ======== ====== ============ ======= ========
 
 The longest chains have 1,616 flops, so a full load takes 1,616 scan_clk cycles (16.16 us). Every chain shifted
-correctly in the scan shift check on the run 07 netlist. Shift hold is not met in run 07. It misses by up to
-76.8 ps at SS on 74 endpoints, where the worst paths start at input ports such as ``scan_in[11]``, and by up to
-63.6 ps at FF on 530 endpoints, where the worst run from the AHB registers into the configuration shadow.
+correctly in the scan shift check on the run 19 netlist. Shift hold is met in run 19, with a worst slack of 11.0 ps
+at SS and 4.7 ps at FF in the sign-off command. At both corners the worst path starts at a ``scan_in`` port.
 
 10 Fixed Latencies
 ==================
 
 Two latencies are fixed by the design, and the SoC relies on the first. The recorder beside the block delays its
 own copy of the wideband stream by the frame latency, which is constant for every phase of ``fe_valid`` and after
-every core reset.
+every core reset. The table gives both latencies for run 19. The frame latency was measured by the netlist
+latency check, a simulation of the final netlist at each of the four phases of ``fe_valid``, in which every frame
+took 108 clk_core cycles. The engine latency was measured by the project's engine depth check on the final
+database, which found seven registers from each store's read data to the write data.
 
 ========================================================= ======================== ==================================
-Latency                                                   Limit                    Measured (run 07 netlist)
+Latency                                                   Limit                    Measured (run 19)
 ========================================================= ======================== ==================================
 Last sample of a frame at the west port to its last bin   Constant, at most 28     27 clk_quarter cycles (108
 at the east port                                          clk_quarter cycles       clk_core cycles)
