@@ -83,6 +83,46 @@ Sign-off
      - 374.8, 363.6, 355.1, 127.6
      - 374.8, 363.6, 355.1, 127.6
 
+Own checks
+----------
+
+Every own check of ``make signoff`` ran on run 19's build, each followed by its bad case, and ``make signoff``
+therefore ended with an error, from the clock check alone:
+
+.. code-block:: text
+
+   check-clock-tree (tree)    FAILED at SS (insertion of all three clocks), PASSED at FF
+   check-floorplan            PASSED; bad case FAILED: 16, as it must
+   check-utilization          PASSED, 55.3% starting utilization; bad case FAILED
+   check-vt-share             PASSED, SLVT 4.9% of cells, 5.2% of area; bad case FAILED
+   check-engine-depth         PASSED, 7 registers on every store; bad case FAILED
+   check-clock-tree (routed)  FAILED at SS (window, clk_core and clk_quarter insertion) and FF (window)
+   check-clock-tree-cases     the early SRAM case FAILED (window 237.6 ps), as it must
+   report-clock-nets          1,365 clock nets, estimate against extraction
+   report-hold-cells          3,470 / 5,710 / 5,954 / 5,954 hold buffers after the tree, shift hold,
+                              global routing and in the final database (the 23 ECO cells are named eco_hold)
+   check-netlist-reset        PASS, one core reset
+   check-netlist-latency      PASS, 108 clk_core cycles in every frame at four alignments
+   check-scan-shift           PASS, 16 of 16 chains, 1,664 shifts
+   check-netlist-cases        4 of 4 cases DETECTED
+
+Release bars and hand-off
+-------------------------
+
+``signoff run signoff/auriga_ubd.toml -D run=r19 --release -j 8`` with an output folder of its own, on run 19's
+build after the run:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS auriga_ubd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release: 3278 s, peak 12.9 GB
+
+The command's release bars do not include the project's own ``clock_tree`` row, which stays open.
+``make handoff RUN=r19`` wrote every view from the final database and read each back: HANDOFF PASSED (18.7 min,
+4.4 GB). The integration notes carry its sizes and read-back results.
+
 Power and its cause
 -------------------
 
@@ -313,7 +353,8 @@ What failed or went unchecked
 -----------------------------
 
 - The own clock check fails after routing, as the pending row says: window 90.9 ps at SS and 85.4 ps at FF
-  (limit 80), insertion clk_core 446.3 ps (350) and clk_quarter 432.6 ps (420) at SS.
+  (limit 80), insertion clk_core 446.3 ps (350) and clk_quarter 432.6 ps (420) at SS. After the tree it fails at
+  SS on the insertion of all three clocks (452.7, 448.8 and 445.1 ps).
 - ``make report-hold-crossings`` and ``make report-data-nets`` were not run on run 19's build; the final database is
   run 18's byte for byte, and run 18's figures are given.
 - The ECO stage's own timing read setup at -3.7 ps and hold at 19.1 ps at SS after its edits, where sign-off read

@@ -165,6 +165,36 @@ where the stage reached reports them.
      - 0 (global route)
      - 0 (detailed route, ECO routing and sign-off DRC)
      - 22,654 (sign-off cell area)
+   * - 19 release 1.2 (``make signoff``, build folder ``r19``)
+     - d4f8a16
+     - GDS and sign-off, SIGNOFF PASS
+     - +16.4 (sign-off, extracted)
+     - met
+     - 0
+     - met in both modes at every corner (+4.7)
+     - 0 (global route)
+     - 0 (detailed route, ECO routing and sign-off DRC)
+     - 22,654 (sign-off cell area)
+   * - 20 BUFx8 leaf buffers on run 18's placement (trial)
+     - fd8ddbb as written
+     - global routing
+     - +20.2 (global routing, repair margin)
+     - met
+     - 0
+     - repaired at global routing (40 hold buffers)
+     - 0 (global route)
+     - not run
+     - not read
+   * - 21 ECO stage in one-corner sessions on run 18's routed database (trial)
+     - as written after fd8ddbb
+     - ECO edit session, routing not finished at this record
+     - +18.7 before the ECO (func SS list)
+     - met
+     - not read
+     - -1.7 at FF in shift mode before the ECO (23 endpoints)
+     - not read
+     - not read
+     - not read
 
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
@@ -179,9 +209,11 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-Run 18 passed every sign-off check but the record comparison of power (Run 18 record); it was stopped in its ECO
+Run 19 is the release run of release 1.2, made by one ``make signoff`` from a clean clone of d4f8a16 with
+``--record`` (Run 19 record); its databases equal run 18's byte for byte. Trial runs 20 and 21 prepare release 1.3
+(Trial Runs 20 and 21 record). Run 18 passed every sign-off check but the record comparison of power (Run 18 record); it was stopped in its ECO
 stage and taken on from its routed database, so it is not a release. Run 17 built the fourth clock structure from a clean checkout of fb118d2 and failed sign-off on three small misses
-(Run 17 record), so it is not a release. Run 13 is the release run, made by one ``make signoff`` from a clean
+(Run 17 record), so it is not a release. Run 13 is the release run of release 1.1, made by one ``make signoff`` from a clean
 checkout of 7463aa5 (build folder ``r13``), with the sign-off command run once more on the same build after its stale pending rows were removed.
 Run 07 was the release run before it (its build folder is named ``r06``). The records of the runs that decided
 something follow the table's numbering; the report excerpts are in Run 07 Reports and Run 13 Reports.
