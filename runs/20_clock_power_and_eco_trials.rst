@@ -3,9 +3,8 @@ Trial Runs 20 and 21: Clock Power, ECO
 =======================================
 
 Two trials for release 1.3, run beside release 1.2's run (run 19) on run 18's databases. Trial run 20 rebuilt
-run 18's clock tree with smaller leaf buffers, from run 18's placement through global routing. Trial run 21
-ran the restructured ECO stage on run 18's routed database. Neither is a release, and neither was routed to the
-end with the tree of trial run 20.
+run 18's clock tree with smaller leaf buffers, from run 18's placement through global routing; it was not routed.
+Trial run 21 ran the restructured ECO stage on run 18's routed database through to GDS. Neither is a release.
 
 Where the clock power goes
 --------------------------
@@ -173,11 +172,55 @@ about 20 ps. And with both corners loaded in one session, clk_half's whole tree 
 SS (its clk_core pin 2.4 ps, its multiplexer 32.3 ps, against 5.8 and 50.2 ps on clk_core's own path), so a
 clk_half SRAM path read 19.1 ps of hold at SS, where SS alone reads 51.4.
 
-The stage is therefore split into sessions of one corner each (``flow/eco.tcl``): an extraction, four lists
-(func and shift, SS and FF) that read the parasitics before the constraints, and an edit session that reads the
-lists, edits, routes and needs no timing. On run 18's routed database the four lists took 2.6 to 2.9 min and
-2.7 GB each, the extraction 1.2 min, and they found the 23 shift-mode hold endpoints at FF that run 18's stage
-mended (worst -1.7 ps), with func setup at SS read at +18.7 ps before the ECO.
+The stage is therefore split into sessions of one corner each (``flow/eco.tcl``, commit fd4ee6f): an
+extraction, four lists (func and shift, SS and FF) that read the parasitics before the constraints, and an edit
+session that reads the lists, edits, routes and needs no timing. A later round runs only for a miss.
+``make eco-finish`` then puts the fill on the ECO's database, so ``5_2_route.odb`` stays as routed.
+
+Trial run 21: the restructured stage on run 18's routed database
+----------------------------------------------------------------
+
+``make eco-finish RUN=t20eco NUM_CORES=3`` on a copy of run 18's routed database (``5_2_route_main.odb``), beside
+the release run:
+
+.. code-block:: text
+
+   round 1 func SS: hold worst 53.6 ps, setup worst 18.7 ps
+   round 1 func FF: hold worst 8.0 ps, setup worst 207.1 ps
+   round 1 shift FF: hold worst -1.7 ps, setup worst 942.0 ps
+   round 1: 0 slew nets, 0 clock pins, 23 hold endpoints
+   48 nets to route; 159233 more nets routed again from their guides
+   round 2 func SS: hold worst 51.4 ps, setup worst 16.4 ps
+   round 2 func FF: hold worst 7.5 ps, setup worst 204.7 ps
+   round 2 shift SS: hold worst 11.0 ps, setup worst 884.0 ps
+   round 2 shift FF: hold worst 4.7 ps, setup worst 941.9 ps
+
+The first round placed the same 23 hold cells as run 18's and run 19's stage. After them the second round's lists
+read every worst slack exactly as sign-off read it on run 19 (func SS setup +16.4 and hold +51.4 ps, FF +204.7 and
++7.5 ps, shift FF hold +4.7 ps), where the old stage read -3.7 and 19.1 ps at SS. The second round listed two
+shift-mode endpoints within the 5 ps hold margin and no miss, so it made no edit. ``5_2_route.odb`` kept its
+checksum, and the fill, final report and GDS ran from ``5_2_eco.odb``.
+
+.. list-table:: ECO sessions of trial run 21 (``5_2_eco_times.log``), three threads
+   :header-rows: 1
+
+   * - Session
+     - Time
+     - Peak memory
+   * - Extraction, round 1 / round 2
+     - 1.8 / 1.1 min
+     - 1.3 GB
+   * - Four lists, in parallel, round 1 / round 2
+     - 3.4 / 2.2 min
+     - 2.7 GB each
+   * - Edit and routing of every net, round 1
+     - 114.1 min
+     - 23.3 GB
+
+The edit session ran at three threads beside the release run; the old stage's functional pass, its routing
+included, took 47.3 min at twelve threads in run 19. Its peak of 23.3 GB is below the old functional pass's 27.9 GB, which held both corners' timing in the
+routing session. A sign-off run on the trial's final database (slack, electrical, clocks, drc and lvs) was still
+running when this record was written.
 
 The window after routing
 ------------------------

@@ -187,13 +187,13 @@ where the stage reached reports them.
      - not read
    * - 21 ECO stage in one-corner sessions on run 18's routed database (trial)
      - as written after fd8ddbb
-     - ECO edit session, routing not finished at this record
+     - ECO through GDS (two rounds, 23 hold cells)
      - +18.7 before the ECO (func SS list)
      - met
      - not read
-     - -1.7 at FF in shift mode before the ECO (23 endpoints)
+     - -1.7 at FF in shift mode before the ECO (23 endpoints), +4.7 after it
      - not read
-     - not read
+     - 0 (ECO routing)
      - not read
 
 Runs 04 and 05 give the clk_core figures of the placement check, the flow

@@ -97,8 +97,11 @@ The table gives every target with its measured figure and the run that made it. 
   from 6.3 to 10.6 mW (`make report-clock-power`, run 19 record).
 - After release 1.2, not yet released: BUFx8 leaf buffers (commit fd8ddbb), which brought the clock tree from 20.3
   to 13.2 mW at TT and the window after the tree from 71.2 / 62.5 to 58.3 / 50.5 ps in trial run 20, not yet
-  routed; and the ECO stage in one-corner sessions (trial run 21), since a session with both corners gave the
-  divided clocks the other corner's delays and read the port budgets before the wires.
+  routed; and the ECO stage in one-corner sessions with `make eco-finish` (commit fd4ee6f), since a session with
+  both corners gave the divided clocks the other corner's delays and read the port budgets before the wires. In
+  trial run 21 on run 18's routed database the new stage placed the same 23 hold cells, its second round read
+  every worst slack as sign-off does (+16.4 ps setup at SS, +4.7 ps shift hold at FF), and `5_2_route.odb` stayed
+  as routed.
 
 ## Sign-off
 
