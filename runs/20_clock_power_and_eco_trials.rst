@@ -219,57 +219,6 @@ checksum, and the fill, final report and GDS ran from ``5_2_eco.odb``.
 
 The edit session ran at three threads beside the release run; the old stage's functional pass, its routing
 included, took 47.3 min at twelve threads in run 19. Its peak of 23.3 GB is below the old functional pass's 27.9 GB, which held both corners' timing in the
-routing session. A sign-off run on the trial's final database (slack, electrical, clocks, drc and lvs) was still
-running when this record was written.
-
-The window after routing
-------------------------
-
-In run 18 the window grew from 71.2 ps after the tree to 90.9 ps after routing at SS (62.5 to 85.4 ps at FF).
-``make report-clock-nets`` on run 18's final database, with sign-off's SS parasitics, puts the placement estimate
-of each clock net close to its extracted delay: the 1,178 leaf nets differ by +0.5 ps on average (-3.9 to +3.7),
-the tree nets of levels 5 and 6 by -0.8 ps, the SRAM branch copies by -0.6 ps. The differences that move the
-window sit on a few long nets at the heads and on the far-load branches:
-
-.. list-table:: Clock nets whose estimate and extraction differ most, run 18, SS (ps)
-   :header-rows: 1
-
-   * - Net
-     - Clock
-     - Loads
-     - Estimated
-     - Extracted
-   * - clknet_5_18_0_clk_quarter_tree (branch to a far-load buffer)
-     - clk_quarter
-     - 6
-     - 45.9
-     - 70.8
-   * - clknet_5_16_0_clk_quarter_tree (branch to a far-load buffer)
-     - clk_quarter
-     - 5
-     - 38.5
-     - 52.8
-   * - clknet_3_4_0_u_clkgen.clk_core_muxed
-     - clk_core
-     - 2
-     - 28.7
-     - 40.8
-   * - clk_core_trunk (pin buffer to the root)
-     - all
-     - 1
-     - 53.9
-     - 42.2
-   * - clk_half_tree (clk_half's root net)
-     - clk_half
-     - 3
-     - 44.8
-     - 34.5
-
-The trunk and the clk_core multiplexer are shared by every domain, so their 14 ps leaves the window alone. The
-clk_half root net, routed under the double-width rule on the upper layers, comes 10 ps faster than its M5
-estimate, and clk_half's sinks then arrive 39 ps earlier than after the tree, against 22 ps for clk_core and
-clk_quarter. The domain balance, set on estimates in the tree stage, is lost by that much, and a clk_half burst
-buffer SRAM becomes the window's early end (355.4 ps). The late end is a clk_core FFT store SRAM (446.3 ps) behind a
-level-4 net that routed 6 ps slower than estimated and an SRAM branch copy of 49 ps. Not tried here: estimating
-the ruled head nets on their routed layers in the tree stage, or setting the balance chains again on the
-extracted tree in the ECO stage.
+routing session. ``signoff run signoff/auriga_ubd.toml -D run=t20eco --only slack,electrical,clocks,drc,lvs`` on
+the trial's final database, with a folder of its own, passed all five (SIGNOFF PARTIAL, the other checks not run),
+with the same slacks as run 19 in both modes at SS, TT and FF. Routing, IR, power and the rest were not run on it.
