@@ -218,7 +218,8 @@ checksum, and the fill, final report and GDS ran from ``5_2_eco.odb``.
      - 23.3 GB
 
 The edit session ran at three threads beside the release run; the old stage's functional pass, its routing
-included, took 47.3 min at twelve threads in run 19. Its peak of 23.3 GB is below the old functional pass's 27.9 GB, which held both corners' timing in the
-routing session. ``signoff run signoff/auriga_ubd.toml -D run=t20eco --only slack,electrical,clocks,drc,lvs`` on
-the trial's final database, with a folder of its own, passed all five (SIGNOFF PARTIAL, the other checks not run),
-with the same slacks as run 19 in both modes at SS, TT and FF. Routing, IR, power and the rest were not run on it.
+included, took 47.3 min at twelve threads in run 19. Its peak of 23.3 GB is below the old functional pass's 27.9
+GB, which held both corners' timing in the routing session. ``signoff run signoff/auriga_ubd.toml -D run=t20eco
+--only slack,electrical,clocks,drc,lvs`` on the trial's final database, with a folder of its own, passed all five
+(SIGNOFF PARTIAL, the other checks not run), with the same slacks as run 19 in both modes at SS, TT and FF.
+Routing, IR, power and the rest were not run on it.
