@@ -21,7 +21,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts shift-hold route eco eco-finish finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells report-data-nets report-hold-crossings report-clock-power check-clock-power-cases cases cases-current bench-lint ci signoff
+.PHONY: synth floorplan place cts shift-hold route eco eco-finish finish outline check-floorplan check-floorplan-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells report-data-nets report-hold-crossings report-clock-power check-clock-power-cases check-eco-balance-cases cases cases-current bench-lint ci signoff
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -62,7 +62,10 @@ route:
 # and routes again where a list holds anything. The first round mends every
 # listed endpoint, those within the hold margin too; a later round runs only
 # for a miss (a pin over its slew limit or a negative hold slack), up to
-# ECO_ROUNDS edits. The last lists time the result. Each session's time and
+# ECO_ROUNDS edits. In the first round the functional lists' domain arrivals
+# also set the balance stages (flow/eco_balance.py), so that the window and
+# insertion limits are judged on extracted wires, as after routing they are
+# measured. The last lists time the result. Each session's time and
 # peak memory go to 5_2_eco_times.log.
 ECO_ROUNDS ?= 3
 ECO_WORK    = $(FLOW_RESULTS)/eco
@@ -71,7 +74,8 @@ ECO_PASS    = /usr/bin/time -a -o $(FLOW_LOGS)/5_2_eco_times.log -f "$$stem: %e 
 
 eco: $(FLOW_RESULTS)/5_2_eco.odb
 
-$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_balance.py \
+                             constraints/func.sdc constraints/shift.sdc
 	rm -rf $(ECO_WORK) $@ $(FLOW_LOGS)/5_2_eco*
 	mkdir -p $(ECO_WORK) $(FLOW_LOGS)
 	@database=5_2_route.odb; round=1; \
@@ -88,8 +92,11 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl constrai
 	    status=0; for job in 1 2 3 4; do wait -n || status=1; done; [ $$status = 0 ] || exit 1; \
 	    grep -h "FLW-098[012]" $(FLOW_LOGS)/5_2_eco_$${round}_*_[SF][SF].log; \
 	    lists="$${tag}_func_SS.txt $${tag}_func_FF.txt $${tag}_shift_SS.txt $${tag}_shift_FF.txt"; \
-	    if [ $$round = 1 ]; then due=$$(cat $$lists | wc -l); \
-	    else due=$$(awk '$$1 != "hold" || $$3 < 0' $$lists | wc -l); fi; \
+	    if [ $$round = 1 ]; then \
+	        $(PYTHON_EXE) flow/eco_balance.py $${tag}_func_SS.txt $${tag}_func_FF.txt > $${tag}_balance.txt || exit 1; \
+	        cat $${tag}_balance.txt; lists="$$lists $${tag}_balance.txt"; \
+	        due=$$(awk '$$1 != "domain"' $$lists | wc -l); \
+	    else due=$$(awk '$$1 != "domain" && ($$1 != "hold" || $$3 < 0)' $$lists | wc -l); fi; \
 	    [ $$due = 0 ] && break; \
 	    if [ $$round -gt $(ECO_ROUNDS) ]; then \
 	        echo "ECO: after $(ECO_ROUNDS) rounds these remain:"; cat $$lists; break; \
@@ -168,6 +175,17 @@ check-clock-power-cases:
 	    if python3 scripts/clock_power_parts.py $$log tests/cases/clock_power/instances.tsv > /dev/null 2>&1; then \
 	        echo "$$log: not reported"; exit 1; \
 	    else echo "$$log: reported"; fi; \
+	done
+
+# The ECO's balance plan on run 19's routed arrivals, and two lists that
+# must stop it
+check-eco-balance-cases:
+	@python3 flow/eco_balance.py tests/cases/eco_balance/run19_routed.txt 2>/dev/null | \
+	    diff - tests/cases/eco_balance/run19_routed.plan && echo "run19_routed: plan as expected"
+	@for list in missing_corner short_line; do \
+	    if python3 flow/eco_balance.py tests/cases/eco_balance/$$list.txt > /dev/null 2>&1; then \
+	        echo "$$list: not reported"; exit 1; \
+	    else echo "$$list: reported"; fi; \
 	done
 
 # Hold buffers and cell area after each stage that repairs hold
@@ -274,7 +292,7 @@ bench-lint:
 cases-current: cases
 	git diff --exit-code --stat -- tests/cases
 
-ci: cases-current bench-lint check-clock-power-cases
+ci: cases-current bench-lint check-clock-power-cases check-eco-balance-cases
 	signoff run signoff/auriga_ubd.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) synth floorplan place
 	signoff run signoff/auriga_ubd.toml --early $(FLOW_RESULTS)/3_place.odb

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Post-route slew, clock-pin slew and hold fixes
+# Post-route domain balance, slew and hold fixes
 # ----------------------------------------------------------------------------
 
 # Run by 'make eco' on the detailed-routed database, before fill, in rounds.
@@ -9,9 +9,12 @@
 #   extract  extracts ECO_DATABASE's wires into ECO_SPEF.
 #   list     times ECO_DATABASE on ECO_SPEF in one mode (ECO_SDC) with one
 #            corner loaded, as sign-off does, and writes what it would mend
-#            to ECO_LIST: 'slew NET PIN PS', 'clock PIN PS', 'hold PIN PS'.
-#   edit     reads the lists (ECO_LISTS), edits ECO_DATABASE, routes it
-#            again and writes 5_2_eco.odb. It needs no timing.
+#            to ECO_LIST: 'slew NET PIN PS', 'clock PIN PS', 'hold PIN PS',
+#            and in functional mode each domain's arrivals and balance
+#            stages, 'domain CLOCK CORNER MEAN EARLY LATE STAGE_PS STAGES'.
+#   edit     reads the lists and the balance plan ('balance CLOCK STAGES',
+#            from eco_balance.py) in ECO_LISTS, edits ECO_DATABASE, routes
+#            it again and writes 5_2_eco.odb. It needs no timing.
 #
 # Timing sits in one-corner sessions because a session with the slow and
 # the fast corner loaded gives a divided clock the other corner's delays:
@@ -63,6 +66,33 @@ if {$mode eq "extract"} {
 
 if {$mode eq "list"} {
   set label $::env(ECO_LABEL)
+
+  # Latest rising arrival of a clock at a sink, and of anything at a pin, in ps
+  proc clock_arrival {pin clock_name} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ \\S+ \\S+ $clock_name \\^ \\(clock prop" [$path tag]]} {
+        set time [expr {[$path arrival] * 1e12}]
+        if {$found eq "" || $time > $found} { set found $time }
+      }
+    }
+    $paths finish
+    return $found
+  }
+
+  proc any_arrival {pin} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set time [expr {[[$paths next] arrival] * 1e12}]
+      if {$found eq "" || $time > $found} { set found $time }
+    }
+    $paths finish
+    return $found
+  }
+
   # The constraints are read on the extracted wires, as sign-off reads them:
   # the port budgets take a register near the domain's mean arrival as their
   # reference (at_mean_arrival). Read with pin loads only, run 18's stage
@@ -113,6 +143,37 @@ if {$mode eq "list"} {
     puts $stream [format "hold %s %.1f" $pin $slack]
     utl::info FLW 983 [format "%s: hold %s %.1f ps" $label $pin $slack]
   }
+
+  # Domain arrivals for the balance plan (functional mode only)
+  if {[file rootname [file tail $::env(ECO_SDC)]] eq "func"} {
+    sta::worst_slack_cmd max
+    foreach clock_name {clk_core clk_half clk_quarter} {
+      set times {}
+      foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+        if {[regexp {^u_clkgen\.(half|quarter)\$} [get_full_name [$pin instance]]]} { continue }
+        set time [clock_arrival $pin $clock_name]
+        if {$time ne ""} { lappend times $time }
+      }
+      if {![llength $times]} { utl::error FLW 974 "$label: no arrival at the $clock_name sinks" }
+      set sum 0.0
+      foreach time $times { set sum [expr {$sum + $time}] }
+      set stages 0
+      set stage_sum 0.0
+      foreach inst [$block getInsts] {
+        if {![string match "clkbuf_balance_${clock_name}_*" [$inst getName]] &&
+            ![string match "eco*_balance_${clock_name}_*" [$inst getName]]} { continue }
+        set input  [any_arrival [get_pins [$inst getName]/A]]
+        set output [any_arrival [get_pins [$inst getName]/Y]]
+        if {$input eq "" || $output eq ""} { continue }
+        set stage_sum [expr {$stage_sum + $output - $input}]
+        incr stages
+      }
+      set stage [expr {$stages ? $stage_sum / $stages : 0.0}]
+      puts $stream [format "domain %s %s %.1f %.1f %.1f %.1f %d" $clock_name $::env(CORNER) \
+          [expr {$sum / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+          $stage $stages]
+    }
+  }
   close $stream
   report_check_types -max_slew -violators
   exit
@@ -131,6 +192,7 @@ set slews  {}
 set clocks {}
 set holds  {}
 set seen   {}
+set balances {}
 foreach file $::env(ECO_LISTS) {
   set stream [open $file]
   foreach line [split [string trim [read $stream]] \n] {
@@ -151,14 +213,19 @@ foreach file $::env(ECO_LISTS) {
         lassign $line - pin value
         if {![dict exists $holds $pin] || $value < [dict get $holds $pin]} { dict set holds $pin $value }
       }
+      balance {
+        lassign $line - clock_name count
+        dict set balances $clock_name $count
+      }
+      domain {}
       default { utl::error FLW 977 "$file: unparsed line: $line" }
     }
   }
   close $stream
 }
-utl::info FLW 976 [format "round %d: %d slew nets, %d clock pins, %d hold endpoints" $round \
-    [dict size $slews] [dict size $clocks] [dict size $holds]]
-if {![dict size $slews] && ![dict size $clocks] && ![dict size $holds]} {
+utl::info FLW 976 [format "round %d: %d slew nets, %d clock pins, %d hold endpoints, %d domains rebalanced" \
+    $round [dict size $slews] [dict size $clocks] [dict size $holds] [dict size $balances]]
+if {![dict size $slews] && ![dict size $clocks] && ![dict size $holds] && ![dict size $balances]} {
   utl::error FLW 975 "round $round: the lists hold nothing to mend"
 }
 
@@ -193,6 +260,158 @@ proc pin_centre {pins} {
 set dirty {}
 
 global_route -start_incremental
+
+# Domain balance
+# The tree stage balances the domains on placement estimates, and routing
+# moves them apart (run 19: clk_half's mean 39 ps earlier after routing, the
+# others 22 ps). The plan from the extracted arrivals adds stages at the head
+# of a chain or takes the first one out. Every functional stage is also on
+# the domain's scan_clk path, so the scan input of its multiplexer takes one
+# shift stage out for each stage added, and one in for each taken out.
+set balance_cell       BUFx2_ASAP7_75t_SL
+set shift_balance_cell BUFx4f_ASAP7_75t_SL
+
+# The core buffer drives u_clkgen.clk_core_muxed, whose name it took over
+# when the tree stage put it back behind its multiplexer.
+set balance_heads {}
+set balance_muxes {}
+foreach clock_name {clk_core clk_half clk_quarter} {
+  set head [$block findNet u_clkgen.${clock_name}_muxed]
+  if {$head eq "NULL"} { utl::error FLW 973 "u_clkgen.${clock_name}_muxed not found" }
+  set mux [$head getFirstOutput]
+  if {$clock_name eq "clk_core"} { set mux [[[[$mux getInst] findITerm A] getNet] getFirstOutput] }
+  dict set balance_heads $clock_name $head
+  dict set balance_muxes $clock_name $mux
+}
+
+# The divided clocks' chain nets are dont_touch for the resizer, which
+# also bars odb's connects, so each edit lifts it for its own step.
+proc move_loads {from to} {
+  set frozen [list [$from isDoNotTouch] [$to isDoNotTouch]]
+  $from setDoNotTouch 0
+  $to setDoNotTouch 0
+  foreach iterm [$from getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    $iterm disconnect
+    $iterm connect $to
+  }
+  $from setDoNotTouch [lindex $frozen 0]
+  $to setDoNotTouch [lindex $frozen 1]
+}
+
+# A new stage between a net's driver and its loads, placed at the driver
+proc add_stage {net master_name name} {
+  set block [ord::get_db_block]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} { $output setNonDefaultRule [$net getNonDefaultRule] }
+  move_loads $net $output
+  set frozen [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$stage findITerm A] connect $net
+  $net setDoNotTouch $frozen
+  [$stage findITerm Y] connect $output
+  $output setDoNotTouch $frozen
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  return $output
+}
+
+# The stage that a net drives, if its name matches, taken out
+proc remove_stage {net pattern} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match $pattern [[$iterm getInst] getName]]} { continue }
+    set stage [$iterm getInst]
+    set output [[$stage findITerm Y] getNet]
+    move_loads $output $net
+    set frozen [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $output setDoNotTouch 0
+    foreach term [$stage getITerms] { $term disconnect }
+    $net setDoNotTouch $frozen
+    set name [$stage getName]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    return $name
+  }
+  return ""
+}
+
+# The multiplexer input whose fan-in cone holds the scan_clk port
+proc scan_input {mux} {
+  set found ""
+  foreach iterm [[$mux getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set queue [list [$iterm getNet]]
+    set seen {}
+    while {[llength $queue] && [dict size $seen] < 200} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen $net]} { continue }
+      dict set seen $net 1
+      if {"scan_clk" in [lmap bterm [$net getBTerms] { $bterm getName }]} {
+        if {$found ne ""} { utl::error FLW 971 "[[$mux getInst] getName]: scan_clk reaches two inputs" }
+        set found $iterm
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} { continue }
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+set index 0
+dict for {clock_name count} $balances {
+  set head [dict get $balance_heads $clock_name]
+  set mux  [dict get $balance_muxes $clock_name]
+  set scan [scan_input $mux]
+  if {$scan eq ""} { utl::error FLW 973 "$clock_name: no scan_clk input on [[$mux getInst] getName]" }
+  lappend dirty $head
+  for {set stage 0} {$stage < abs($count)} {incr stage} {
+    incr index
+    if {$count > 0} {
+      set name [eco_name balance_$clock_name $index]
+      lappend dirty [add_stage $head $balance_cell $name]
+      utl::info FLW 990 "$clock_name: $name added behind [[[$head getFirstOutput] getInst] getName]"
+      set removed ""
+      set driver [[$scan getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match "*_shift_${clock_name}_*" [[$driver getInst] getName]]} {
+        set source [[[$driver getInst] findITerm A] getNet]
+        set removed [remove_stage $source "*_shift_${clock_name}_*"]
+        lappend dirty $source
+      }
+      if {$removed eq ""} {
+        utl::warn FLW 991 "$clock_name: no shift stage to take out, scan_clk arrives one stage later"
+      } else {
+        utl::info FLW 990 "$clock_name: shift stage $removed taken out"
+      }
+    } else {
+      set removed [remove_stage $head "*_balance_${clock_name}_*"]
+      if {$removed eq ""} { utl::error FLW 972 "$clock_name: no balance stage to take out" }
+      utl::info FLW 990 "$clock_name: balance stage $removed taken out"
+      set net [$scan getNet]
+      set name [eco_name shift_$clock_name $index]
+      set shift [odb::dbInst_create $block [[ord::get_db] findMaster $shift_balance_cell] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType [$net getSigType]
+      $scan disconnect
+      $scan connect $output
+      [$shift findITerm A] connect $net
+      [$shift findITerm Y] connect $output
+      lassign [$scan getAvgXY] found x y
+      $shift setLocation $x $y
+      $shift setPlacementStatus PLACED
+      lappend dirty $net $output
+      utl::info FLW 990 "$clock_name: shift stage $name added at [[$scan getInst] getName]"
+    }
+  }
+}
 
 # High-fanout data nets: the loads over the limit go behind one buffer at
 # their centre.
