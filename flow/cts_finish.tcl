@@ -104,17 +104,13 @@ foreach buffer_name {u_clkgen.u_half_buffer.u_cell u_clkgen.u_quarter_buffer.u_c
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Each SRAM takes its clock from a BUFx16f fed from the parent net of the
-# nearest leaf buffer of its own domain and placed halfway from that leaf to
+# Each SRAM takes its clock from a copy of the leaf buffer of its own domain
+# that lies nearest, fed from that leaf's parent net and placed halfway to
 # the SRAM's pin, so that it arrives with the flops around it. The burst
 # buffers lie 120 to 150 um from any clk_half leaf, and such a copy left
 # them 80 ps after their domain's mean (run 07), so an SRAM more than 50 um
 # from every leaf gets a branch of its own from the domain's root net, one
-# BUFx16f for each 50 um on the line from the root buffer to the pin. These
-# stay BUFx16f with BUFx8 leaves: in run 22 a BUFx8 copy drove FFT store 0's
-# pin over a 20 um detour with 130.5 ps of slew at SS after routing, over
-# the 60 ps clock-pin limit.
-set sram_copy_cell BUFx16f_ASAP7_75t_SL
+# copy for each 50 um on the line from the root buffer to the pin.
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root_name
   set inst  [$block findInst $inst_name]
@@ -148,7 +144,7 @@ foreach entry $::sram_clock_pins {
     utl::info FLW 957 "$inst_name clk on a branch of [$source getName], $stages stages"
   }
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $sram_copy_cell] ${name}_$stage]
+    set copy [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_$stage]
     set net  [odb::dbNet_create $block "${name}_${stage}_net"]
     $net setSigType CLOCK
     [$copy findITerm A] connect $source
