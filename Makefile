@@ -62,11 +62,12 @@ route:
 # and routes again where a list holds anything. The first round mends every
 # listed endpoint, those within the hold margin too; a later round runs only
 # for a miss (a pin over its slew limit or a negative hold slack), up to
-# ECO_ROUNDS edits. In the first round the functional lists' domain arrivals
-# also set the balance stages (flow/eco_balance.py), so that the window and
-# insertion limits are judged on extracted wires, as after routing they are
-# measured. The last lists time the result. Each session's time and
-# peak memory go to 5_2_eco_times.log.
+# ECO_ROUNDS edits. In the first round whose lists hold no slew or clock-pin
+# miss, so that the clock pins are as they will stay, the functional lists'
+# domain arrivals also set the balance stages (flow/eco_balance.py), once:
+# the window and insertion limits are then judged on extracted wires, as
+# they are measured after routing. The last lists time the result. Each
+# session's time and peak memory go to 5_2_eco_times.log.
 ECO_ROUNDS ?= 3
 ECO_WORK    = $(FLOW_RESULTS)/eco
 ECO_PASS    = /usr/bin/time -a -o $(FLOW_LOGS)/5_2_eco_times.log -f "$$stem: %e s, peak %M kB" \
@@ -78,7 +79,7 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/eco
                              constraints/func.sdc constraints/shift.sdc
 	rm -rf $(ECO_WORK) $@ $(FLOW_LOGS)/5_2_eco*
 	mkdir -p $(ECO_WORK) $(FLOW_LOGS)
-	@database=5_2_route.odb; round=1; \
+	@database=5_2_route.odb; round=1; balanced=0; \
 	while true; do \
 	    tag=$(ECO_WORK)/round$$round; \
 	    stem=5_2_eco_$${round}_extract; \
@@ -92,10 +93,13 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/eco
 	    status=0; for job in 1 2 3 4; do wait -n || status=1; done; [ $$status = 0 ] || exit 1; \
 	    grep -h "FLW-098[012]" $(FLOW_LOGS)/5_2_eco_$${round}_*_[SF][SF].log; \
 	    lists="$${tag}_func_SS.txt $${tag}_func_FF.txt $${tag}_shift_SS.txt $${tag}_shift_FF.txt"; \
-	    if [ $$round = 1 ]; then \
+	    if [ $$balanced = 0 ] && grep -qh "^\(slew\|clock\) " $$lists; then \
+	        echo "ECO: round $$round lists slew or clock-pin misses, balance left to a later round"; \
+	    elif [ $$balanced = 0 ]; then \
 	        $(PYTHON_EXE) flow/eco_balance.py $${tag}_func_SS.txt $${tag}_func_FF.txt > $${tag}_balance.txt || exit 1; \
-	        cat $${tag}_balance.txt; lists="$$lists $${tag}_balance.txt"; \
-	        due=$$(awk '$$1 != "domain"' $$lists | wc -l); \
+	        cat $${tag}_balance.txt; lists="$$lists $${tag}_balance.txt"; balanced=1; \
+	    fi; \
+	    if [ $$round = 1 ]; then due=$$(awk '$$1 != "domain"' $$lists | wc -l); \
 	    else due=$$(awk '$$1 != "domain" && ($$1 != "hold" || $$3 < 0)' $$lists | wc -l); fi; \
 	    [ $$due = 0 ] && break; \
 	    if [ $$round -gt $(ECO_ROUNDS) ]; then \
@@ -104,7 +108,7 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/eco
 	    stem=5_2_eco_$$round; \
 	    $(ECO_PASS) ECO_MODE=edit CORNERS= CORNER=WC ECO_DATABASE=$$database ECO_ROUND=$$round \
 	        ECO_LISTS="$$lists" > /dev/null || exit 1; \
-	    grep -h "FLW-09\(7[6-9]\|8[4-9]\)" $(FLOW_LOGS)/$$stem.log | cut -c1-200; \
+	    grep -h "FLW-09\(7[6-9]\|8[4-9]\|9[01]\)" $(FLOW_LOGS)/$$stem.log | cut -c1-200; \
 	    database=5_2_eco.odb; round=$$((round + 1)); \
 	done; \
 	if [ $$database = 5_2_route.odb ]; then echo "ECO: no edit made, 5_2_route.odb passed on"; cp $(FLOW_RESULTS)/5_2_route.odb $@; fi; \
