@@ -424,12 +424,35 @@ dict for {net pins} $slews {
   lappend dirty [sta::sta_to_db_net [get_nets $net]] [db_net [lindex $pins 0]]
 }
 
-# Clock pins: one buffer next to the pin, which also sets it one stage
-# later, as its neighbours behind the leaf buffers are.
+# Clock pins: a buffer smaller than a BUFx16f that drives the pin is
+# swapped for a BUFx16f, which also brings the pin earlier. In run 22 a
+# BUFx8 SRAM copy drove FFT store 0 over a detour with 130.5 ps of slew at
+# SS, and a BUFx4f at the pin mended the slew but left the pin at 470.8 ps,
+# 66 ps behind clk_core's next latest sink. Any other pin gets one buffer
+# next to it, which also sets it one stage later, as its neighbours behind
+# the leaf buffers are.
+set clock_driver_cell BUFx16f_ASAP7_75t_SL
+set upsized {}
 set index 0
 dict for {pin slew} $clocks {
-  incr index
   set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  set driver [[sta::sta_to_db_net [get_nets $net]] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_SL$} $master_name - drive] && $drive < 16} {
+      if {![dict exists $upsized [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_driver_cell]
+        dict set upsized [$inst getName] 1
+        foreach term [$inst getITerms] {
+          if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] in {SIGNAL CLOCK}} { lappend dirty [$term getNet] }
+        }
+      }
+      utl::info FLW 985 "$pin: driver [$inst getName] $master_name swapped for $clock_driver_cell"
+      continue
+    }
+  }
+  incr index
   insert_buffer -net $net -load_pins [list $pin] -buffer_cell $clock_buffer \
       -location [pin_centre [list $pin]] \
       -buffer_name [eco_name clock $index] -net_name [eco_name clock_net $index]
