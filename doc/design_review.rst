@@ -309,14 +309,13 @@ typical corner only.
        by 0.62 and the tree by 0.70, so clk_core, made level at SS, is about 14.5 ps late at FF, and
        divided-to-clk_core crossings then need about 68 ps of hold at FF.
      - minor
-     - None in the balance. In release 1.2 (run 19) after routing, clk_core's mean arrival at FF lies 18.5 ps
-       behind clk_half's and 18.0 ps behind clk_quarter's (9.5 and 17.9 ps at SS). Of the 5,954 hold buffers,
-       counted at FF by the clocks of the worst hold path through each (``make report-hold-crossings`` on run 18's
-       final database, which run 19 reproduced byte for byte), 52 lie on clk_half-to-clk_core and 136 on
-       clk_quarter-to-clk_core paths, against 844 and 564 the other way and 3,285 inside clk_core. Hold is met at
-       every corner after the ECO stage (+4.7 ps at worst). The late clk_core costs under 200 hold buffers, which
-       is kept.
-     - Clock check and hold buffers by crossing, run 19
+     - None in the balance. In release 1.3 (run 22) after routing, clk_core's mean arrival at FF lies 18.2 ps
+       behind clk_half's and 18.5 ps behind clk_quarter's (8.2 and 17.8 ps at SS). Of the 5,559 hold buffers,
+       counted at FF by the clocks of the worst hold path through each (``make report-hold-crossings`` on run
+       22's final database), 51 lie on clk_half-to-clk_core and 119 on clk_quarter-to-clk_core paths, against
+       874 and 554 the other way and 2,820 inside clk_core. Hold is met at every corner after the ECO stage (+4.3
+       ps at worst). The late clk_core costs under 200 hold buffers, which is kept.
+     - Clock check and hold buffers by crossing, run 22
      - Kept: measured, hold met
    * - F5
      - The clocking section gives the divider no reset and no phase, so the divided clocks could stay unknown or
