@@ -658,7 +658,7 @@ together there. The divider flops are clocked from the core multiplexer's output
 drives its clock multiplexer directly, and they stay off the scan chains, since their outputs are clocks.
 
 Each clock is built as an H-tree of SLVT BUFx12f and BUFx16f cells from its buffer at the root, with leaf clusters
-of at most 20 sinks within 15 um. clk_core passes one more BUFx16f (the core buffer). The structure of run 13 is
+of at most 20 sinks within 15 um, each driven by an SLVT BUFx8. clk_core passes one more BUFx16f (the core buffer). The structure of run 13 is
 changed in six places, each against a cause that run 13's stage tables or run 17's sign-off show.
 
 * The tree is estimated on M5 wires, and its nets are routed on M5 to M7 only. The tree builder puts the upper half
@@ -692,6 +692,19 @@ the nearest leaf buffer of its domain, or by a branch of copies from the domain'
 50 um. hclk has its own multiplexer and tree near the north pin and is not balanced with the others in
 functional mode. The multiplexers' select and scan inputs, which come from the scan_mode and scan_clk gates near
 the north pins, take a BUFx4f for each 50 um of wire.
+
+After detailed routing the ECO stage balances the domains once more on the extracted wires, in the first of its
+rounds whose lists show no clock pin over its slew limit. Its functional lists at SS and at FF give each domain's
+earliest and latest sink and the delay of its balance stages, and the plan takes stages out of a chain or adds them
+at its head, for the fewest stages that bring the window within 80 ps at SS and FF and clk_half and clk_quarter
+within 420 ps at SS. Each functional stage is also on the domain's scan_clk path, so the multiplexer's scan input
+takes one shift stage out for each stage added and one in for each stage taken out. Routing moves the domains
+apart by more than the balance after the tree can see (run 19: clk_half's mean 39 ps earlier than after the tree,
+the other two 22 ps), and the SRAM copies, which take the leaf buffer's cell, can miss the clock-pin slew limit
+over a detour. A copy or other buffer smaller than a BUFx16f that drives a clock pin over its limit is swapped
+for a BUFx16f in the ECO stage. Both steps came after release 1.3. In trial run 23 on run 22's routed database the
+BUFx16f driver took the window from 103.4 to 81.3 ps at SS, and the balance (two clk_core stages and clk_quarter's
+one taken out) to 63.7 ps at SS and 56.4 ps at FF, with clk_quarter at 419.5 ps and clk_core at 415.7 ps.
 
 In shift mode scan_clk enters every tree through its multiplexer's scan input, so the divided trees lack the
 divider stage and the hclk tree is far shorter than the rest. A delay chain of SLVT BUFx4f cells on each
@@ -758,8 +771,14 @@ Limit                                       350          420          350       
 =========================================== ============ ============ ============ ============
 
 The measured stages of each domain's latest sink are printed by the project's clock-tree check (``make
-check-clock-tree``) after the tree and after routing, and each run records them. The release run's tables stand
-in its run record. Section 12 compares its figures after routing with run 13's.
+check-clock-tree``) after the tree and after routing, and each run records them. In release 1.3 (run 22) after
+routing at SS, clk_core's latest sink is FFT store 0's SRAM clock pin at 470.8 ps: pin buffer 26.9 ps, trunk and
+multiplexer 51.7 ps, core buffer 20.1 ps, six balance stages 101.2 ps, root and five H-tree levels 188.5 ps, and
+82.3 ps for the SRAM copy, the ECO stage's buffer at the pin and the pin. The two stages after the H-tree stand at
+about 35 ps each in the budget, and the copy's long route adds the rest. clk_quarter's latest sink (429.5 ps)
+spends 66.7 ps on the divider flop, 18.5 ps on its multiplexer, 29.0 ps on its one balance stage, 20.0 ps on its
+buffer and 216.6 ps on the root, the H-tree levels, a far-load buffer, the leaf and the pin. Section 12 compares the
+figures after routing with releases 1.1 and 1.2.
 
 11 Sign-off Names and Measurements
 ==================================
@@ -819,14 +838,15 @@ The weaknesses below were found while the design was built. Each is open, and no
 * In short bursts the engine can take a peak of the envelope floor over a weak 5.12 Msym/s line, so the rate is
   reported wrong.
 
-The implementation misses below stand in the release run (run 13) and in the project's pending list, with the
-figures of runs 17 and 18, which built the fourth clock structure and were not released. Run 18 failed only the
-sign-off's record comparison (section 10.3 gives clk_core's insertion as a listed miss of the structure).
+The implementation misses below stand in release 1.3 (run 22) and in the project's pending list, beside the
+figures of releases 1.1 (run 13) and 1.2 (run 19). Section 10.3 gives clk_core's insertion as a listed miss of
+the structure. In run 22 one SRAM clock pin (FFT store 0, behind a BUFx8 copy over a long route) sets clk_core's
+latest sink and the window at SS.
 
 =============================================== =============== ==================== ==================== ====================
-Figure                                          Target          Run 13 after routing Run 17 after routing Run 18 after routing
+Figure                                          Target          Run 13 after routing Run 19 after routing Run 22 after routing
 =============================================== =============== ==================== ==================== ====================
-Window over the synchronous sinks, SS / FF      80 ps           137.1 / 125.2 ps     87.0 / 75.7 ps       90.9 / 85.4 ps
-Insertion, clk_core at SS                       350 ps          464.9 ps             432.3 ps             446.3 ps
-Insertion, clk_half / clk_quarter at SS         420 ps          479.9 / 557.9 ps     396.3 / 421.8 ps     407.2 / 432.6 ps
+Window over the synchronous sinks, SS / FF      80 ps           137.1 / 125.2 ps     90.9 / 85.4 ps       103.4 / 84.0 ps
+Insertion, clk_core at SS                       350 ps          464.9 ps             446.3 ps             470.8 ps
+Insertion, clk_half / clk_quarter at SS         420 ps          479.9 / 557.9 ps     407.2 / 432.6 ps     407.4 / 429.5 ps
 =============================================== =============== ==================== ==================== ====================

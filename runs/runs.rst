@@ -195,6 +195,26 @@ where the stage reached reports them.
      - not read
      - 0 (ECO routing)
      - not read
+   * - 22 release 1.3 (``make signoff``, build folder ``r22``)
+     - 0b22cf5
+     - GDS and sign-off, SIGNOFF PASS
+     - +16.1 (sign-off, extracted)
+     - met
+     - 0
+     - met in both modes at every corner (+4.3)
+     - 0 (global route)
+     - 0 (detailed route, ECO routing and sign-off DRC)
+     - 22,430 (sign-off cell area)
+   * - 23 clock window after routing on run 22's placement and routed database (trial)
+     - 091c2d6, then 3d441f4
+     - tree (BUFx16f SRAM copies, stopped); ECO through GDS (balance and clock-pin driver)
+     - +15.2 (ECO lists, func SS, after the balance)
+     - met
+     - not read
+     - +6.1 at FF in shift mode (ECO lists, after the balance)
+     - not read
+     - 0 (ECO routing)
+     - not read
 
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
@@ -209,8 +229,10 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-Run 19 is the release run of release 1.2, made by one ``make signoff`` from a clean clone of d4f8a16 with
-``--record`` (Run 19 record); its databases equal run 18's byte for byte. Trial runs 20 and 21 prepare release 1.3
+Run 22 is the release run of release 1.3, made by one ``make signoff`` from a clean clone of 0b22cf5 with
+``--record`` (Run 22 record), and trial run 23 follows its clock window after routing to its causes (Trial Run 23
+record). Run 19 is the release run of release 1.2, made by one ``make signoff`` from a clean clone of d4f8a16 with
+``--record`` (Run 19 record); its databases equal run 18's byte for byte. Trial runs 20 and 21 prepared release 1.3
 (Trial Runs 20 and 21 record). Run 18 passed every sign-off check but the record comparison of power (Run 18 record); it was stopped in its ECO
 stage and taken on from its routed database, so it is not a release. Run 17 built the fourth clock structure from a clean checkout of fb118d2 and failed sign-off on three small misses
 (Run 17 record), so it is not a release. Run 13 is the release run of release 1.1, made by one ``make signoff`` from a clean
