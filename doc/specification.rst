@@ -704,7 +704,8 @@ the other two 22 ps), and the SRAM copies, which take the leaf buffer's cell, ca
 over a detour. A copy or other buffer smaller than a BUFx16f that drives a clock pin over its limit is swapped
 for a BUFx16f in the ECO stage. Both steps came after release 1.3. In trial run 23 on run 22's routed database the
 BUFx16f driver took the window from 103.4 to 81.3 ps at SS, and the balance (two clk_core stages and clk_quarter's
-one taken out) to 63.7 ps at SS and 56.4 ps at FF, with clk_quarter at 419.5 ps and clk_core at 415.7 ps.
+one taken out) to 63.2 ps at SS and 58.3 ps at FF after routing, with clk_quarter at 414.6 ps and clk_core at 415.4
+ps.
 
 In shift mode scan_clk enters every tree through its multiplexer's scan input, so the divided trees lack the
 divider stage and the hclk tree is far shorter than the rest. A delay chain of SLVT BUFx4f cells on each

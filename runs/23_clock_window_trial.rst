@@ -1,6 +1,6 @@
-=====================================
+=========================================
 Trial Run 23: Clock Window and Its Causes
-=====================================
+=========================================
 
 Trial run 23 follows release 1.3's clock window (run 22) from the tree to the routed block and tries fixes at its
 causes on run 22's own placement and routed database, beside the release run and its release bars. It is not a
@@ -13,7 +13,7 @@ After the tree, run 22's window is 58.3 ps at SS and 50.5 ps at FF, as trial run
 placement. After routing it is 115.3 ps at SS and 109.8 ps at FF, and after the ECO stage 103.4 ps and 84.0 ps.
 One pin makes most of it. FFT store 0's SRAM copy is a BUFx8, since the copies take their leaf buffer's cell, and
 its net routes long: extracted, it holds 18.5 fF and 1.70 kohm, against 3.3 fF and 0.72 kohm for FFT store 2's copy
-at the same distance of about 20 um. The pin read 130.5 ps of slew at SS (117.5 ps at FF, against the 60 ps limit)
+at the same distance of about 20 um. The pin read 130.5 ps of slew at SS (117.5 ps at FF, against the 60 ps limit that sign-off applies at TT)
 and arrived at 482.7 ps. The ECO stage's BUFx4f at the pin mended the slew and left the pin at 470.8 ps, 23 ps
 behind clk_core's next latest sink.
 
@@ -133,11 +133,17 @@ had ended.
    round 3 func SS: hold worst 52.5 ps, setup worst 15.2 ps
    round 3 func FF: hold worst 7.6 ps, setup worst 215.7 ps
    round 3 shift FF: hold worst 6.1 ps, setup worst 943.0 ps
+   round 3: 1 slew nets, 0 clock pins, 0 hold endpoints, 0 domains rebalanced
+   scan_mode: 5 loads moved behind eco_r3_slew_1
+   round 4 func SS: hold worst 52.2 ps, setup worst 10.8 ps
+   round 4 func FF: hold worst 7.9 ps, setup worst 214.7 ps
+   round 4 shift FF: hold worst 6.2 ps, setup worst 943.9 ps
 
 The BUFx16f driver alone took the window from 103.4 to 81.3 ps at SS and from 84.0 to 73.8 ps at FF, against run
 22's BUFx4f at the pin, and FFT store 0's pin from 470.8 to 448.6 ps. The second round's plan took two clk_core
 stages and clk_quarter's one stage out, each with a shift stage added at its multiplexer's scan input. The third
-round's lists, on the second edit's routed and extracted database, read the domains as below.
+round's lists, on the second edit's routed and extracted database, and the fourth round's, on the third edit's,
+read the domains as below.
 
 .. list-table:: Clock figures after routing, one corner a session, extracted (ps)
    :header-rows: 1
@@ -147,50 +153,68 @@ round's lists, on the second edit's routed and extracted database, read the doma
      - Run 22 (release 1.3)
      - Trial, round 2 lists (BUFx16f driver)
      - Trial, round 3 lists (and balance)
+     - Trial, round 4 lists (final)
    * - Window SS / FF
      - 80
      - 103.4 / 84.0
      - 81.3 / 73.8
      - 63.7 / 56.4
+     - 63.3 / 58.3
    * - clk_core latest SS / FF
      - 350
      - 470.8 / 316.4
      - 448.6 / 306.2
      - 415.7 / 286.0
+     - 415.4 / 285.4
    * - clk_half latest SS / FF
      - 420
      - 407.4 / 261.1
      - 407.4 / 261.3
      - 409.1 / 262.5
+     - 404.1 / 260.0
    * - clk_quarter latest SS / FF
      - 420
      - 429.5 / 283.6
      - 429.7 / 283.6
      - 419.5 / 277.9
+     - 414.6 / 275.4
    * - Earliest sink SS / FF
      - none
      - 367.4 / 232.4
      - 367.3 / 232.4
      - 355.8 / 229.6
+     - 352.1 / 227.1
 
-The window met its limit at both corners with 16 and 24 ps to spare, and clk_quarter met 420 ps by 0.5 ps. The
+The window met its limit at both corners with 16 and 24 ps to spare, and clk_quarter met 420 ps by 0.5 ps. After
+the third edit, which routed every net once more, the window read 63.3 and 58.3 ps and clk_quarter 414.6 ps. The
 plan predicted 76.7 and 67.2 ps; the result is better because the two clk_core stages came out of a chain whose
 stages were 16.8 ps at SS by the list's measure, and clk_core's latest sink moved 32.9 ps with them. clk_core's
-insertion stays the listed miss, at 415.7 ps against 350. Setup at SS read +15.2 ps and hold +6.1 ps (shift, FF)
-in the lists, and no hold endpoint was within the 5 ps margin.
+insertion stays the listed miss, at 415.4 ps against 350. Setup at SS read +10.8 ps and hold +6.2 ps (shift, FF)
+in the last lists, which listed nothing more to mend.
 
 The balance edit cost one more round. Its shift stage at clk_quarter's multiplexer made the legalizer move the
 multiplexer (``_279873_``) and the clk_core multiplexer's neighbours, scan_mode was routed again, and five
-scan_mode pins read up to 374.5 ps of slew at SS (limit 320 ps, list margin 304 ps), so a third edit buffers them.
-Setting the unchanged cells LOCKED around the edit's legalization would keep the multiplexers where they stand.
+scan_mode pins read up to 374.5 ps of slew at SS (limit 320 ps, list margin 304 ps), so the third edit put them
+behind one BUFx6f. Setting the unchanged cells LOCKED around the edit's legalization would keep the multiplexers where they stand.
+
+The stage took four rounds and three edits at eight threads. Each edit session, which routes every net again from
+its guides, took 39 to 41 min and 24.8 GB at its peak (40.7, 39.6 and 39.0 min), against 29.8 min at twelve
+threads in run 22, where one edit sufficed.
+
+The final database
+------------------
+
+``make check-clock-tree RUN=t23`` on the trial's final database (fill, final report and GDS from the ECO's
+database, with ``5_2_route.odb`` unchanged at e1b2b4a6...) read the same figures as the last lists: window 63.2 ps
+at SS and 58.3 ps at FF, clk_quarter 414.6 ps, clk_half 404.1 ps, and the port registers 24.9 ps from their mean
+(limit 25). It passed at FF and failed at SS on clk_core's insertion alone (415.4 ps against 350). ``signoff run signoff/auriga_ubd.toml -D run=t23 --only slack,electrical,clocks`` on it, with a folder of its own,
+passed all three (SIGNOFF PARTIAL, the other checks not run): setup +10.8 ps at SS (run 22: +16.1), hold +7.9 ps
+func and +6.2 ps shift at FF (run 22: +7.1 and +4.3), worst clock-pin slew 25.3 ps at TT. DRC, LVS, routing, power
+and the rest were not run on the trial.
 
 What was not done
 -----------------
 
-- The third edit, which buffers the five scan_mode pins, was still routing when this record was written, so the
-  trial's final database, its own clock check (``make check-clock-tree``) and the sign-off command on it were not
-  run. The figures above are the ECO stage's own one-corner lists on the second edit's extracted database, which
-  read each domain's arrivals as the clock check does (SRAM clock pins included, the divider flops left out).
 - The fix is not in a release. Release 1.4 needs one clean ``make signoff`` of main.
 - Whether the flow's two-corner hold repair over-repairs the clk_core-to-divided crossings (run 22 record, hold
   cells) was not tried.

@@ -207,11 +207,11 @@ where the stage reached reports them.
      - 22,430 (sign-off cell area)
    * - 23 clock window after routing on run 22's placement and routed database (trial)
      - 091c2d6, then 3d441f4
-     - tree (BUFx16f SRAM copies, stopped); ECO through GDS (balance and clock-pin driver)
-     - +15.2 (ECO lists, func SS, after the balance)
+     - tree (BUFx16f SRAM copies, stopped); ECO through GDS (clock-pin driver, balance, three edits)
+     - +10.8 (ECO lists, func SS, final)
      - met
      - not read
-     - +6.1 at FF in shift mode (ECO lists, after the balance)
+     - +6.2 at FF in shift mode (ECO lists, final)
      - not read
      - 0 (ECO routing)
      - not read

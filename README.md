@@ -69,12 +69,11 @@ The table gives every target with its measured figure and the run that made it. 
 - After release 1.3, not yet released: the ECO stage swaps a buffer smaller than BUFx16f that drives a clock pin
   over its slew limit for a BUFx16f, and balances the domains once on extracted wires once no clock pin is over its
   limit (commits f4bb12f, 98beb8a, 3d441f4). Trial run 23 ([runs/23_clock_window_trial.rst](runs/23_clock_window_trial.rst))
-  ran both on run 22's routed database: the BUFx16f driver took the window from 103.4 / 84.0 to 81.3 / 73.8 ps, and
-  the balance that followed (two clk_core stages and clk_quarter's one taken out) to 63.7 / 56.4 ps at SS / FF,
-  with clk_quarter at 419.5 ps and clk_core at 415.7 ps, read by the stage's one-corner lists on the extracted
-  second edit. Its third edit, for five scan_mode pins over their slew limit after the balance moved a
-  multiplexer, was still routing when this was written, so its final database was not checked or signed off.
-  One more clean run of main makes release 1.4.
+  ran both on run 22's routed database through GDS. The BUFx16f driver took the window from 103.4 / 84.0 to 81.3 /
+  73.8 ps, and the balance that followed (two clk_core stages and clk_quarter's one taken out) to 63.2 ps at SS and
+  58.3 ps at FF, with clk_quarter at 414.6 ps and clk_core at 415.4 ps (`make check-clock-tree` on its final
+  database, which fails only on clk_core's insertion). `signoff run --only slack,electrical,clocks` passed on it (setup +10.8 ps at SS);
+  the rest of sign-off was not run on the trial. One more clean run of main makes release 1.4.
 
 ## Earlier releases
 
