@@ -259,6 +259,15 @@ proc pin_centre {pins} {
 # Every net whose routing no longer matches its pins
 set dirty {}
 
+# Each placed cell's master before the edits: a cell that keeps its master
+# stays where it is through the legalization below.
+set masters_before {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
 global_route -start_incremental
 
 # Domain balance
@@ -477,7 +486,23 @@ set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Only new and resized cells move: every other placed cell is LOCKED
+# around the legalization and PLACED again after it. In trial run 23 the
+# balance edit's legalization moved a clock multiplexer and 20 cells around
+# it, a scan_mode net's loads went over their slew limit, and the stage
+# needed a third edit.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} { continue }
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} { continue }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+utl::info FLW 995 "[llength $locked] unchanged cells locked for the legalization"
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+unset locked masters_before
 check_placement -verbose
 foreach inst [$block getInsts] {
   set name [$inst getName]
