@@ -422,12 +422,35 @@ dict for {clock_name count} $balances {
   }
 }
 
-# High-fanout data nets: the loads over the limit go behind one buffer at
-# their centre.
+# Centre of a net's driver, an instance's output or an input port, in microns
+proc driver_point {net} {
+  set db_net [sta::sta_to_db_net [get_nets $net]]
+  set driver [$db_net getFirstOutput]
+  set box ""
+  if {$driver ne "NULL"} {
+    set box [$driver getBBox]
+  } else {
+    foreach bterm [$db_net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { set box [$bterm getBBox] }
+    }
+  }
+  if {$box eq ""} { utl::error FLW 902 "$net: no driver to place a slew buffer from" }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Data nets over the slew limit: the listed loads go behind one buffer
+# halfway between the driver and their centre, so that the buffer splits the
+# wire as well as the load. In run 24 the scan_mode port drove two clock
+# multiplexers in mid-die over a long wire (318 ps at SS); a buffer at the
+# two loads took over their slew at its own input (332.7 ps).
 set index 0
 dict for {net pins} $slews {
   incr index
-  insert_buffer -net $net -load_pins $pins -buffer_cell $slew_buffer -location [pin_centre $pins] \
+  lassign [driver_point $net] driver_x driver_y
+  lassign [pin_centre $pins] load_x load_y
+  set location [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]]
+  insert_buffer -net $net -load_pins $pins -buffer_cell $slew_buffer -location $location \
       -buffer_name [eco_name slew $index] -net_name [eco_name slew_net $index]
   utl::info FLW 984 "$net: [llength $pins] loads moved behind [eco_name slew $index]"
   lappend dirty [sta::sta_to_db_net [get_nets $net]] [db_net [lindex $pins 0]]
