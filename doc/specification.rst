@@ -705,7 +705,8 @@ over a detour. A copy or other buffer smaller than a BUFx16f that drives a clock
 for a BUFx16f in the ECO stage. Both steps came after release 1.3. In trial run 23 on run 22's routed database the
 BUFx16f driver took the window from 103.4 to 81.3 ps at SS, and the balance (two clk_core stages and clk_quarter's
 one taken out) to 63.2 ps at SS and 58.3 ps at FF after routing, with clk_quarter at 414.6 ps and clk_core at 415.4
-ps.
+ps. Run 24, the first clean build of both steps and not a release (its sign-off failed on one data slew pin),
+read 66.0 ps at SS and 61.1 ps at FF, clk_quarter 412.5 ps and clk_core 416.3 ps on its final database.
 
 In shift mode scan_clk enters every tree through its multiplexer's scan input, so the divided trees lack the
 divider stage and the hclk tree is far shorter than the rest. A delay chain of SLVT BUFx4f cells on each

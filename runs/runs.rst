@@ -215,6 +215,36 @@ where the stage reached reports them.
      - not read
      - 0 (ECO routing)
      - not read
+   * - 24 release 1.4 candidate (``make signoff``, build folder ``r24``)
+     - 4bd680b
+     - GDS and sign-off, SIGNOFF FAIL (electrical: one slew pin, 332.7 ps at SS)
+     - +14.1 (sign-off, extracted)
+     - met
+     - 0
+     - met in both modes at every corner (+6.9)
+     - 0 (global route)
+     - 0 (detailed route, ECO routing and sign-off DRC)
+     - 22,430 (sign-off cell area)
+   * - 25 slew buffer halfway, fourth ECO edit on run 24's ECO database (trial, build folder ``l24``)
+     - 868d6e9
+     - ECO edit through GDS; sign-off slack, electrical and clocks passed
+     - +13.4 (sign-off, extracted)
+     - met
+     - not read
+     - +5.6 at FF in shift mode (sign-off)
+     - not read
+     - 0 (ECO routing)
+     - not read
+   * - 26 ECO stage with both changes from run 24's routed database (trial)
+     - 868d6e9
+     - ECO stage (two edits) through fill; no slew or clock-pin miss listed
+     - +13.6 (ECO lists, func SS, round 3)
+     - met
+     - not read
+     - +4.7 at FF in shift mode (ECO lists, round 3)
+     - not read
+     - 0 (ECO routing)
+     - not read
 
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
@@ -229,7 +259,9 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-Run 22 is the release run of release 1.3, made by one ``make signoff`` from a clean clone of 0b22cf5 with
+Run 24 was the candidate of release 1.4, made by one ``make signoff`` from a clean clone of 4bd680b; sign-off failed
+on one slew pin that its ECO stage made, so it is not a release, and trial runs 25 and 26 tried the fix on its
+databases (Run 24 record). Run 22 is the release run of release 1.3, made by one ``make signoff`` from a clean clone of 0b22cf5 with
 ``--record`` (Run 22 record), and trial run 23 follows its clock window after routing to its causes (Trial Run 23
 record). Run 19 is the release run of release 1.2, made by one ``make signoff`` from a clean clone of d4f8a16 with
 ``--record`` (Run 19 record); its databases equal run 18's byte for byte. Trial runs 20 and 21 prepared release 1.3

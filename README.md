@@ -66,14 +66,16 @@ The table gives every target with its measured figure and the run that made it. 
 - The ECO stage's routing is not incremental: the stage routes every net again from its guides (30 min and 24 GB
   at twelve threads in run 22), since the detailed router visits every window of the die and held 27 GB at 20% of
   its first iteration when given routed nets to keep. This is the router's limit at this size.
-- After release 1.3, not yet released: the ECO stage swaps a buffer smaller than BUFx16f that drives a clock pin
-  over its slew limit for a BUFx16f, and balances the domains once on extracted wires once no clock pin is over its
-  limit (commits f4bb12f, 98beb8a, 3d441f4). Trial run 23 ([runs/23_clock_window_trial.rst](runs/23_clock_window_trial.rst))
-  ran both on run 22's routed database through GDS. The BUFx16f driver took the window from 103.4 / 84.0 to 81.3 /
-  73.8 ps, and the balance that followed (two clk_core stages and clk_quarter's one taken out) to 63.2 ps at SS and
-  58.3 ps at FF, with clk_quarter at 414.6 ps and clk_core at 415.4 ps (`make check-clock-tree` on its final
-  database, which fails only on clk_core's insertion). `signoff run --only slack,electrical,clocks` passed on it (setup +10.8 ps at SS);
-  the rest of sign-off was not run on the trial. One more clean run of main makes release 1.4.
+- Release 1.4 is not made yet. Its candidate, run 24 (`make signoff` of commit 4bd680b, the ECO stage's BUFx16f
+  clock-pin driver and domain balance), met the clock goals on its final database: window 66.0 ps at SS and 61.1
+  ps at FF, clk_quarter 412.5 ps, clk_core 416.3 ps. Sign-off failed on one pin, 332.7 ps of slew at SS (limit
+  320): a slew buffer that the ECO stage's third edit put at two scan_mode loads in mid-die took over the long
+  wire's slew at its own input. Commits d1c5d41 (unchanged cells locked around the edit's legalization) and
+  868d6e9 (a slew buffer halfway between driver and loads) answer it. On run 24's databases, trial run 25's
+  sign-off slack, electrical and clocks passed, and trial run 26's ECO stage ended after two edits with no slew
+  miss listed. The record is [runs/24_release_candidate_1_4.rst](runs/24_release_candidate_1_4.rst), and trial run
+  23's is [runs/23_clock_window_trial.rst](runs/23_clock_window_trial.rst). One clean `make signoff` of main
+  makes release 1.4.
 
 ## Earlier releases
 
