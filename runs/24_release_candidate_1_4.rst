@@ -263,7 +263,14 @@ run 24's routed database (SHA-1 9c5b51e5...), so that the whole ECO stage ran wi
 The third round's lists read the domains at SS as clk_core 355.6 to 415.7 ps, clk_half 369.3 to 407.0 ps and
 clk_quarter 356.3 to 418.3 ps, a window of 62.7 ps, and at FF 228.7 to 285.7 ps, a window of 57.0 ps. No scan_mode
 pin was listed in any round. The stage took two edits where run 24 took three. Fill, the final report and the GDS
-followed from its database; the own clock check and sign-off were not run on trial run 26 in this session.
+followed from its database (``5_2_route.odb`` unchanged at 9c5b51e5...).
+
+``make check-clock-tree RUN=t26`` on its final database read a window of 62.6 ps at SS and 57.1 ps at FF,
+clk_quarter 418.3 ps, clk_half 407.0 ps and clk_core 415.7 ps at SS; skew SS 60.1, 37.7, 61.9 and 7.1 ps, FF 49.0,
+28.7, 48.2 and 6.3 ps (clk_core, clk_half, clk_quarter, hclk). It failed at SS on clk_core's insertion and on the
+clk_core port registers, 25.5 ps from their mean against the own limit of 25 (23.9 ps at FF). Run 24 read 24.9 ps
+there, so the margin that run 22 and trial run 23 also showed is gone in this trial. Sign-off was not run on trial
+run 26.
 
 What failed or went unchecked
 -----------------------------
@@ -274,5 +281,6 @@ What failed or went unchecked
 - The ECO stage's limit of three edits passes a remaining list on without an error; ``make signoff`` then relies on
   the sign-off command to stop it, as it did here.
 - The two changes were judged on copies of run 24's databases (trial runs 25 and 26), not in a clean run.
-- clk_core's insertion (416.3 ps against 350) stays the listed miss, and the port registers are 0.1 ps inside
-  their own 25 ps limit.
+- clk_core's insertion (416.3 ps against 350) stays the listed miss. The clk_core port registers were 0.1 ps
+  inside their own 25 ps limit in run 24 and 0.5 ps over it in trial run 26 (25.5 ps at SS), a miss that the next
+  clean run may show too; its cause was not looked into.

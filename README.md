@@ -73,7 +73,8 @@ The table gives every target with its measured figure and the run that made it. 
   wire's slew at its own input. Commits d1c5d41 (unchanged cells locked around the edit's legalization) and
   868d6e9 (a slew buffer halfway between driver and loads) answer it. On run 24's databases, trial run 25's
   sign-off slack, electrical and clocks passed, and trial run 26's ECO stage ended after two edits with no slew
-  miss listed. The record is [runs/24_release_candidate_1_4.rst](runs/24_release_candidate_1_4.rst), and trial run
+  miss listed (window 62.6 / 57.1 ps, clk_quarter 418.3 ps), though its clk_core port registers read 25.5 ps from
+  their mean at SS, over the own limit of 25. The record is [runs/24_release_candidate_1_4.rst](runs/24_release_candidate_1_4.rst), and trial run
   23's is [runs/23_clock_window_trial.rst](runs/23_clock_window_trial.rst). One clean `make signoff` of main
   makes release 1.4.
 
