@@ -229,14 +229,20 @@ report-hold-crossings:
 	     END { printf "func FF: %d hold buffers, %d on no timed path\n", total, lost; \
 	           for (key in sum) printf "func FF: %-28s %6d\n", key, sum[key] }' | sort; exit $$status
 
-# The bad case moves one SRAM clock pin to the tree's root, ahead of every
-# flop, and must be reported as a window miss at FF.
+# The bad cases move one SRAM clock pin, and then one east output register's
+# clock pin, to the tree's root, ahead of every flop. The first must be
+# reported as a window miss at FF, the second as a port-register miss.
 check-clock-tree-cases:
 	-$(CHECK_CLOCK_TREE) CORNER=BC CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_LABEL="bad case" \
 	    RUN_LOG_NAME_STEM=clock_tree_bad CHECK_EDIT=$(CURDIR)/tests/cases/clock_tree/early_sram.tcl \
 	    2>&1 | grep -E 'FAIL'
 	grep -q 'FAIL bad case: window' $(FLOW_LOGS)/clock_tree_bad.log || \
 	    { echo "tests/cases/clock_tree/early_sram.tcl: not reported"; exit 1; }
+	-$(CHECK_CLOCK_TREE) CORNER=BC CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_LABEL="bad case" \
+	    RUN_LOG_NAME_STEM=clock_tree_bad_port CHECK_EDIT=$(CURDIR)/tests/cases/clock_tree/early_output_register.tcl \
+	    2>&1 | grep -E 'FAIL'
+	grep -q 'FAIL bad case: port registers' $(FLOW_LOGS)/clock_tree_bad_port.log || \
+	    { echo "tests/cases/clock_tree/early_output_register.tcl: not reported"; exit 1; }
 
 # Core outline from the synthesized netlist; rerun after an RTL change and
 # commit flow/outline.mk until RTL freeze.

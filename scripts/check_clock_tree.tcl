@@ -30,6 +30,10 @@ set insertion_limit     {clk_core 350 clk_half 420 clk_quarter 420}
 set port_register_limit 25
 set hclk_skew_limit     80
 
+# west and east port registers on clk_core: 25 front-end captures, 73 report
+# link and 22 bin stream registers
+set port_register_count 120
+
 # ----------------------------------------------------------------------------
 # Timing against the built tree
 # ----------------------------------------------------------------------------
@@ -229,18 +233,19 @@ foreach path [find_timing_paths -from [get_ports {fe_i[*] fe_q[*] fe_valid rpt_r
   set clock_pin [[[get_property $path endpoint] instance] find_pin CLK]
   if {$clock_pin ne "NULL" && $clock_pin ne ""} { lappend port_clock_pins $clock_pin }
 }
+# An output path starts at the register's QN pin, so its clock pin is looked up.
 foreach path [find_timing_paths -to [get_ports {bp_power[*] bp_bin[*] bp_occupied bp_valid rpt_data[*] rpt_valid}] \
                   -group_path_count 10000 -endpoint_path_count 1] {
-  set startpoint [get_property $path startpoint]
-  if {[get_property $startpoint lib_pin_name] eq "CLK"} { lappend port_clock_pins $startpoint }
+  set clock_pin [[[get_property $path startpoint] instance] find_pin CLK]
+  if {$clock_pin ne "NULL" && $clock_pin ne ""} { lappend port_clock_pins $clock_pin }
 }
 set arrivals {}
 foreach pin [lsort -unique $port_clock_pins] {
   set time [late_arrival $pin clk_core]
   if {$time ne ""} { dict set arrivals [get_full_name $pin] $time }
 }
-if {[dict size $arrivals] < 10} {
-  fail "only [dict size $arrivals] clk_core port registers found"
+if {[dict size $arrivals] != $port_register_count} {
+  fail "[dict size $arrivals] clk_core port registers found, not $port_register_count"
 } else {
   lassign [summary $arrivals] mean early late count
   set spread [expr {max($late - $mean, $mean - $early)}]
