@@ -111,8 +111,8 @@ typical corner only.
      - serious
      - Every sink of the three synchronous clocks, SRAM clock pins included, lies in one 80 ps window at SS and FF,
        with a matched stage on the clk_core path.
-     - Clock-tree script after CTS and after routing, at SS and FF
-     - Not run yet
+     - ``make check-clock-tree`` after the tree, after routing and on the final database, run 27
+     - Met in release 1.4: 62.3 ps at SS and 57.0 ps at FF on the final database
    * - B2
      - The 205 x 120 um core left 2,060 um\ :sup:`2` for about 3,940 um\ :sup:`2` of halos and channels, so the
        starting utilization was near 62%.
@@ -126,8 +126,8 @@ typical corner only.
        sign-off window for port registers.
      - medium
      - clk_core port registers within 25 ps of their mean at SS and FF.
-     - Clock-tree script after CTS and after routing, sign-off clocks check
-     - Not run yet
+     - ``make check-clock-tree`` with all 120 registers, and the sign-off clocks check, run 27
+     - Met in release 1.4: 24.3 ps at SS and 22.3 ps at FF on the final database
    * - B4
      - The AHB slave at the middle of the north edge sat over a burst buffer, so 86 AHB pins needed 84 um runs over
        macros.
@@ -309,13 +309,14 @@ typical corner only.
        by 0.62 and the tree by 0.70, so clk_core, made level at SS, is about 14.5 ps late at FF, and
        divided-to-clk_core crossings then need about 68 ps of hold at FF.
      - minor
-     - None in the balance. In release 1.3 (run 22) after routing, clk_core's mean arrival at FF lies 18.2 ps
-       behind clk_half's and 18.5 ps behind clk_quarter's (8.2 and 17.8 ps at SS). Of the 5,559 hold buffers,
-       counted at FF by the clocks of the worst hold path through each (``make report-hold-crossings`` on run
-       22's final database), 51 lie on clk_half-to-clk_core and 119 on clk_quarter-to-clk_core paths, against
-       874 and 554 the other way and 2,820 inside clk_core. Hold is met at every corner after the ECO stage (+4.3
-       ps at worst). The late clk_core costs under 200 hold buffers, which is kept.
-     - Clock check and hold buffers by crossing, run 22
+     - None in the balance. In release 1.4 (run 27) on the final database, after the ECO stage's balance on
+       extracted wires, clk_core's mean arrival at FF lies 0.8 ps ahead of clk_half's and 6.2 ps behind
+       clk_quarter's (23.4 and 2.9 ps ahead at SS). Of the 5,559 hold buffers, counted at FF by the clocks of the
+       worst hold path through each (``make report-hold-crossings`` on run 27's final database), 51 lie on
+       clk_half-to-clk_core and 119 on clk_quarter-to-clk_core paths, against 874 and 559 the other way and 2,820
+       inside clk_core. Hold is met at every corner (+6.2 ps at worst, shift FF). The late clk_core costs under
+       200 hold buffers, which is kept.
+     - Clock check and hold buffers by crossing, run 27
      - Kept: measured, hold met
    * - F5
      - The clocking section gives the divider no reset and no phase, so the divided clocks could stay unknown or

@@ -11,18 +11,18 @@ integrated on its own with its own front end, recorder, report consumer, AHB-Lit
 The block runs clk_core at 1.0 GHz, generates clk_half and clk_quarter inside, and takes hclk (200 MHz) and
 scan_clk (100 MHz) as further clock inputs. Its ports and registers are specified in the Auriga-UBD Interface.
 
-Every figure in this document names the run that made it. The views and figures are those of run 22, which is
-release 1.3. Run 22 is ``make signoff RUN=r22 NUM_CORES=12`` in a clean clone of commit 0b22cf5, run in one go, and
+Every figure in this document names the run that made it. The views and figures are those of run 27, which is
+release 1.4. Run 27 is ``make signoff RUN=r27 NUM_CORES=12`` in a clean clone of commit 5a8fa9f, run in one go, and
 the views were written from its final database by ``make handoff`` (section 2). The sign-off command gave SIGNOFF
-PASS on run 22, with 28 checks passed and six that had nothing to judge. Setup and hold are met in both modes at
-SS, TT and FF, with a worst setup slack of 16.1 ps and a worst hold slack of 4.3 ps. Paths that touch the SRAMs are
-estimates, because their timing views are typical only (section 8). The few figures that run 22 did not produce are
+PASS on run 27, with 28 checks passed and six that had nothing to judge. Setup and hold are met in both modes at
+SS, TT and FF, with a worst setup slack of 16.5 ps and a worst hold slack of 6.2 ps. Paths that touch the SRAMs are
+estimates, because their timing views are typical only (section 8). The few figures that run 27 did not produce are
 given from an earlier run and marked as that run's.
 
-Run 22 does not meet the project's own clock-tree check after routing, which stands as an open item of the
+Run 27 does not meet the project's own clock-tree check after routing, which stands as an open item of the
 project, so ``make signoff`` ended with an error. The window over the sinks of clk_core, clk_half and clk_quarter
-is 103.4 ps at SS and 84.0 ps at FF against 80 ps, and the insertion at SS is 470.8 ps on clk_core against 350 ps
-and 429.5 ps on clk_quarter against 420 ps (section 4).
+is 62.3 ps at SS and 57.0 ps at FF, within 80 ps, but the insertion at SS is 415.0 ps on clk_core against
+350 ps (section 4).
 
 2 Hand-off Views
 ================
@@ -30,21 +30,21 @@ and 429.5 ps on clk_quarter against 420 ps (section 4).
 ``make handoff RUN=<run>`` writes the views below from the final database of a flow run into
 ``build/handoff/<run>/``. Each Liberty view is written in a session with only its own corner loaded, and each is
 read back once by the tool that will use it. The target fails if a view is missing or empty or a read-back fails.
-The table lists the views and their sizes for the run 22 database.
+The table lists the views and their sizes for the run 27 database.
 
 ========================== ============================================================ =============
-File                       Contents                                                     Size (run 22)
+File                       Contents                                                     Size (run 27)
 ========================== ============================================================ =============
 ``auriga_ubd.gds``         Layout, a copy of the flow's final GDS                       207.0 MB
 ``auriga_ubd.lef``         Abstract with pins, supply pins and blockages                46.5 kB
 ``auriga_ubd_ss.lib``      Timing model at SS (0.63 V), functional mode                 197.2 kB
-``auriga_ubd_tt.lib``      Timing model at TT (0.70 V)                                  196.9 kB
+``auriga_ubd_tt.lib``      Timing model at TT (0.70 V)                                  196.8 kB
 ``auriga_ubd_ff.lib``      Timing model at FF (0.77 V)                                  196.6 kB
 ``auriga_ubd.v``           Final netlist without supplies, fill, taps and decaps        20.3 MB
 ``auriga_ubd_pwr.v``       Final netlist with VDD and VSS on every cell, for LVS        37.8 MB
-``auriga_ubd.spef``        Extracted parasitics, one file for every corner              250.7 MB
-``auriga_ubd_func.sdc``    Functional-mode constraints as the routed block reads them   107.3 kB
-``auriga_ubd_shift.sdc``   Scan-shift constraints as the routed block reads them        117.4 kB
+``auriga_ubd.spef``        Extracted parasitics, one file for every corner              250.6 MB
+``auriga_ubd_func.sdc``    Functional-mode constraints as the routed block reads them   106.9 kB
+``auriga_ubd_shift.sdc``   Scan-shift constraints as the routed block reads them        100.2 kB
 ``pin_table.rst``          Pin positions of section 3                                   7.9 kB
 ========================== ============================================================ =============
 
@@ -57,22 +57,22 @@ derate (on the run 05 database a TT model written without the SDC's derates was 
 applies to them as to any cell. The Liberty views describe the functional mode only, and scan shift is timed from
 the netlist with the shift-mode SDC.
 
-The read-back of the run 22 views gave the results below, and the target passed.
+The read-back of the run 27 views gave the results below, and the target passed.
 
 =================================== =============================================================================
-Read-back                           Result (run 22)
+Read-back                           Result (run 27)
 =================================== =============================================================================
 LEF and Liberty in OpenROAD, under  238 signal pins and the VDD and VSS pins (27 shapes each, none under a
 a top with one instance             blockage) in the LEF, each signal pin with the same direction in all three
                                     models, setup, hold, clock-to-output and clock-tree arcs at every corner, and
                                     one combinational arc (``hresetn`` to ``hreadyout``)
-Clock-to-output through the models  clk_core to ``bp_valid`` 702.6, 527.6 and 435.8 ps at SS, TT and FF, and
-                                    hclk to ``hrdata[0]`` 946.9, 658.6 and 494.4 ps
-Netlist and SPEF in OpenROAD        158,475 instances and 238 ports, all nets annotated except 211 drivers that
+Clock-to-output through the models  clk_core to ``bp_valid`` 674.1, 506.4 and 418.7 ps at SS, TT and FF, and
+                                    hclk to ``hrdata[0]`` 951.4, 661.8 and 497.4 ps
+Netlist and SPEF in OpenROAD        158,474 instances and 238 ports, all nets annotated except 211 drivers that
                                     have no load
 Both SDC views on that netlist      No warning, clocks clk_core, clk_half, clk_quarter and hclk in func and
                                     scan_clk in shift
-Netlist with supplies in Yosys      352,095 cells, every one on VDD and VSS
+Netlist with supplies in Yosys      352,097 cells, every one on VDD and VSS
 GDS in KLayout                      One top cell ``auriga_ubd`` of 293.706 x 174.960 um, equal to the LEF, with
                                     the SRAM cells empty (section 8)
 =================================== =============================================================================
@@ -84,7 +84,7 @@ The block is a rectangle of 293.706 x 174.960 um with the core inset by 2.16 um 
 blocks M1 to M6 over the whole outline and M7 everywhere except on the M7 supply pins (section 7), because the
 block has wires on every layer up to M7. The SoC can route over the block only on M8 and M9, and reaches the
 supply pins with V7 vias from M8. Pins sit on three edges and none on the south edge. The tables below are
-generated by ``scripts/pin_table.tcl`` from the run 22 database (``make handoff`` writes them beside the views),
+generated by ``scripts/pin_table.tcl`` from the run 27 database (``make handoff`` writes them beside the views),
 with positions in um from the south-west corner of the unrotated block.
 
 The 27 pins of the west edge are on M4, in order of y (um).
@@ -188,38 +188,40 @@ its north pin and is not balanced with the other clocks in functional mode. The 
 Auriga-UBD Specification, section 10.1.
 
 The table gives the clock-tree insertion from each clock pin to the block's sinks, as the mean over the sinks and
-the latest sink, measured by ``make check-clock-tree`` on the final run 22 database with extracted wires and one
-corner loaded. The divided clocks include the divider, and SRAM clock pins count as sinks.
+the latest sink, measured by ``make check-clock-tree`` on the final run 27 database with extracted wires and one
+corner loaded. The divided clocks include the divider, and SRAM clock pins count as sinks. In run 27 the check
+found only 98 of the 120 clk_core port registers, so the port-register row comes from the check with its search
+corrected, which finds all 120, on the same database.
 
 ==================== ========== ============ ========== ========== ========== ==========
 Clock                Pin        Period (ns)  SS mean    SS latest  FF mean    FF latest
                                              (ps)       (ps)       (ps)       (ps)
 ==================== ========== ============ ========== ========== ========== ==========
-clk_core             west       1.0          404.8      470.8      271.3      316.4
-clk_core port regs   west       1.0          407.3      432.0      272.5      295.7
-clk_half             internal   2.0          396.6      407.4      253.1      261.1
-clk_quarter          internal   4.0          387.0      429.5      252.8      283.6
-hclk                 north      5.0          139.4      142.1      87.5       89.9
+clk_core             west       1.0          372.6      415.0      251.9      285.3
+clk_core port regs   west       1.0          374.5      398.8      253.1      275.4
+clk_half             internal   2.0          396.0      406.9      252.7      261.0
+clk_quarter          internal   4.0          375.5      418.1      245.7      276.5
+hclk                 north      5.0          140.0      142.5      88.0       90.4
 ==================== ========== ============ ========== ========== ========== ==========
 
-Run 22 misses the insertion targets of the Auriga-UBD Specification, section 10.2 (350 ps for clk_core, 420 ps for
-the divided clocks) at SS on clk_core and clk_quarter, and clk_half meets its target. It also misses the window of
-80 ps over all sinks of the three clocks (103.4 ps at SS and 84.0 ps at FF). The earliest sink of the window is a
-clk_quarter register at SS and a clk_half SRAM clock pin at FF. At both corners the latest is the clock pin of FFT
-store 0's SRAM, which the ECO stage drives through a BUFx4f (``eco_clock_1``).
+Run 27 misses the insertion targets of the Auriga-UBD Specification, section 10.2 (350 ps for clk_core, 420 ps for
+the divided clocks) at SS on clk_core only, and clk_half and clk_quarter meet theirs. It meets the window of 80 ps
+over all sinks of the three clocks (62.3 ps at SS and 57.0 ps at FF). The earliest sink of the window is a clk_core
+register at SS and a clk_quarter register at FF. The latest is a clk_quarter register at SS and the clock pin of
+FFT store 1's SRAM at FF.
 
 In shift mode scan_clk enters each of the four trees at its multiplexer's scan input, so it bypasses the divider
 stage of the divided clocks, and the hclk tree is far shorter than the others. A delay chain on each scan input
 makes up the difference, so that the four domains' mean arrivals under scan_clk agree within about 10 ps at SS by
 design. These chains carry no functional clock. The clock-tree check does not measure scan_clk. The sign-off
-command gives scan_clk a mean arrival at its 744 port registers of 534.0 ps at SS and 331.2 ps at FF in shift
-mode, with every one of them within 41.2 ps (SS) and 34.2 ps (FF) of that mean (run 22).
+command gives scan_clk a mean arrival at its 744 port registers of 532.2 ps at SS and 330.1 ps at FF in shift
+mode, with every one of them within 38.5 ps (SS) and 33.2 ps (FF) of that mean (run 27).
 
 The port budgets of section 6 count from the mean clock arrival at the block's port registers. They hold as
-given when the SoC clocks the registers that face the clk_core ports at that arrival, about 407 ps (SS) and
-273 ps (FF) after the clk_core pin, and those that face the AHB ports about 139 ps (SS) and 88 ps (FF) after the
-hclk pin (run 22). The sign-off command, with its own set of port registers (120 for clk_core and 594 for hclk),
-puts these means about 32 ps (clk_core) and 11 ps (hclk) lower at SS. In shift mode the registers that face the
+given when the SoC clocks the registers that face the clk_core ports at that arrival, about 375 ps (SS) and
+253 ps (FF) after the clk_core pin, and those that face the AHB ports about 140 ps (SS) and 88 ps (FF) after the
+hclk pin (run 27). The sign-off command, which counts 120 port registers for clk_core and 594 for hclk, puts
+these means about 29 ps (clk_core) and 11 ps (hclk) lower at SS. In shift mode the registers that face the
 scan ports are clocked at the scan_clk arrival above. The setup, hold and clock-to-output arcs of the Liberty views
 count from the clock pins, so they include the trees, and the views also carry clock-tree arcs of clk_core and
 hclk. The two instances need no timing relation to each other.
@@ -290,11 +292,11 @@ below them are not pins. The abstract leaves every M7 supply pin free of blockag
 abstract fails if a blockage overlaps a supply pin. The M7 straps take about 8% of the M7 tracks, so the block's
 own signal and clock wires on M7 run between them.
 
-The run 22 abstract has 27 M7 pin straps for each net, from y = 2.151 to 172.809 um, with the first VSS strap at
-x = 4.736 um and the first VDD strap at x = 5.120 um. Run 22 did not report its V6 cuts. In a trial on run 13's
+The run 27 abstract has 27 M7 pin straps for each net, from y = 2.151 to 172.809 um, with the first VSS strap at
+x = 4.736 um and the first VDD strap at x = 5.120 um. Run 27 did not report its V6 cuts. In a trial on run 13's
 placement each crossing held four V6 bar cuts of 0.288 x 0.032 um.
 
-Power over the workload run of the testbench is 77.9 mW at TT, which is 111 mA at 0.70 V (run 22). It is an
+Power over the workload run of the testbench is 77.9 mW at TT, which is 111 mA at 0.70 V (run 27). It is an
 estimate, because the SRAMs' share rests on their abstract models. It is made up as below, from the same run.
 
 ============================== ============
@@ -309,14 +311,14 @@ Total                          77.9
 
 The static IR drop is measured at 0.70 V from the 27 M7 pin straps of each net, with every supply pin held at
 its rail along its whole length and every cell at its power in the workload run at TT. Each SRAM is counted at
-its share of the power estimate above, 3.0 to 4.3 mW each in run 22, which is more than the 1.5 mW (256x64) and
+its share of the power estimate above, 3.0 to 4.3 mW each in run 27, which is more than the 1.5 mW (256x64) and
 2.5 mW (256x128) of the Auriga-UBD Specification, section 9.3. The block's drops are therefore estimates. The
 drop of the chip grid up to the pins adds to the block's own, so the limit of 3% per rail is shared between the
 two levels as below.
 
 ====== ====================== ========================================== =====================================
 Rail   Block's own drop       Left for the chip grid, up to the pins     Limit per rail
-       (run 22, M7 pins)
+       (run 27, M7 pins)
 ====== ====================== ========================================== =====================================
 VDD    0.62% (4.4 mV)         2.38% (16.6 mV)                            3% (21 mV at 0.70 V)
 VSS    0.51% (3.6 mV)         2.49% (17.4 mV)                            3% (21 mV at 0.70 V)
@@ -344,7 +346,7 @@ every figure that rests on them is an estimate. Each has consequences for the So
 * Timing. Both modes derate the SRAM arcs by 10% at every corner (0.90 early, 1.10 late). Every data port is
   registered next to its pin, so no arc of the Liberty views passes through an SRAM, but the block's own timing
   inside does.
-* Power. 28.2 mW of the 77.9 mW of run 22 is the SRAMs' estimate, and the IR drop of run 22 counts each SRAM at
+* Power. 28.2 mW of the 77.9 mW of run 27 is the SRAMs' estimate, and the IR drop of run 27 counts each SRAM at
   its share of it (section 7).
 * Layout. The platform ships no layout for them, so the GDS holds the seven SRAM cells empty. The SoC's DRC and
   LVS see nothing inside their outlines (16.72 x 42.0 um and 16.72 x 84.0 um) until real macros are merged.
@@ -355,12 +357,12 @@ every figure that rests on them is an estimate. Each has consequences for the So
 ======
 
 The block has sixteen scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, which hold all 22,549 scan flops
-(run 22). The two divider flops are not on the chains, because their outputs are clocks. In shift mode
+(run 27). The two divider flops are not on the chains, because their outputs are clocks. In shift mode
 ``scan_mode`` and ``scan_en`` are 1, and scan_clk at 100 MHz clocks every flop through the block's clock
 multiplexers and the clock gates' test enables. Shift is the only test mode that is constrained. Each chain stays
 in one functional clock domain, so none needs a lockup latch. The flops shift through their inverting output, so a
 chain with odd parity delivers its bits inverted at ``scan_out``. The table gives each chain, with lengths from the
-scan plan of the run 22 database and parities from the scan shift check on its final netlist.
+scan plan of the run 27 database and parities from the scan shift check on its final netlist.
 
 ====== ============ ======= ======== ====== ============ ======= ========
 Chain  Domain       Flops   Parity   Chain  Domain       Flops   Parity
@@ -376,22 +378,22 @@ Chain  Domain       Flops   Parity   Chain  Domain       Flops   Parity
 ====== ============ ======= ======== ====== ============ ======= ========
 
 The longest chains have 1,616 flops, so a full load takes 1,616 scan_clk cycles (16.16 us). Every chain shifted
-correctly in the scan shift check on the run 22 netlist. Shift hold is met in run 22, with a worst slack of 13.7 ps
-at SS and 4.3 ps at FF in the sign-off command. At SS the worst path starts at a ``scan_in`` port. At FF it runs
-between two registers, from ``u_classifier.report_data[29]`` to ``u_report_link.store[1][29]``.
+correctly in the scan shift check on the run 27 netlist. Shift hold is met in run 27, with a worst slack of 15.3 ps
+at SS and 6.2 ps at FF in the sign-off command. At both corners the worst path starts at a ``scan_in`` port
+(``scan_in[0]`` at SS and ``scan_in[4]`` at FF).
 
 10 Fixed Latencies
 ==================
 
 Two latencies are fixed by the design, and the SoC relies on the first. The recorder beside the block delays its
 own copy of the wideband stream by the frame latency, which is constant for every phase of ``fe_valid`` and after
-every core reset. The table gives both latencies for run 22. The frame latency was measured by the netlist
+every core reset. The table gives both latencies for run 27. The frame latency was measured by the netlist
 latency check, a simulation of the final netlist at each of the four phases of ``fe_valid``, in which every frame
 took 108 clk_core cycles. The engine latency was measured by the project's engine depth check on the final
 database, which found seven registers from each store's read data to the write data.
 
 ========================================================= ======================== ==================================
-Latency                                                   Limit                    Measured (run 22)
+Latency                                                   Limit                    Measured (run 27)
 ========================================================= ======================== ==================================
 Last sample of a frame at the west port to its last bin   Constant, at most 28     27 clk_quarter cycles (108
 at the east port                                          clk_quarter cycles       clk_core cycles)

@@ -705,8 +705,8 @@ over a detour. A copy or other buffer smaller than a BUFx16f that drives a clock
 for a BUFx16f in the ECO stage. Both steps came after release 1.3. In trial run 23 on run 22's routed database the
 BUFx16f driver took the window from 103.4 to 81.3 ps at SS, and the balance (two clk_core stages and clk_quarter's
 one taken out) to 63.2 ps at SS and 58.3 ps at FF after routing, with clk_quarter at 414.6 ps and clk_core at 415.4
-ps. Run 24, the first clean build of both steps and not a release (its sign-off failed on one data slew pin),
-read 66.0 ps at SS and 61.1 ps at FF, clk_quarter 412.5 ps and clk_core 416.3 ps on its final database.
+ps. Release 1.4 (run 27) is the first release built with both steps. On its final database the window is 62.3 ps
+at SS and 57.0 ps at FF, clk_quarter 418.1 ps and clk_core 415.0 ps.
 
 In shift mode scan_clk enters every tree through its multiplexer's scan input, so the divided trees lack the
 divider stage and the hclk tree is far shorter than the rest. A delay chain of SLVT BUFx4f cells on each
@@ -773,14 +773,13 @@ Limit                                       350          420          350       
 =========================================== ============ ============ ============ ============
 
 The measured stages of each domain's latest sink are printed by the project's clock-tree check (``make
-check-clock-tree``) after the tree and after routing, and each run records them. In release 1.3 (run 22) after
-routing at SS, clk_core's latest sink is FFT store 0's SRAM clock pin at 470.8 ps: pin buffer 26.9 ps, trunk and
-multiplexer 51.7 ps, core buffer 20.1 ps, six balance stages 101.2 ps, root and five H-tree levels 188.5 ps, and
-82.3 ps for the SRAM copy, the ECO stage's buffer at the pin and the pin. The two stages after the H-tree stand at
-about 35 ps each in the budget, and the copy's long route adds the rest. clk_quarter's latest sink (429.5 ps)
-spends 66.7 ps on the divider flop, 18.5 ps on its multiplexer, 29.0 ps on its one balance stage, 20.0 ps on its
-buffer and 216.6 ps on the root, the H-tree levels, a far-load buffer, the leaf and the pin. Section 12 compares the
-figures after routing with releases 1.1 and 1.2.
+check-clock-tree``) after the tree and after routing, and each run records them. In release 1.4 (run 27) on the
+final database at SS, clk_core's latest sink is FFT store 1's SRAM clock pin at 415.0 ps: pin buffer 26.9 ps,
+trunk and multiplexer 51.5 ps, core buffer 20.1 ps, the four balance stages that the ECO stage left 69.3 ps, root
+and five H-tree levels 189.7 ps (of it 53.6 ps on one level's detour), and 57.5 ps for the SRAM copy and the pin.
+clk_quarter's latest sink (418.1 ps) spends 66.5 ps on the divider flop, 27.1 ps on its multiplexer, 28.2 ps on
+its buffer (the ECO stage took its balance stage out) and 217.8 ps on the root, the H-tree levels, a far-load
+buffer, the leaf and the pin. Section 12 compares the figures with releases 1.1 to 1.3.
 
 11 Sign-off Names and Measurements
 ==================================
@@ -840,15 +839,14 @@ The weaknesses below were found while the design was built. Each is open, and no
 * In short bursts the engine can take a peak of the envelope floor over a weak 5.12 Msym/s line, so the rate is
   reported wrong.
 
-The implementation misses below stand in release 1.3 (run 22) and in the project's pending list, beside the
-figures of releases 1.1 (run 13) and 1.2 (run 19). Section 10.3 gives clk_core's insertion as a listed miss of
-the structure. In run 22 one SRAM clock pin (FFT store 0, behind a BUFx8 copy over a long route) sets clk_core's
-latest sink and the window at SS.
+The implementation miss below stands in release 1.4 (run 27) and in the project's pending list, beside the
+figures of releases 1.1 (run 13), 1.2 (run 19) and 1.3 (run 22). Section 10.3 gives clk_core's insertion as a
+listed miss of the structure. In release 1.4 the window and the divided clocks' insertions are met.
 
-=============================================== =============== ==================== ==================== ====================
-Figure                                          Target          Run 13 after routing Run 19 after routing Run 22 after routing
-=============================================== =============== ==================== ==================== ====================
-Window over the synchronous sinks, SS / FF      80 ps           137.1 / 125.2 ps     90.9 / 85.4 ps       103.4 / 84.0 ps
-Insertion, clk_core at SS                       350 ps          464.9 ps             446.3 ps             470.8 ps
-Insertion, clk_half / clk_quarter at SS         420 ps          479.9 / 557.9 ps     407.2 / 432.6 ps     407.4 / 429.5 ps
-=============================================== =============== ==================== ==================== ====================
+=============================================== =============== ==================== ==================== ==================== ====================
+Figure                                          Target          Run 13 final         Run 19 final         Run 22 final         Run 27 final
+=============================================== =============== ==================== ==================== ==================== ====================
+Window over the synchronous sinks, SS / FF      80 ps           137.1 / 125.2 ps     90.9 / 85.4 ps       103.4 / 84.0 ps      62.3 / 57.0 ps
+Insertion, clk_core at SS                       350 ps          464.9 ps             446.3 ps             470.8 ps             415.0 ps
+Insertion, clk_half / clk_quarter at SS         420 ps          479.9 / 557.9 ps     407.2 / 432.6 ps     407.4 / 429.5 ps     406.9 / 418.1 ps
+=============================================== =============== ==================== ==================== ==================== ====================

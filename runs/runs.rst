@@ -245,6 +245,16 @@ where the stage reached reports them.
      - not read
      - 0 (ECO routing)
      - not read
+   * - 27 release 1.4 (``make signoff``, build folder ``r27``)
+     - 5a8fa9f
+     - GDS and sign-off, SIGNOFF PASS
+     - +16.5 (sign-off, extracted)
+     - met
+     - 0
+     - met in both modes at every corner (+6.2)
+     - 0 (global route)
+     - 0 (detailed route, ECO routing and sign-off DRC)
+     - 22,430 (sign-off cell area)
 
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
@@ -259,7 +269,8 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-Run 24 was the candidate of release 1.4, made by one ``make signoff`` from a clean clone of 4bd680b; sign-off failed
+Run 27 is the release run of release 1.4, made by one ``make signoff`` from a clean clone of 5a8fa9f with
+``--record`` (Run 27 record). Run 24 was the first candidate of release 1.4, made by one ``make signoff`` from a clean clone of 4bd680b; sign-off failed
 on one slew pin that its ECO stage made, so it is not a release, and trial runs 25 and 26 tried the fix on its
 databases (Run 24 record). Run 22 is the release run of release 1.3, made by one ``make signoff`` from a clean clone of 0b22cf5 with
 ``--record`` (Run 22 record), and trial run 23 follows its clock window after routing to its causes (Trial Run 23

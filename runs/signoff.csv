@@ -1,18 +1,18 @@
 name,figure,value
 auriga_ubd,bench_burst_cycles,3716
 auriga_ubd,bench_frame_latency,27
-auriga_ubd,cell_area_um2,22430.1
+auriga_ubd,cell_area_um2,22430.3
 auriga_ubd,core_area_um2,49380.8
 auriga_ubd,die_area_um2,51386.8
 auriga_ubd,die_aspect,1.6787
 auriga_ubd,excepted_endpoints,1228
 auriga_ubd,exceptions,16
 auriga_ubd,frame_latency_spread,0
-auriga_ubd,hold_slack_ns,0.004293
+auriga_ubd,hold_slack_ns,0.006219
 auriga_ubd,max_delays_ns,11
 auriga_ubd,period_ns,1
-auriga_ubd,power_mw,77.8763
-auriga_ubd,setup_slack_ns,0.016118
+auriga_ubd,power_mw,77.876
+auriga_ubd,setup_slack_ns,0.016531
 auriga_ubd,synth_cells,158267
 auriga_ubd,timed_endpoints,91704
-auriga_ubd,wire_length_um,831306
+auriga_ubd,wire_length_um,831449
