@@ -317,8 +317,9 @@ The counters and STATUS[6:0] are read from a snapshot of the core's values. The 
 it when the core acknowledges, and requests the next one when the acknowledge has fallen. With hclk at 200 MHz and
 clk_core at 1 GHz this four-phase handshake takes a snapshot every six hclk cycles, so a value read is at most
 about nine hclk cycles old. No snapshot is taken while the core is in reset, and reads then return the last one.
-The snapshot registers have no reset. The counters are 16 bits wide, wrap, and are cleared by the core reset only.
-Each counts one event, as below.
+The snapshot registers have no reset. The counters are 16 bits wide and are cleared by the core reset only. From
+release 2.0 a counter that has reached 0xFFFF holds there, so that a host that polls slowly reads an overflow as all
+ones; in release 1.x it wraps to 0. Each counts one event, as below.
 
 =================== ==================================================================================
 Counter             Event
@@ -338,7 +339,7 @@ for n = 0 to 7, and offset 0x10C + 16n is unmapped.
 =========== ===================== ====== ==============
 Offset      Name                  Access Reset value
 =========== ===================== ====== ==============
-0x000       ID                    RO     0x55424401
+0x000       ID                    RO     0x55424402
 0x004       CTRL                  RW     0x00000000
 0x008       STATUS                RO     0x00000000
 0x00C       BIN_THRESH            RW     0x02000400
@@ -374,8 +375,18 @@ CH_THRESH n       [15:0]   on                   Monitor on threshold, the off th
 CH_THRESH n       [31:16]  confirm              Confirm threshold
 ================= ======== ==================== =====================================================================
 
-When no lane is busy and the queue is empty, COUNT_STARTS equals COUNT_REPORTS plus COUNT_UNCONFIRMED, modulo
-2\ :sup:`16`.
+When no lane is busy and the queue is empty, COUNT_STARTS equals the lesser of 0xFFFF and COUNT_REPORTS plus
+COUNT_UNCONFIRMED, the sum taken in full. In release 1.x, whose counters wrap, COUNT_STARTS equals COUNT_REPORTS
+plus COUNT_UNCONFIRMED modulo 2\ :sup:`16`.
+
+The table below gives the values in which the releases differ, so that a driver can tell them apart by ID.
+
+========================================= ============== ==============
+Item                                      Release 1.x    Release 2.0
+========================================= ============== ==============
+ID                                        0x55424401     0x55424402
+Counter at 0xFFFF, after one more event   0x0000         0xFFFF
+========================================= ============== ==============
 
 9 Requests That Meet
 ====================

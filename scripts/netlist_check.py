@@ -18,8 +18,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELL_MODELS = sorted(glob.glob(os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell",
                                             "asap7sc7p5t_*_RVT_TT_*.v")))
-MACRO_MODELS = [os.path.join(ROOT, "tb/models/fakeram_256x64.v"),
-                os.path.join(ROOT, "tb/models/fakeram_256x128.v")]
+MACRO_MODELS = ["tb/models/fakeram_256x64.v", "tb/models/fakeram_256x128.v"]
 BENCHES = {
     "reset": "tb/netlist_reset_tb.sv",
     "latency": "tb/netlist_latency_tb.sv",
@@ -94,11 +93,11 @@ def write_verilog(odb, verilog):
     os.replace(verilog + ".part", verilog)
 
 
-def read_models():
+def read_models(sources):
     if not CELL_MODELS:
         raise CheckError(f"no ASAP7 cell models found under {FLOW_HOME}")
     outputs = {}
-    for path in CELL_MODELS + MACRO_MODELS:
+    for path in CELL_MODELS + [os.path.join(sources, name) for name in MACRO_MODELS]:
         with open(path) as handle:
             text = handle.read()
         for match in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
@@ -292,10 +291,10 @@ def trace_chains(netlist):
 # Simulation
 # ----------------------------------------------------------------------------
 
-def compile_bench(check, folder, netlist_path):
+def compile_bench(check, folder, netlist_path, sources):
     image = os.path.join(folder, "sim.vvp")
-    command = ["iverilog", "-g2012", "-o", image, "-s", f"netlist_{check}_tb", os.path.join(ROOT, BENCHES[check]),
-               netlist_path] + CELL_MODELS + MACRO_MODELS
+    command = ["iverilog", "-g2012", "-o", image, "-s", f"netlist_{check}_tb", os.path.join(sources, BENCHES[check]),
+               netlist_path] + CELL_MODELS + [os.path.join(sources, name) for name in MACRO_MODELS]
     result = subprocess.run(command, capture_output=True, text=True)
     messages = [line for line in (result.stdout + result.stderr).splitlines()
                 if "ifnone with an edge-sensitive path" not in line]
@@ -329,6 +328,10 @@ def prepare(arguments, check, case):
     netlist_file = os.path.abspath(arguments.netlist)
     if not os.path.exists(netlist_file):
         raise CheckError(f"netlist {arguments.netlist} does not exist")
+    for name in [BENCHES[check]] + MACRO_MODELS:
+        if not os.path.isfile(os.path.join(arguments.sources, name)):
+            raise CheckError(f"{name} is missing in {arguments.sources}")
+    say(f"bench {os.path.relpath(os.path.join(arguments.sources, BENCHES[check]), ROOT)}")
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
     if netlist_file.endswith(".odb"):
@@ -339,7 +342,7 @@ def prepare(arguments, check, case):
     folder = os.path.join(work, arguments.name or check)
     os.makedirs(folder, exist_ok=True)
 
-    netlist = Netlist(verilog, read_models())
+    netlist = Netlist(verilog, read_models(arguments.sources))
     say(f"netlist {os.path.relpath(verilog, ROOT)}: {len(netlist.cells)} cells")
 
     replacements = collections.defaultdict(list)
@@ -358,7 +361,7 @@ def check_reset(arguments, case):
     netlist, _verilog, folder, replacements = prepare(arguments, "reset", case)
     simulation = os.path.join(folder, "netlist_sim.v")
     netlist.write(simulation, replacements)
-    image = compile_bench("reset", folder, simulation)
+    image = compile_bench("reset", folder, simulation, arguments.sources)
     resets = case["options"].get("core_resets", "1")
     log = os.path.join(folder, "sim.log")
     lines = run_bench(image, log, [f"+core_resets={resets}"], arguments.timeout)
@@ -379,7 +382,7 @@ def check_latency(arguments, case):
     netlist, _verilog, folder, replacements = prepare(arguments, "latency", case)
     simulation = os.path.join(folder, "netlist_sim.v")
     netlist.write(simulation, replacements)
-    image = compile_bench("latency", folder, simulation)
+    image = compile_bench("latency", folder, simulation, arguments.sources)
     limit = case["limit"] if case["limit"] is not None else LATENCY_LIMIT
     resets = case["options"].get("core_resets", "2")
     frames = case["options"].get("frames", "6")
@@ -446,7 +449,7 @@ def check_scan(arguments, case):
 
     simulation = os.path.join(folder, "netlist_sim.v")
     netlist.write(simulation, replacements)
-    image = compile_bench("scan", folder, simulation)
+    image = compile_bench("scan", folder, simulation, arguments.sources)
     log = os.path.join(folder, "sim.log")
     lines = run_bench(image, log, [f"+chains={table}"], arguments.timeout)
     for line in lines:
@@ -465,6 +468,8 @@ def main():
     parser.add_argument("check", choices=sorted(BENCHES))
     parser.add_argument("--netlist", required=True, help="database (.odb) or Verilog netlist (.v)")
     parser.add_argument("--work", required=True, help="build folder")
+    parser.add_argument("--sources", default=ROOT, type=os.path.abspath,
+                        help="folder whose tb/ holds the benches and macro models (a patched copy)")
     parser.add_argument("--case", help="bad input from tests/cases/netlist")
     parser.add_argument("--name", help="folder name of this run inside the build folder")
     parser.add_argument("--option", action="append", default=[], metavar="NAME=VALUE",

@@ -1,0 +1,608 @@
+# ----------------------------------------------------------------------------
+# eco_functional.tcl
+# Release 2.0 counter and ID edit on the released layout
+# ----------------------------------------------------------------------------
+
+# Run by 'make eco-layout' on 5_0_release.odb, a copy of the release's
+# 6_final.odb. Writes 5_1_functional.odb, its DEF and netlist, and the nets
+# whose wiring the edit changed (5_1_functional_nets.txt), which
+# eco_functional_route.tcl routes with every other wire held.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/eco_functional_sites.tcl
+
+read_db $::env(RESULTS_DIR)/5_0_release.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set id_before 0x55424401
+set id_after  0x55424402
+
+set group_cell    OR4x1_ASAP7_75t_R
+set half_cell     NOR2x1_ASAP7_75t_R
+set enable_cell   AO21x1_ASAP7_75t_R
+set tie_cell      TIEHIx1_ASAP7_75t_R
+set gate_cell     AND2x2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return NULL
+}
+
+proc pin_function {master_name pin_name} {
+  global pin_functions
+  set key $master_name/$pin_name
+  if {![info exists pin_functions($key)]} {
+    set port [lindex [get_lib_pins -quiet */$key] 0]
+    if {$port eq ""} { utl::error FLW 800 "$key: not in the Liberty files" }
+    set pin_functions($key) [$port function]
+  }
+  return $pin_functions($key)
+}
+
+# A buffer's output function is one of its input pins.
+proc is_buffer {inst} {
+  set output [output_term $inst]
+  if {$output eq "NULL" || [[$inst getMaster] isSequential]} { return 0 }
+  set function [pin_function [[$inst getMaster] getName] [[$output getMTerm] getName]]
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] eq $function} { return 1 }
+  }
+  return 0
+}
+
+# Logic value of a net from its cells' Liberty functions. Every register
+# output in its fan-in must be set in the array that values_name names,
+# by net name.
+proc net_value {net values_name} {
+  upvar 1 $values_name values
+  set name [$net getName]
+  if {[info exists values($name)]} { return $values($name) }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { utl::error FLW 801 "$name: no cell drives it" }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential]} { utl::error FLW 801 "$name: register [$inst getName] has no value" }
+  set inputs {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} { dict set inputs [[$term getMTerm] getName] [net_value [$term getNet] values] }
+  }
+  set function [pin_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]
+  set text [regsub -all {[A-Za-z_][A-Za-z0-9_]*} [string map {* && + ||} $function] {[dict get $inputs &]}]
+  set values($name) [expr $text]
+  return $values($name)
+}
+
+# Combinational cells and registers in the fan-in of the nets: {gates registers},
+# each a dict by instance name
+proc fanin_cone {nets} {
+  set gates {}
+  set registers {}
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { utl::error FLW 802 "[$net getName]: no cell drives it" }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      dict set registers [$inst getName] $inst
+      continue
+    }
+    dict set gates [$inst getName] $inst
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} { lappend nets [$term getNet] }
+    }
+  }
+  return [list $gates $registers]
+}
+
+proc qn_net {inst} {
+  set term [$inst findITerm QN]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} { utl::error FLW 803 "[$inst getName]: no QN net" }
+  return [$term getNet]
+}
+
+proc term_name {term} {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+proc term_place {term} {
+  lassign [$term getAvgXY] found x y
+  return [format "(%.3f, %.3f)" [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Registers by name
+# ----------------------------------------------------------------------------
+
+set counter_bits {}
+set address_bits {}
+set read_pending ""
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_ahb_regs\.u_status_crossing\.([a-z]+)_count\\?\[([0-9]+)\\?\]} $name - counter bit]} {
+    dict set counter_bits $counter $bit $inst
+  } elseif {[regexp {^u_ahb_regs\.data_address\\?\[([0-9]+)\\?\]} $name - bit]} {
+    dict set address_bits $bit $inst
+  } elseif {[regexp {^u_ahb_regs\.read_pending\$} $name]} {
+    set read_pending $inst
+  }
+}
+if {[dict size $address_bits] != 10 || $read_pending eq ""} {
+  utl::error FLW 804 "[dict size $address_bits] data_address registers and read_pending '$read_pending' found"
+}
+
+set enable_patterns [dict create \
+    dropped     {^u_lane_allocator\.count_dropped\$} \
+    unconfirmed {^u_lane\\?\[[0-9]+\\?\]\.unconfirmed\$} \
+    report      {^u_report_link\.count_report\$} \
+    start       {^u_lane_allocator\.count_start\$}]
+set reset_pattern {^u_clkgen\.rst_core\$}
+
+# ----------------------------------------------------------------------------
+# Counters: next state, enable and reset
+# ----------------------------------------------------------------------------
+
+# Each counter's next state must read only its own 16 registers, its event
+# registers (two lanes for the unconfirmed count) and the core reset. The
+# event enters the next state through cells on the event register's QN net
+# or on buffered copies of it; those pins are the ones the all-ones detect
+# takes over.
+set counters {}
+dict for {counter pattern} $enable_patterns {
+  if {![dict exists $counter_bits $counter] || [dict size [dict get $counter_bits $counter]] != 16} {
+    utl::error FLW 805 "${counter}_count: 16 registers expected"
+  }
+  set bits [dict get $counter_bits $counter]
+  set d_nets {}
+  set qn_nets {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set inst [dict get $bits $bit]
+    lappend d_nets [[$inst findITerm D] getNet]
+    lappend qn_nets [qn_net $inst]
+  }
+  lassign [fanin_cone $d_nets] gates registers
+
+  set enables {}
+  set reset ""
+  set own 0
+  dict for {name inst} $registers {
+    if {[lsearch -exact [dict values $bits] $inst] >= 0} {
+      incr own
+    } elseif {[regexp $pattern $name]} {
+      lappend enables $inst
+    } elseif {[regexp $reset_pattern $name]} {
+      set reset $inst
+    } else {
+      utl::error FLW 806 "${counter}_count: its next state reads $name"
+    }
+  }
+  if {$own != 16 || ![llength $enables] || $reset eq ""} {
+    utl::error FLW 806 "${counter}_count: reads $own of its bits, [llength $enables] event registers, reset '$reset'"
+  }
+
+  # D pins of the counter, the only loads allowed outside the cone
+  set d_terms {}
+  for {set bit 0} {$bit < 16} {incr bit} { dict set d_terms [[dict get $bits $bit] getName] 1 }
+
+  set events {}
+  foreach enable $enables {
+    set copies [list [qn_net $enable]]
+    set copy_nets [dict create [[qn_net $enable] getName] [qn_net $enable]]
+    set depth [dict create [[qn_net $enable] getName] 0]
+    set frontier {}
+    for {set index 0} {$index < [llength $copies]} {incr index} {
+      set net [lindex $copies $index]
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} { continue }
+        set inst [$term getInst]
+        if {![dict exists $gates [$inst getName]]} { continue }
+        if {[is_buffer $inst]} {
+          set copy [[output_term $inst] getNet]
+          lappend copies $copy
+          dict set copy_nets [$copy getName] $copy
+          dict set depth [$copy getName] [expr {[dict get $depth [$net getName]] + 1}]
+        } else {
+          dict lappend frontier [$net getName] $term
+        }
+      }
+    }
+    if {![dict size $frontier]} { utl::error FLW 807 "${counter}_count: [$enable getName] reaches no gate" }
+
+    # What the event pins feed must belong to the counter alone.
+    set queue {}
+    dict for {net terms} $frontier { foreach term $terms { lappend queue [$term getInst] } }
+    set seen {}
+    while {[llength $queue]} {
+      set queue [lassign $queue inst]
+      if {[dict exists $seen [$inst getName]]} { continue }
+      dict set seen [$inst getName] 1
+      foreach term [[[output_term $inst] getNet] getITerms] {
+        if {![$term isInputSignal]} { continue }
+        set load [$term getInst]
+        if {[dict exists $gates [$load getName]]} {
+          lappend queue $load
+        } elseif {![dict exists $d_terms [$load getName]] || [[$term getMTerm] getName] ne "D"} {
+          utl::error FLW 808 "${counter}_count: [$inst getName] also drives [term_name $term]"
+        }
+      }
+    }
+
+    # The AO21 takes its event input from the copy that carries most of the
+    # event pins, the later copy on a tie: a buffered copy already runs
+    # to the counter.
+    set source ""
+    dict for {net terms} $frontier {
+      set key [list [llength $terms] [dict get $depth $net]]
+      if {$source eq "" || [lindex $key 0] > [lindex $best 0] ||
+          ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] > [lindex $best 1])} {
+        set source $net
+        set best $key
+      }
+    }
+    lappend events [list $enable [dict get $copy_nets $source] [concat {*}[dict values $frontier]]]
+  }
+  dict set counters $counter [dict create bits $bits qn_nets $qn_nets d_nets $d_nets reset $reset events $events]
+  utl::info FLW 809 "${counter}_count: [dict size $gates] cells in the next state, events\
+      [lmap event $events { [lindex $event 0] getName }], [llength [concat {*}[lmap event $events { lindex $event 2 }]]] event pins"
+}
+
+# Next state of a counter as an integer for a count, the event registers'
+# values and the reset
+proc counter_next {counter count events reset} {
+  set entry [dict get $::counters $counter]
+  array set values {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set values([[lindex [dict get $entry qn_nets] $bit] getName]) [expr {!(($count >> $bit) & 1)}]
+  }
+  foreach event [dict get $entry events] value $events {
+    set values([[qn_net [lindex $event 0]] getName]) [expr {!$value}]
+  }
+  set values([[qn_net [dict get $entry reset]] getName]) [expr {!$reset}]
+  set next 0
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set next [expr {$next | ([net_value [lindex [dict get $entry d_nets] $bit] values] << $bit)}]
+  }
+  return $next
+}
+
+# Counts, event values and resets that the edit is judged on
+proc counter_cases {counter} {
+  set lanes [llength [dict get $::counters $counter events]]
+  set counts {0x0000 0x0001 0x00FF 0x7FFF 0x8000 0xFFFE 0xFFFF}
+  for {set index 0} {$index < 6} {incr index} { lappend counts [expr {int(rand() * 0x10000)}] }
+  set cases {}
+  foreach count $counts {
+    for {set events 0} {$events < (1 << $lanes)} {incr events} {
+      set values {}
+      for {set lane 0} {$lane < $lanes} {incr lane} { lappend values [expr {($events >> $lane) & 1}] }
+      foreach reset {0 1} { lappend cases [list $count $values $reset] }
+    }
+  }
+  return $cases
+}
+
+expr {srand(2)}
+dict for {counter entry} $counters {
+  foreach case [counter_cases $counter] {
+    lassign $case count events reset
+    set increment [expr {[tcl::mathfunc::max {*}$events] && !$reset}]
+    set expected [expr {$reset ? 0 : ($increment ? ($count + 1) & 0xFFFF : $count)}]
+    set next [counter_next $counter $count $events $reset]
+    if {$next != $expected} {
+      utl::error FLW 810 [format "%s_count before the edit: from 0x%04X, events %s, reset %d, next 0x%04X, expected 0x%04X" \
+          $counter $count $events $reset $next $expected]
+    }
+  }
+}
+utl::info FLW 811 "the four counters wrap as released"
+
+# ----------------------------------------------------------------------------
+# ID on the read path
+# ----------------------------------------------------------------------------
+
+set data_ports {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set port [$block findBTerm "hrdata\[$bit\]"]
+  if {$port eq "NULL"} { utl::error FLW 812 "port hrdata\[$bit\] not found" }
+  lappend data_ports [$port getNet]
+}
+lassign [fanin_cone $data_ports] read_gates read_registers
+set read_registers [lsort [dict keys $read_registers]]
+set address_nets [lmap bit [lsort -integer [dict keys $address_bits]] { qn_net [dict get $address_bits $bit] }]
+
+# hrdata as an integer for an address, read_pending and a seed that sets
+# every other register of the read path
+proc read_data {address pending seed} {
+  expr {srand($seed)}
+  array set values {}
+  foreach name $::read_registers {
+    set values([[qn_net [$::block findInst $name]] getName]) [expr {rand() < 0.5}]
+  }
+  foreach net $::address_nets bit [lsort -integer [dict keys $::address_bits]] {
+    set values([$net getName]) [expr {!(($address >> $bit) & 1)}]
+  }
+  set values([[qn_net $::read_pending] getName]) [expr {!$pending}]
+  set data 0
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set data [expr {$data | ([net_value [lindex $::data_ports $bit] values] << $bit)}]
+  }
+  return $data
+}
+
+foreach seed {1 2 3 4} {
+  set id [read_data 0 1 $seed]
+  if {$id != $id_before} { utl::error FLW 813 [format "ID reads 0x%08X before the edit, 0x%08X expected" $id $id_before] }
+}
+
+# Reads away from ID, to be compared after the edit
+expr {srand(5)}
+set read_cases {}
+for {set index 0} {$index < 24} {incr index} {
+  set address [expr {1 + int(rand() * 1023)}]
+  set pending [expr {rand() < 0.75}]
+  set seed [expr {100 + $index}]
+  lappend read_cases [list $address $pending $seed [read_data $address $pending $seed]]
+}
+
+# The ID decode is the address-only net that is 0 at word 0 and 1 at every
+# other word (data_address != 0). It is found in the cone of the lowest bit
+# that ID sets, where it joins the read data.
+proc address_only {net} {
+  lassign [fanin_cone [list $net]] gates registers
+  foreach name [dict keys $registers] {
+    if {![regexp {^u_ahb_regs\.data_address\\?\[} $name]} { return 0 }
+  }
+  return 1
+}
+
+proc decodes_id {net} {
+  for {set address 0} {$address < 1024} {incr address} {
+    array unset values
+    foreach address_net $::address_nets bit [lsort -integer [dict keys $::address_bits]] {
+      set values([$address_net getName]) [expr {!(($address >> $bit) & 1)}]
+    }
+    if {[net_value $net values] != ($address != 0)} { return 0 }
+  }
+  return 1
+}
+
+proc bit_driver {bit} {
+  set net [lindex $::data_ports $bit]
+  while {1} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![is_buffer $inst]} { return $inst }
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} { set net [$term getNet] }
+    }
+  }
+}
+
+# Pins where the ID decode enters the read data of one bit
+proc decode_joins {bit decode_nets} {
+  lassign [fanin_cone [list [lindex $::data_ports $bit]]] gates registers
+  set joins {}
+  dict for {name inst} $gates {
+    if {[address_only [[output_term $inst] getNet]]} { continue }
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [lsearch -exact $decode_nets [[$term getNet] getName]] >= 0} {
+        lappend joins $term
+      }
+    }
+  }
+  return $joins
+}
+
+set decode_bit 0
+while {!(($id_before >> $decode_bit) & 1)} { incr decode_bit }
+lassign [fanin_cone [list [lindex $data_ports $decode_bit]]] gates registers
+set decode_nets {}
+dict for {name inst} $gates {
+  set net [[output_term $inst] getNet]
+  if {[address_only $net] && [decodes_id $net]} { lappend decode_nets [$net getName] }
+}
+if {![llength $decode_nets]} { utl::error FLW 814 "no ID decode in the cone of hrdata\[$decode_bit\]" }
+utl::info FLW 815 "ID decode (data_address != 0): $decode_nets"
+set decode_net [$block findNet [lindex $decode_nets 0]]
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+set added   {}
+set changed {}
+
+proc add_cell {master_name name connections} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { utl::error FLW 816 "$master_name: no such cell" }
+  set inst [odb::dbInst_create $::block $master $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  [output_term $inst] connect $output
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+    lappend ::changed $net
+  }
+  lappend ::added $inst
+  lappend ::changed $output
+  return $output
+}
+
+proc move_term {term net} {
+  set before [$term getNet]
+  $term disconnect
+  $term connect $net
+  utl::info FLW 817 "[term_name $term] at [term_place $term]: [$before getName] -> [$net getName]"
+  lappend ::changed $before $net
+}
+
+# Counters
+# Four OR4 find a zero in each nibble, two NOR2 make each half's all-ones,
+# and for every event register an AO21 forces its event pins to "no event"
+# (QN high) while the count is 0xFFFF.
+dict for {counter entry} $counters {
+  set groups {}
+  for {set group 0} {$group < 4} {incr group} {
+    set connections {}
+    foreach pin {A B C D} net [lrange [dict get $entry qn_nets] [expr {4 * $group}] [expr {4 * $group + 3}]] {
+      lappend connections $pin $net
+    }
+    lappend groups [add_cell $group_cell eco_saturate_${counter}_group$group $connections]
+  }
+  set halves {}
+  for {set half 0} {$half < 2} {incr half} {
+    lappend halves [add_cell $half_cell eco_saturate_${counter}_half$half \
+        [list A [lindex $groups [expr {2 * $half}]] B [lindex $groups [expr {2 * $half + 1}]]]]
+  }
+  set index 0
+  foreach event [dict get $entry events] {
+    lassign $event enable source terms
+    set gated [add_cell $enable_cell eco_saturate_${counter}_event$index \
+        [list A1 [lindex $halves 0] A2 [lindex $halves 1] B $source]]
+    utl::info FLW 818 "${counter}_count: [$enable getName] through eco_saturate_${counter}_event$index from [$source getName]"
+    foreach term $terms { move_term $term $gated }
+    incr index
+  }
+}
+
+# ID
+# A bit that ID clears loses the decode where it joins the bit's read data
+# (the pin is tied high, as it is at every other word). A bit that ID sets
+# has its read data ANDed with the decode ahead of the gate that joins
+# read_pending, so that the bit reads 1 at word 0.
+for {set bit 0} {$bit < 32} {incr bit} {
+  set before [expr {($id_before >> $bit) & 1}]
+  set after  [expr {($id_after >> $bit) & 1}]
+  if {$before == $after} { continue }
+  if {$before} {
+    set joins [decode_joins $bit $decode_nets]
+    if {![llength $joins]} { utl::error FLW 819 "hrdata\[$bit\]: the ID decode does not join it" }
+    set tie [add_cell $tie_cell eco_id_bit${bit}_tie {}]
+    foreach term $joins { move_term $term $tie }
+    continue
+  }
+  set final [bit_driver $bit]
+  set data_terms {}
+  foreach term [$final getITerms] {
+    if {![$term isInputSignal]} { continue }
+    lassign [fanin_cone [list [$term getNet]]] gates registers
+    if {[dict keys $registers] ne [list [$read_pending getName]]} { lappend data_terms $term }
+  }
+  if {[llength $data_terms] != 1} {
+    utl::error FLW 820 "hrdata\[$bit\]: [$final getName] takes [llength $data_terms] read-data inputs, 1 expected"
+  }
+  set term [lindex $data_terms 0]
+  set gated [add_cell $gate_cell eco_id_bit${bit}_gate [list A [$term getNet] B $decode_net]]
+  move_term $term $gated
+}
+
+# ----------------------------------------------------------------------------
+# Checks on the edited netlist
+# ----------------------------------------------------------------------------
+
+expr {srand(2)}
+dict for {counter entry} $counters {
+  foreach case [counter_cases $counter] {
+    lassign $case count events reset
+    set increment [expr {[tcl::mathfunc::max {*}$events] && !$reset && $count != 0xFFFF}]
+    set expected [expr {$reset ? 0 : ($increment ? $count + 1 : $count)}]
+    set next [counter_next $counter $count $events $reset]
+    if {$next != $expected} {
+      utl::error FLW 821 [format "%s_count after the edit: from 0x%04X, events %s, reset %d, next 0x%04X, expected 0x%04X" \
+          $counter $count $events $reset $next $expected]
+    }
+  }
+}
+utl::info FLW 822 "the four counters hold at 0xFFFF"
+
+foreach seed {1 2 3 4} {
+  set id [read_data 0 1 $seed]
+  if {$id != $id_after} { utl::error FLW 823 [format "ID reads 0x%08X after the edit, 0x%08X expected" $id $id_after] }
+  if {[read_data 0 0 $seed] != 0} { utl::error FLW 823 "hrdata is not 0 without read_pending" }
+}
+foreach case $read_cases {
+  lassign $case address pending seed data
+  if {[read_data $address $pending $seed] != $data} {
+    utl::error FLW 824 [format "word 0x%03X reads differently after the edit" $address]
+  }
+}
+utl::info FLW 825 [format "ID reads 0x%08X, %d other reads unchanged" $id_after [llength $read_cases]]
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Each added cell goes to the free sites nearest to the placed loads of its
+# output, the gates it joins. A cell whose loads are all added cells (the
+# OR4 and NOR2 of a detect) goes next to the drivers of its inputs instead,
+# and the cells are placed in the order of creation, so that those drivers
+# are placed first.
+proc pins_centre {inst} {
+  set points {}
+  foreach term [[[output_term $inst] getNet] getITerms] {
+    if {[$term isInputSignal] && [[$term getInst] isPlaced]} { lappend points [$term getAvgXY] }
+  }
+  if {![llength $points]} {
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal]} { continue }
+      set driver [[$term getNet] getFirstOutput]
+      if {$driver ne "NULL" && [[$driver getInst] isPlaced]} { lappend points [$driver getAvgXY] }
+    }
+  }
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    lassign $point found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $points]
+  if {!$count} { utl::error FLW 828 "[$inst getName]: no placed cell to stand next to" }
+  return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
+}
+
+site_rows_build
+foreach inst $added {
+  lassign [pins_centre $inst] x y
+  site_place $inst $x $y
+}
+global_connect
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+site_legalize $added
+foreach inst $added {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      utl::error FLW 827 "[term_name $term]: no supply after global_connect"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+# The changed nets lose their wires; eco_functional_route.tcl routes them.
+set names {}
+foreach net [lsort -unique $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  lappend names [$net getName]
+}
+set names [lsort -unique $names]
+utl::info FLW 826 "[llength $added] cells added, [llength $names] nets to route"
+set stream [open $::env(RESULTS_DIR)/5_1_functional_nets.txt w]
+puts $stream [join $names \n]
+close $stream
+
+log_cmd write_db $::env(RESULTS_DIR)/5_1_functional.odb
+write_def $::env(RESULTS_DIR)/5_1_functional.def
+write_verilog $::env(RESULTS_DIR)/5_1_functional.v
