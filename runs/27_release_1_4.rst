@@ -126,75 +126,86 @@ routing. The port-register figures in the table come from the corrected register
 on the same databases; the checks inside ``make signoff`` counted 98 of the 120 registers (23.8 ps at SS and 22.4
 ps at FF on the final database).
 
-.. list-table:: Clock figures (ps), releases 1.3 and 1.4, candidate run 24 and trial run 26
+.. list-table:: Clock figures (ps), releases 1.2 to 1.4, candidate run 24 and trial run 26
    :header-rows: 1
 
    * - Figure
      - Target
-     - Run 22 tree / routed / final
+     - Run 19 final (1.2)
+     - Run 22 tree / routed / final (1.3)
      - Run 24 final
      - Trial 26 final
-     - Run 27 tree / routed / final
+     - Run 27 tree / routed / final (1.4)
    * - Window SS
      - 80
+     - 90.9
      - 58.3 / 115.3 / 103.4
      - 66.0
      - 62.6
      - 58.3 / 115.3 / 62.3
    * - Window FF
      - 80
+     - 85.4
      - 50.5 / 109.8 / 84.0
      - 61.1
      - 57.1
      - 50.5 / 109.7 / 57.0
-   * - clk_core insertion SS
-     - 350
-     - 447.7 / 482.7 / 470.8
-     - 416.3
-     - 415.7
-     - 447.7 / 482.7 / 415.0
-   * - clk_half insertion SS
-     - 420
-     - 446.7 / not read / 407.4
-     - 401.8
-     - 407.0
-     - 446.7 / 407.3 / 406.9
-   * - clk_quarter insertion SS
-     - 420
-     - 441.0 / not read / 429.5
-     - 412.5
-     - 418.3
-     - 441.0 / 429.5 / 418.1
-   * - clk_core insertion FF
+   * - clk_core insertion SS / FF
+     - 350 at SS
+     - 446.3 / 312.9
+     - 447.7 / 482.7 / 470.8 at SS; final 316.4 at FF
+     - 416.3 / 286.2
+     - 415.7 / 285.7
+     - 447.7 / 482.7 / 415.0 at SS; 302.2 / 342.1 / 285.3 at FF
+   * - clk_half insertion SS / FF
+     - 420 at SS
+     - 407.2 / 263.6
+     - 446.7 / not read / 407.4 at SS; final 261.1 at FF
+     - 401.8 / 257.9
+     - 407.0 / 261.0
+     - 446.7 / 407.3 / 406.9 at SS; 292.3 / 261.1 / 261.0 at FF
+   * - clk_quarter insertion SS / FF
+     - 420 at SS
+     - 432.6 / 289.3
+     - 441.0 / not read / 429.5 at SS; final 283.6 at FF
+     - 412.5 / 273.3
+     - 418.3 / 276.9
+     - 441.0 / 429.5 / 418.1 at SS; 292.2 / 283.6 / 276.5 at FF
+   * - hclk insertion SS / FF
      - none
-     - 302.2 / not read / 316.4
-     - 286.2
-     - 285.7
-     - 302.2 / 342.1 / 285.3
+     - 142.8 / 92.0
+     - final 142.1 / 89.9
+     - 142.8 / 90.4
+     - 142.2 / 90.2
+     - 149.8 / 142.8 / 142.5 at SS; 93.4 / 90.8 / 90.4 at FF
    * - Skew SS: clk_core, clk_half, clk_quarter, hclk
      - none
+     - 63.1, 51.8, 68.6, 8.2
      - final 83.0, 37.8, 62.1, 7.4
      - 60.9, 38.1, 62.2, 7.5
      - 60.1, 37.7, 61.9, 7.1
      - 42.9, 51.7, 51.6, 7.3 / 95.7, 37.8, 62.1, 7.6 / 59.2, 37.8, 62.1, 7.1
    * - Skew FF: clk_core, clk_half, clk_quarter, hclk
      - none
+     - 59.4, 36.0, 55.3, 7.3
      - final 59.8, 28.7, 48.1, 6.1
      - 49.2, 29.0, 48.3, 6.1
      - 49.0, 28.7, 48.2, 6.3
      - 32.8, 40.6, 39.4, 5.3 / 86.0, 28.8, 48.3, 6.8 / 48.3, 28.9, 48.3, 6.1
    * - Domain means SS: clk_core, clk_half, clk_quarter
      - none
+     - 405.1, 395.6, 387.2
      - final 404.8, 396.6, 387.0
      - 372.7, 390.6, 369.6
      - 372.6, 396.1, 375.9
      - 422.8, 434.0, 407.7 / 404.0, 396.4, 386.8 / 372.6, 396.0, 375.5
-   * - clk_core port registers from their mean, SS / FF (120 registers)
+   * - clk_core port registers from their mean, SS / FF
      - 25
-     - not read with 120
-     - 25.5 / 23.3
-     - 26.0 / 23.8
-     - routed 25.1 / 23.3, final 24.3 / 22.3
+     - 21.9 / 21.4 (98)
+     - final 24.7 / 23.2 (98)
+     - 24.9 / 23.3 (98); 25.5 / 23.3 (120)
+     - 25.5 / 23.9 (98); 26.0 / 23.8 (120)
+     - 18.0 / 11.7 (98) / 25.1 / 23.3 (120) / 24.3 / 22.3 (120)
 
 Both release 1.4 goals are met on the final database: the window is 62.3 ps at SS and 57.0 ps at FF, and
 clk_quarter's insertion is 418.1 ps, 1.9 ps inside 420. clk_core's insertion, 415.0 ps at SS against 350, stays the
@@ -336,8 +347,68 @@ clock.
      - 1,531 / 12.91
      - 16.41 / 10.37 / 10.37
 
-The ECO stage's changes are too small to show at this precision: two clk_core balance stages fewer, and FFT store
-0's SRAM copy a BUFx16f in place of the BUFx8 and run 22's BUFx4f (0.077 mW for the four clk_core copies). Total
+By part, over all four domains, the tree is run 22's but for the ECO stage's cells:
+
+.. list-table:: Clock power at TT by part, all domains (cells / mW)
+   :header-rows: 1
+
+   * - Part
+     - Run 22 (1.3)
+     - Run 27 (1.4)
+   * - Leaf buffers
+     - 1,172 / 10.373
+     - 1,172 / 10.373
+   * - Tree level 0
+     - 4 / 0.035
+     - 4 / 0.035
+   * - Tree level 1
+     - 6 / 0.053
+     - 6 / 0.053
+   * - Tree level 2
+     - 12 / 0.088
+     - 12 / 0.088
+   * - Tree level 3
+     - 16 / 0.157
+     - 16 / 0.157
+   * - Tree level 4
+     - 16 / 0.291
+     - 16 / 0.291
+   * - Tree level 5
+     - 32 / 0.150
+     - 32 / 0.150
+   * - Tree level 6
+     - 64 / 1.366
+     - 64 / 1.368
+   * - Tree dummy loads
+     - 178 / 0.136
+     - 178 / 0.135
+   * - SRAM branch copies
+     - 10 / 0.101
+     - 10 / 0.116
+   * - Far-load buffers
+     - 7 / 0.079
+     - 7 / 0.079
+   * - Head: clock generator cells
+     - 6 / 0.030
+     - 6 / 0.031
+   * - Head: trunk buffer
+     - 1 / 0.019
+     - 1 / 0.019
+   * - Balance chain
+     - 6 / 0.011
+     - 4 / 0.007
+   * - Lone-register buffers
+     - 3 / 0.007
+     - 3 / 0.007
+   * - Other
+     - 1 / 0.015
+     - none
+   * - Total
+     - 1,534 / 12.909
+     - 1,531 / 12.909
+
+The ECO stage's changes are too small to show in the total: two clk_core balance stages fewer, and FFT store 0's
+SRAM copy a BUFx16f in place of the BUFx8 and run 22's BUFx4f at the pin (``other`` in run 22). Total
 power is 77.88 mW in all three of runs 22, 24 and 27.
 
 Hold cells and cell area
