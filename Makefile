@@ -320,14 +320,35 @@ OWN_TARGETS = check-floorplan check-floorplan-cases check-utilization check-vt-s
               check-engine-depth check-own-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells \
               check-netlist-reset check-netlist-latency check-scan-shift check-netlist-cases
 
+# The release 2.0 ECO follows on the release's final database. Steps that
+# don't need each other's results run side by side, each with its own log
+# under build/logs/$(RUN), within the machine's memory: the patched synthesis
+# beside the release flow, the ECO's layout beside the release's sign-off,
+# and the ECO's sign-off beside both sets of own checks.
+SIGNOFF_LOGS = $(CURDIR)/build/logs/$(RUN)
+
 signoff: cases-current
-	$(MAKE) cts
-	$(ORFS) $(FLOW_RESULTS)/5_2_route.odb
-	$(MAKE) eco-finish
-	@status=0; \
-	signoff run signoff/auriga_ubd.toml -D run=$(RUN) -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) check-clock-tree CLOCK_DATABASE=$(FLOW_RESULTS)/4_cts.odb CLOCK_STAGE=cts || status=1; \
-	for target in $(OWN_TARGETS); do $(MAKE) $$target || status=1; done; \
+	$(MAKE) eco-sources
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) eco-synth > $(SIGNOFF_LOGS)/eco_synth.log 2>&1 & synth=$$!; \
+	{ $(MAKE) cts && $(ORFS) $(FLOW_RESULTS)/5_2_route.odb && $(MAKE) eco-finish; } || { wait $$synth; exit 1; }; \
+	signoff run signoff/auriga_ubd.toml -D run=$(RUN) -j $(NUM_CORES) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1 & \
+	release=$$!; \
+	wait $$synth || { tail -n 20 $(SIGNOFF_LOGS)/eco_synth.log; status=1; }; \
+	eco=0; [ $$status = 0 ] && { $(MAKE) eco-layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 || eco=1; }; \
+	wait $$release || status=1; cat $(SIGNOFF_LOGS)/signoff.log; \
+	tail -n 40 $(SIGNOFF_LOGS)/eco_layout.log; [ $$eco = 0 ] || status=1; \
+	{ $(MAKE) check-clock-tree CLOCK_DATABASE=$(FLOW_RESULTS)/4_cts.odb CLOCK_STAGE=cts || echo FAILED; \
+	  for target in $(OWN_TARGETS); do $(MAKE) $$target || echo FAILED; done; } > $(SIGNOFF_LOGS)/own.log 2>&1 & \
+	own=$$!; \
+	if [ $$eco = 0 ]; then \
+	    $(MAKE) eco-own-checks > $(SIGNOFF_LOGS)/eco_own.log 2>&1 & eco_own=$$!; \
+	    signoff run $(ECO_SIGNOFF) -D run=$(RUN) -j $(NUM_CORES) --record > $(SIGNOFF_LOGS)/eco_signoff.log 2>&1 || status=1; \
+	    wait $$eco_own || status=1; \
+	    cat $(SIGNOFF_LOGS)/eco_signoff.log; tail -n 20 $(SIGNOFF_LOGS)/eco_own.log; \
+	fi; \
+	wait $$own; grep -q "^FAILED" $(SIGNOFF_LOGS)/own.log && status=1; \
+	grep -E "CHECK (PASSED|FAILED)|CHECK .*(PASS|FAIL)$$|^CASE|not reported|^FAILED" $(SIGNOFF_LOGS)/own.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -44,7 +44,7 @@ ECO_CHECK_SETTINGS  = FLOW_WORK=$(ECO_CHECK_WORK) \
 
 # Every check runs even if an earlier one failed, and the target fails at
 # the end. Each one's verdict, time and peak memory go to summary.txt.
-eco-own-checks: eco-sources
+eco-own-checks: eco-sources-current
 	@for input in $(ECO_CHECK_DATABASE) $(ECO_CHECK_NETLIST); do \
 	    test -s $$input || { echo "eco-own-checks: $$input is missing"; exit 1; }; \
 	done

@@ -3,7 +3,7 @@
 # Release 2.0 sources, synthesis and sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-sources eco-inputs eco-synth eco-signoff eco-bench-signoff eco-functional
+.PHONY: eco-sources eco-sources-current eco-inputs eco-synth eco-signoff eco-bench-signoff eco-functional
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -18,11 +18,20 @@ eco-sources: $(ECO_SOURCES)/design.json
 
 # The hash file is rewritten only when the content of an input changes, so
 # that the copy keeps its dates and the patched synthesis is not run again.
+ECO_HASH = find rtl tb model design.json eco/eco.mk $(ECO_PATCHES) -type f ! -path '*/__pycache__/*' | \
+           sort | xargs sha256sum | sha256sum | cut -d' ' -f1
+
 $(ECO_INPUT_HASH): eco-inputs
 	@mkdir -p $(dir $@)
-	@hash=$$(find rtl tb model design.json eco/eco.mk $(ECO_PATCHES) -type f ! -path '*/__pycache__/*' | \
-	    sort | xargs sha256sum | sha256sum | cut -d' ' -f1) || exit 1; \
+	@hash=$$($(ECO_HASH)) || exit 1; \
 	[ "$$(cat $@ 2> /dev/null)" = "$$hash" ] || echo "$$hash" > $@
+
+# Two makes that both rebuild the copy would patch each other's files, so
+# steps that may run side by side only check that the copy is current.
+eco-sources-current:
+	@hash=$$($(ECO_HASH)) || exit 1; \
+	[ -s $(ECO_SOURCES)/design.json ] && [ "$$(cat $(ECO_SOURCES)/inputs.sha256 2> /dev/null)" = "$$hash" ] || \
+	    { echo "$(ECO_SOURCES) is missing or stale: run make eco-sources first"; exit 1; }
 
 # A missing patch stops the hash above. design.json is written last, so a
 # failed patch leaves no target behind.
@@ -51,6 +60,7 @@ $(ECO_SOURCES)/design.json: $(ECO_INPUT_HASH)
 	    missing += [name for name in bench["data"] if not os.path.isdir(name)]; \
 	    sys.exit("missing in the copy: " + " ".join(missing)) if missing else None; \
 	    json.dump(design, open(folder + "design.json", "w"), indent=2)' $(ECO_SOURCES)
+	cp $(ECO_INPUT_HASH) $(ECO_SOURCES)/inputs.sha256
 
 # ----------------------------------------------------------------------------
 # Patched synthesis
@@ -72,7 +82,7 @@ eco-synth: eco-sources
 
 ECO_SIGNOFF := signoff/auriga_ubd_eco.toml
 
-eco-signoff: eco-sources
+eco-signoff: eco-sources-current
 	signoff run $(ECO_SIGNOFF) -D run=$(RUN) -j $(NUM_CORES)
 
 # The patched design and bench, which need no layout; CI runs them.

@@ -22,7 +22,8 @@ set id_after  0x55424402
 
 set group_cell    OR4x1_ASAP7_75t_R
 set half_cell     NOR2x1_ASAP7_75t_R
-set enable_cell   AO21x1_ASAP7_75t_R
+set full_cell     AND3x4_ASAP7_75t_R
+set force_cell    OR2x2_ASAP7_75t_R
 set tie_cell      TIEHIx1_ASAP7_75t_R
 set gate_cell     AND2x2_ASAP7_75t_R
 
@@ -111,6 +112,13 @@ proc qn_net {inst} {
   return [$term getNet]
 }
 
+proc median {values} {
+  set values [lsort -real $values]
+  set middle [expr {[llength $values] / 2}]
+  if {[llength $values] % 2} { return [lindex $values $middle] }
+  return [expr {([lindex $values [expr {$middle - 1}]] + [lindex $values $middle]) / 2.0}]
+}
+
 proc term_name {term} {
   return "[[$term getInst] getName]/[[$term getMTerm] getName]"
 }
@@ -149,115 +157,51 @@ set enable_patterns [dict create \
 set reset_pattern {^u_clkgen\.rst_core\$}
 
 # ----------------------------------------------------------------------------
-# Counters: next state, enable and reset
+# Counters: next state, events and reset
 # ----------------------------------------------------------------------------
 
 # Each counter's next state must read only its own 16 registers, its event
-# registers (two lanes for the unconfirmed count) and the core reset. The
-# event enters the next state through cells on the event register's QN net
-# or on buffered copies of it; those pins are the ones the all-ones detect
-# takes over.
+# registers (two lanes for the unconfirmed count) and the core reset.
 set counters {}
 dict for {counter pattern} $enable_patterns {
   if {![dict exists $counter_bits $counter] || [dict size [dict get $counter_bits $counter]] != 16} {
     utl::error FLW 805 "${counter}_count: 16 registers expected"
   }
-  set bits [dict get $counter_bits $counter]
-  set d_nets {}
+  set bits {}
   set qn_nets {}
+  set d_nets {}
   for {set bit 0} {$bit < 16} {incr bit} {
-    set inst [dict get $bits $bit]
-    lappend d_nets [[$inst findITerm D] getNet]
+    set inst [dict get $counter_bits $counter $bit]
+    lappend bits $inst
     lappend qn_nets [qn_net $inst]
+    lappend d_nets [[$inst findITerm D] getNet]
   }
   lassign [fanin_cone $d_nets] gates registers
 
-  set enables {}
+  set events {}
   set reset ""
   set own 0
   dict for {name inst} $registers {
-    if {[lsearch -exact [dict values $bits] $inst] >= 0} {
+    if {[lsearch -exact $bits $inst] >= 0} {
       incr own
     } elseif {[regexp $pattern $name]} {
-      lappend enables $inst
+      lappend events $inst
     } elseif {[regexp $reset_pattern $name]} {
       set reset $inst
     } else {
       utl::error FLW 806 "${counter}_count: its next state reads $name"
     }
   }
-  if {$own != 16 || ![llength $enables] || $reset eq ""} {
-    utl::error FLW 806 "${counter}_count: reads $own of its bits, [llength $enables] event registers, reset '$reset'"
+  if {$own != 16 || ![llength $events] || $reset eq ""} {
+    utl::error FLW 806 "${counter}_count: reads $own of its bits, [llength $events] event registers, reset '$reset'"
   }
-
-  # D pins of the counter, the only loads allowed outside the cone
-  set d_terms {}
-  for {set bit 0} {$bit < 16} {incr bit} { dict set d_terms [[dict get $bits $bit] getName] 1 }
-
-  set events {}
-  foreach enable $enables {
-    set copies [list [qn_net $enable]]
-    set copy_nets [dict create [[qn_net $enable] getName] [qn_net $enable]]
-    set depth [dict create [[qn_net $enable] getName] 0]
-    set frontier {}
-    for {set index 0} {$index < [llength $copies]} {incr index} {
-      set net [lindex $copies $index]
-      foreach term [$net getITerms] {
-        if {![$term isInputSignal]} { continue }
-        set inst [$term getInst]
-        if {![dict exists $gates [$inst getName]]} { continue }
-        if {[is_buffer $inst]} {
-          set copy [[output_term $inst] getNet]
-          lappend copies $copy
-          dict set copy_nets [$copy getName] $copy
-          dict set depth [$copy getName] [expr {[dict get $depth [$net getName]] + 1}]
-        } else {
-          dict lappend frontier [$net getName] $term
-        }
-      }
-    }
-    if {![dict size $frontier]} { utl::error FLW 807 "${counter}_count: [$enable getName] reaches no gate" }
-
-    # What the event pins feed must belong to the counter alone.
-    set queue {}
-    dict for {net terms} $frontier { foreach term $terms { lappend queue [$term getInst] } }
-    set seen {}
-    while {[llength $queue]} {
-      set queue [lassign $queue inst]
-      if {[dict exists $seen [$inst getName]]} { continue }
-      dict set seen [$inst getName] 1
-      foreach term [[[output_term $inst] getNet] getITerms] {
-        if {![$term isInputSignal]} { continue }
-        set load [$term getInst]
-        if {[dict exists $gates [$load getName]]} {
-          lappend queue $load
-        } elseif {![dict exists $d_terms [$load getName]] || [[$term getMTerm] getName] ne "D"} {
-          utl::error FLW 808 "${counter}_count: [$inst getName] also drives [term_name $term]"
-        }
-      }
-    }
-
-    # The AO21 takes its event input from the copy that carries most of the
-    # event pins, the later copy on a tie: a buffered copy already runs
-    # to the counter.
-    set source ""
-    dict for {net terms} $frontier {
-      set key [list [llength $terms] [dict get $depth $net]]
-      if {$source eq "" || [lindex $key 0] > [lindex $best 0] ||
-          ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] > [lindex $best 1])} {
-        set source $net
-        set best $key
-      }
-    }
-    lappend events [list $enable [dict get $copy_nets $source] [concat {*}[dict values $frontier]]]
-  }
-  dict set counters $counter [dict create bits $bits qn_nets $qn_nets d_nets $d_nets reset $reset events $events]
+  dict set counters $counter [dict create bits $bits qn_nets $qn_nets reset $reset events $events]
   utl::info FLW 809 "${counter}_count: [dict size $gates] cells in the next state, events\
-      [lmap event $events { [lindex $event 0] getName }], [llength [concat {*}[lmap event $events { lindex $event 2 }]]] event pins"
+      [lmap event $events { $event getName }]"
 }
 
 # Next state of a counter as an integer for a count, the event registers'
-# values and the reset
+# values and the reset, read from the nets now on the D pins
 proc counter_next {counter count events reset} {
   set entry [dict get $::counters $counter]
   array set values {}
@@ -265,20 +209,24 @@ proc counter_next {counter count events reset} {
     set values([[lindex [dict get $entry qn_nets] $bit] getName]) [expr {!(($count >> $bit) & 1)}]
   }
   foreach event [dict get $entry events] value $events {
-    set values([[qn_net [lindex $event 0]] getName]) [expr {!$value}]
+    set values([[qn_net $event] getName]) [expr {!$value}]
   }
   set values([[qn_net [dict get $entry reset]] getName]) [expr {!$reset}]
   set next 0
   for {set bit 0} {$bit < 16} {incr bit} {
-    set next [expr {$next | ([net_value [lindex [dict get $entry d_nets] $bit] values] << $bit)}]
+    set d_net [[[lindex [dict get $entry bits] $bit] findITerm D] getNet]
+    set next [expr {$next | ([net_value $d_net values] << $bit)}]
   }
   return $next
 }
 
-# Counts, event values and resets that the edit is judged on
+# Counts, event values and resets that the edit is judged on. Every count
+# with a single bit clear is among them, so that each bit's place in the
+# all-ones detect is tried.
 proc counter_cases {counter} {
   set lanes [llength [dict get $::counters $counter events]]
-  set counts {0x0000 0x0001 0x00FF 0x7FFF 0x8000 0xFFFE 0xFFFF}
+  set counts {0x0000 0x0001 0x00FF 0xFF00 0x7FFF 0x8000 0xFFFF}
+  for {set bit 0} {$bit < 16} {incr bit} { lappend counts [expr {0xFFFF ^ (1 << $bit)}] }
   for {set index 0} {$index < 6} {incr index} { lappend counts [expr {int(rand() * 0x10000)}] }
   set cases {}
   foreach count $counts {
@@ -305,6 +253,24 @@ dict for {counter entry} $counters {
   }
 }
 utl::info FLW 811 "the four counters wrap as released"
+
+# Copies of the core reset: nets reached from rst_core's QN through buffers
+# only, by name, each with its net and its number of buffers from rst_core
+proc reset_copies {reset} {
+  set copies {}
+  set queue [list [qn_net $reset] 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue net depth]
+    if {[dict exists $copies [$net getName]]} { continue }
+    dict set copies [$net getName] [list $net $depth]
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [is_buffer [$term getInst]]} {
+        lappend queue [[output_term [$term getInst]] getNet] [expr {$depth + 1}]
+      }
+    }
+  }
+  return $copies
+}
 
 # ----------------------------------------------------------------------------
 # ID on the read path
@@ -445,10 +411,37 @@ proc move_term {term net} {
 }
 
 # Counters
-# Four OR4 find a zero in each nibble, two NOR2 make each half's all-ones,
-# and for every event register an AO21 forces its event pins to "no event"
-# (QN high) while the count is 0xFFFF.
+# At 0xFFFF every bit is 1, so forcing each bit's next state to 1 while the
+# count is all ones and the core reset is not asserted holds the count. An
+# OR2 between each bit's last gate and D takes a full term built from the
+# counter's own registers, in parallel with the carry chain: four OR4 find
+# a zero in each nibble, two NOR2 give each half's all-ones, and an AND3
+# joins them with the reset.
+#
+# The AND3 takes the reset from the copy with the fewest buffers from
+# rst_core among those driven within 20 um of the counter's bits. The
+# copies at the bits' own last gates lie at the end of the reset tree (nine
+# or ten buffers, up to 34 loads). On release 1.4 a full term taken from
+# one of them arrived 170 ps later and left the unconfirmed count +38.4 ps
+# of setup slack at SS.
 dict for {counter entry} $counters {
+  set bits [dict get $entry bits]
+  set x [median [lmap inst $bits { lindex [[$inst findITerm D] getAvgXY] 1 }]]
+  set y [median [lmap inst $bits { lindex [[$inst findITerm D] getAvgXY] 2 }]]
+  set reset_net ""
+  dict for {name copy} [reset_copies [dict get $entry reset]] {
+    lassign $copy net depth
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set distance [expr {hypot($driver_x - $x, $driver_y - $y) / $dbu}]
+    if {$distance > 20} { continue }
+    if {$reset_net eq "" || $depth < $reset_depth || ($depth == $reset_depth && $distance < $reset_distance)} {
+      set reset_net $net
+      set reset_depth $depth
+      set reset_distance $distance
+    }
+  }
+  if {$reset_net eq ""} { utl::error FLW 807 "${counter}_count: no copy of the core reset within 20 um" }
+
   set groups {}
   for {set group 0} {$group < 4} {incr group} {
     set connections {}
@@ -462,14 +455,16 @@ dict for {counter entry} $counters {
     lappend halves [add_cell $half_cell eco_saturate_${counter}_half$half \
         [list A [lindex $groups [expr {2 * $half}]] B [lindex $groups [expr {2 * $half + 1}]]]]
   }
-  set index 0
-  foreach event [dict get $entry events] {
-    lassign $event enable source terms
-    set gated [add_cell $enable_cell eco_saturate_${counter}_event$index \
-        [list A1 [lindex $halves 0] A2 [lindex $halves 1] B $source]]
-    utl::info FLW 818 "${counter}_count: [$enable getName] through eco_saturate_${counter}_event$index from [$source getName]"
-    foreach term $terms { move_term $term $gated }
-    incr index
+  set full [add_cell $full_cell eco_saturate_${counter}_full \
+      [list A [lindex $halves 0] B [lindex $halves 1] C $reset_net]]
+  utl::info FLW 818 [format "%s_count: full term takes the reset from %s, %d buffers from rst_core, %.1f um from the bits" \
+      $counter [$reset_net getName] $reset_depth $reset_distance]
+
+  set bit 0
+  foreach inst [dict get $entry bits] {
+    set d_term [$inst findITerm D]
+    move_term $d_term [add_cell $force_cell eco_saturate_${counter}_bit$bit [list A [$d_term getNet] B $full]]
+    incr bit
   }
 }
 
@@ -541,39 +536,50 @@ utl::info FLW 825 [format "ID reads 0x%08X, %d other reads unchanged" $id_after 
 # ----------------------------------------------------------------------------
 
 # Each added cell goes to the free sites nearest to the placed loads of its
-# output, the gates it joins. A cell whose loads are all added cells (the
-# OR4 and NOR2 of a detect) goes next to the drivers of its inputs instead,
-# and the cells are placed in the order of creation, so that those drivers
-# are placed first.
-proc pins_centre {inst} {
+# output, the gates it joins. A cell whose loads are not placed yet (a
+# detect's OR4 and NOR2) goes next to the drivers of its inputs instead.
+# Cells that drive released cells are placed first, the others in the order
+# of creation, so that the full AND3 finds its bit gates placed and each
+# NOR2 its OR4. The median of the pins is taken, so that one distant pin
+# does not pull a cell away from the rest (on release 1.4,
+# unconfirmed_count[0] stands 35 um from the counter's other bits).
+proc load_points {inst} {
   set points {}
   foreach term [[[output_term $inst] getNet] getITerms] {
     if {[$term isInputSignal] && [[$term getInst] isPlaced]} { lappend points [$term getAvgXY] }
   }
-  if {![llength $points]} {
-    foreach term [$inst getITerms] {
-      if {![$term isInputSignal]} { continue }
-      set driver [[$term getNet] getFirstOutput]
-      if {$driver ne "NULL" && [[$driver getInst] isPlaced]} { lappend points [$driver getAvgXY] }
-    }
+  return $points
+}
+
+proc driver_points {inst} {
+  set points {}
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal]} { continue }
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] isPlaced]} { lappend points [$driver getAvgXY] }
   }
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    lassign $point found pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
-  set count [llength $points]
-  if {!$count} { utl::error FLW 828 "[$inst getName]: no placed cell to stand next to" }
-  return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
+  return $points
+}
+
+proc place_added {inst} {
+  set points [load_points $inst]
+  if {![llength $points]} { set points [driver_points $inst] }
+  if {![llength $points]} { utl::error FLW 828 "[$inst getName]: no placed cell to stand next to" }
+  set x [median [lmap point $points { lindex $point 1 }]]
+  set y [median [lmap point $points { lindex $point 2 }]]
+  site_place $inst [expr {$x / $::dbu}] [expr {$y / $::dbu}]
 }
 
 site_rows_build
+set waiting {}
 foreach inst $added {
-  lassign [pins_centre $inst] x y
-  site_place $inst $x $y
+  if {[llength [load_points $inst]]} {
+    place_added $inst
+  } else {
+    lappend waiting $inst
+  }
 }
+foreach inst $waiting { place_added $inst }
 global_connect
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

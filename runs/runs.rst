@@ -265,6 +265,16 @@ where the stage reached reports them.
      - not run
      - 0 (held routing, second pass)
      - not read
+   * - 29 release 2.0 ECO with the saturation beside the carry chain (trial, build folder ``r29``)
+     - the commit of its record
+     - edit, held routing, lists; no miss listed; sign-off not run
+     - +16.5 (ECO lists, func SS, the release's own worst path)
+     - met
+     - 0
+     - met (+7.0 at FF in shift mode, ECO lists)
+     - not run
+     - 0 (held routing, second pass)
+     - not read
 
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
@@ -279,7 +289,7 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-Trial run 28 tried release 2.0's functional ECO on release 1.4's layout (Trial Run 28 record). Run 27 is the release run of release 1.4, made by one ``make signoff`` from a clean clone of 5a8fa9f with
+Trial runs 28 and 29 tried release 2.0's functional ECO on release 1.4's layout (Trial Run 28 and Trial Run 29 records). Run 27 is the release run of release 1.4, made by one ``make signoff`` from a clean clone of 5a8fa9f with
 ``--record`` (Run 27 record). Run 24 was the first candidate of release 1.4, made by one ``make signoff`` from a clean clone of 4bd680b; sign-off failed
 on one slew pin that its ECO stage made, so it is not a release, and trial runs 25 and 26 tried the fix on its
 databases (Run 24 record). Run 22 is the release run of release 1.3, made by one ``make signoff`` from a clean clone of 0b22cf5 with

@@ -66,7 +66,10 @@ The table gives every target with its measured figure and the run that made it. 
   its first iteration when given routed nets to keep. This is the router's limit at this size.
 - Release 2.0 (saturating event counters, ID 0x55424402, as a functional ECO on release 1.4's layout) is not made.
   Its patches, benches, sign-off configuration and ECO scripts are in `eco/` and `flow/eco_functional*.tcl`, and
-  the interface document gives its register behaviour beside release 1.x's.
+  the interface document gives its register behaviour beside release 1.x's. In trial run 29 the edit (94 cells in
+  former filler sites, none moved) routed with every other wire held and met setup, hold and slew in the ECO's
+  lists ([runs/29_functional_eco_trial.rst](runs/29_functional_eco_trial.rst)); its sign-off and own checks have
+  not run, and `make signoff`, which now builds the ECO after the release, has not been run whole.
 
 ## Earlier releases
 
@@ -105,7 +108,7 @@ platform in `$FLOW_HOME`, Yosys with the slang front end, OpenROAD, Verilator an
 | `make cases` | Regenerates `tests/cases/` from the reference model in `model/` |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow/$(RUN)` |
 | `make cts`, `make route`, `make finish` | Clock trees with the project's clock script and the shift-mode hold stage (`make shift-hold`), routing and the final database, GDS included |
-| `make signoff` | Rebuilds every result from a clean checkout to GDS, runs `signoff run signoff/auriga_ubd.toml --record` and every own check below with its bad case (run 27) |
+| `make signoff` | Rebuilds every result from a clean checkout to GDS, runs `signoff run signoff/auriga_ubd.toml --record` and every own check below with its bad case (run 27), then the release 2.0 ECO on that database with its own sign-off and own checks (not yet run whole) |
 | `make eco`, `make eco-finish` | The post-route ECO stage on `5_2_route.odb` in one-corner list sessions and an edit session, writing `5_2_eco.odb`; fill and the final steps from it (both part of `make signoff`) |
 | `make report-data-nets`, `report-hold-crossings`, `report-hold-cells`, `report-clock-nets`, `report-clock-power` | Global-route estimates against sign-off extraction, hold buffers by launch and capture clock, hold buffers by stage, clock-net delays, clock power at TT by domain and part |
 | `make eco-sources`, `eco-synth`, `eco-bench` | Release 2.0: the patched copy of RTL, bench and model under `build/eco/src` (from `eco/*.patch`), its synthesis, and the counter-unit and top-level benches on the patched and the frozen RTL |
