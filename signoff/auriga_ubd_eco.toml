@@ -125,3 +125,23 @@ reason = "four-phase request and acknowledge of the shadow reload and the status
 scheme = "qualified"
 from   = ["u_ahb_regs.reg_*", "u_ahb_regs.u_status_crossing.snapshot"]
 reason = "register file held while a reload request is up; snapshot held while its request is up"
+
+# ----------------------------------------------------------------------------
+# ECO plan
+# ----------------------------------------------------------------------------
+
+# Each counter takes a 16-input all-ones detect (4 OR4, 2 NOR2), a full term
+# (AND3) and one OR2 for each bit, and ID a tie and an AND2: 94 cells, placed
+# where filler stood, with no start cell moved or removed. Filler has no
+# signal pin and is not counted.
+[[goal]]
+figure = "cells_added"
+max    = 94
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
