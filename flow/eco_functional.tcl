@@ -225,7 +225,7 @@ proc counter_next {counter count events reset} {
 # all-ones detect is tried.
 proc counter_cases {counter} {
   set lanes [llength [dict get $::counters $counter events]]
-  set counts {0x0000 0x0001 0x00FF 0xFF00 0x7FFF 0x8000 0xFFFF}
+  set counts {0x0000 0x0001 0x00FF 0xFF00 0x8000 0xFFFF}
   for {set bit 0} {$bit < 16} {incr bit} { lappend counts [expr {0xFFFF ^ (1 << $bit)}] }
   for {set index 0} {$index < 6} {incr index} { lappend counts [expr {int(rand() * 0x10000)}] }
   set cases {}
@@ -421,9 +421,9 @@ proc move_term {term net} {
 # The AND3 takes the reset from the copy with the fewest buffers from
 # rst_core among those driven within 20 um of the counter's bits. The
 # copies at the bits' own last gates lie at the end of the reset tree (nine
-# or ten buffers, up to 34 loads). On release 1.4 a full term taken from
-# one of them arrived 170 ps later and left the unconfirmed count +38.4 ps
-# of setup slack at SS.
+# or ten buffers, up to 34 loads). On release 1.4 they reach the AND3 170
+# to 220 ps after the copies chosen here, and a full term taken from one of
+# them left the unconfirmed count +38.4 ps of setup slack at SS.
 dict for {counter entry} $counters {
   set bits [dict get $entry bits]
   set x [median [lmap inst $bits { lindex [[$inst findITerm D] getAvgXY] 1 }]]

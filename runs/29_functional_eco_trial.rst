@@ -4,9 +4,9 @@ Trial Run 29: Release 2.0 ECO, Saturation Beside the Chain
 
 Trial run 29 repeated trial run 28 on another copy of release 1.4's files (``build/flow/r29``), with the counter
 edit rebuilt so that the all-ones detect no longer sits at the head of each counter's carry chain. It went through
-the edit, the routing of the changed nets with every other wire held, the one-corner lists, and once through fill
-and the final steps. No setup, hold or slew miss was listed. The ECO's sign-off and own checks were not run to an
-end (below), so it is not a release.
+the edit, the routing of the changed nets with every other wire held, the one-corner lists, fill and the final
+steps. No setup, hold or slew miss was listed, and the sign-off command's equivalence and ``[frozen]`` checks
+passed on its final database. The full sign-off and the own checks were not run, so it is not a release.
 
 The edit
 --------
@@ -56,18 +56,40 @@ Setup at SS is release 1.4's own worst (+16.5 ps, a path the edit does not touch
 structure, whose ``full`` term took the core reset from the last buffer before the bits, left the unconfirmed
 counter at +38.4 ps. With the copy nearer the root, no counter path is below the release's worst.
 
-An earlier pass of the same edit went on through fill, the final report and the GDS (7.5 min, 5.4 GB), and the
-ECO's own checks on it passed the floorplan, utilization, Vt-share and engine-depth checks with their bad cases.
-That database was then written over when the edit was run again, so the ECO's clock-tree and netlist checks, and
-its sign-off, found no final database (``make eco-signoff`` had also stopped at once: two makes had rebuilt the
-patched copy at the same time and patched each other's files). Steps that run side by side now only check that
-the patched copy is current (``make eco-sources-current``), and fail if it is missing or stale.
+Fill, final steps and the logic checks
+--------------------------------------
+
+``make eco-layout-finish RUN=r29`` then wrote the ECO's fill, final database and GDS (7.5 min, 5.4 GB). The
+sign-off command ran on it with ``--only frozen,equiv,goals`` and its own ``--out``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 102 s
+           22551 of 22551 registers' next states proved equal to the synthesised netlist
+           121 of 121 outputs proved equal to the synthesised netlist
+   PASS  frozen       5 of 5 items passed, 175 s
+           pins, pin_order, outline, clock_tree, placement: 0 changes
+   ERROR goals        3 of 8 items passed
+           cells_added 94 (at most 94), cells_moved 0 (at most 0), cells_removed 0 (at most 0)
+
+Equivalence compares the ECO's final netlist with the patched RTL's synthesis, and ``[frozen]`` compares its
+layout with release 1.4's final database. The goals check ran without the bench and layout checks that measure
+the locked goals' figures, so those five items had nothing to read; the ECO's own three targets passed. The run
+counted 229 nets rerouted.
+
+An earlier finish of the first version of this edit passed the ECO's own floorplan, utilization, Vt-share and
+engine-depth checks with their bad cases. The edit was then run again, which cleared that database, so the ECO's
+clock-tree and netlist checks found no final database. ``make eco-signoff`` had also stopped at once: two makes
+had rebuilt the patched copy at the same time and patched each other's files. Steps that run side by side now
+only check that the patched copy is current (``make eco-sources-current``), and fail if it is missing or stale.
 
 Not done
 --------
 
-- The ECO's fill, final steps, sign-off (``signoff/auriga_ubd_eco.toml``: equivalence with the patched
-  synthesis, the RTL match, ``[frozen]`` against release 1.4's database, timing, DRC, LVS) and its own clock-tree,
-  reset, latency and scan checks were not run on this edit. They are release 2.0's job.
+- The full sign-off of the ECO (the RTL match, bench and gate-level runs on the patched copy, timing, DRC, LVS,
+  power) and its own clock-tree, reset, latency and scan checks were not run on this edit. They are release 2.0's
+  job.
+- The worst counter path is +95.2 ps at SS (unconfirmed, against +143.6 in the release): bit 0's QN runs 35 um to
+  its OR4.
 - ``make signoff`` now builds the ECO after the release and runs both sign-offs; it has been read with ``make -n``
   but not run.
