@@ -68,8 +68,9 @@ The table gives every target with its measured figure and the run that made it. 
   Its patches, benches, sign-off configuration and ECO scripts are in `eco/` and `flow/eco_functional*.tcl`, and
   the interface document gives its register behaviour beside release 1.x's. In trial run 29 the edit (94 cells in
   former filler sites, none moved) routed with every other wire held and met setup, hold and slew in the ECO's
-  lists ([runs/29_functional_eco_trial.rst](runs/29_functional_eco_trial.rst)); its sign-off and own checks have
-  not run, and `make signoff`, which now builds the ECO after the release, has not been run whole.
+  lists, and the sign-off command's equivalence and `[frozen]` checks passed on its final database
+  ([runs/29_functional_eco_trial.rst](runs/29_functional_eco_trial.rst)). The ECO's full sign-off and own checks
+  have not run, and `make signoff`, which now builds the ECO after the release, has not been run whole.
 
 ## Earlier releases
 
