@@ -412,6 +412,7 @@ include eco/eco.mk eco/bench.mk eco/layout.mk eco/checks.mk
 # the target fails on a missing or empty view or a failed read.
 HANDOFF       ?= $(CURDIR)/build/handoff/$(RUN)
 HANDOFF_ODB   ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS   ?= $(patsubst %.odb,%.gds,$(HANDOFF_ODB))
 HANDOFF_VIEWS  = auriga_ubd.gds auriga_ubd.lef auriga_ubd_ss.lib auriga_ubd_tt.lib auriga_ubd_ff.lib \
                  auriga_ubd.v auriga_ubd_pwr.v auriga_ubd.spef auriga_ubd_func.sdc auriga_ubd_shift.sdc \
                  pin_table.rst
@@ -427,9 +428,10 @@ handoff:
 # One session for each corner's Liberty, and one for each mode's SDC.
 handoff-views:
 	@test -s $(HANDOFF_ODB) || { echo "$(HANDOFF_ODB): no final database"; exit 1; }
+	@test -s $(HANDOFF_GDS) || { echo "$(HANDOFF_GDS): no final GDS"; exit 1; }
 	mkdir -p $(HANDOFF)/logs
 	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/auriga_ubd.gds
+	cp $(HANDOFF_GDS) $(HANDOFF)/auriga_ubd.gds
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views_ss \
 	    CORNER=WC CORNERS= HANDOFF_CORNER=ss HANDOFF_PHYSICAL=1 HANDOFF_SDC=$(CURDIR)/constraints/func.sdc
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views_tt \

@@ -118,3 +118,10 @@ eco-layout-finish:
 	cat $(LAYOUT_ECO_LOGS)/5_eco_times.log
 	test -s $(LAYOUT_ECO_RESULTS)/6_final.gds
 	test -s $(LAYOUT_ECO_RESULTS)/6_final.odb
+
+# Hand-off views of the ECO's final database and GDS, written and read back
+# as in 'make handoff', to a folder of their own.
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(CURDIR)/build/handoff/$(RUN)_eco \
+	    HANDOFF_ODB=$(LAYOUT_ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(LAYOUT_ECO_RESULTS)/6_final.gds
