@@ -105,7 +105,7 @@ platform in `$FLOW_HOME`, Yosys with the slang front end, OpenROAD, Verilator an
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): committed cases equal to the model's, lint, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad input, the bad inputs of the clock power breakdown and the ECO balance plan, and release 2.0's counter-unit bench (`make eco-counter-bench`) and patched design and bench (`make eco-bench-signoff`) |
+| `make ci` | The test command (`.ci/run` calls it): committed cases equal to the model's, lint, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad input, the bad inputs of the clock power breakdown and the ECO balance plan, release 2.0's counter-unit bench (`make eco-counter-bench`) and patched design and bench (`make eco-bench-signoff`), and the answers to the surviving mutants (`make survivor-benches`) |
 | `make cases` | Regenerates `tests/cases/` from the reference model in `model/` |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow/$(RUN)` |
 | `make cts`, `make route`, `make finish` | Clock trees with the project's clock script and the shift-mode hold stage (`make shift-hold`), routing and the final database, GDS included |
@@ -114,6 +114,7 @@ platform in `$FLOW_HOME`, Yosys with the slang front end, OpenROAD, Verilator an
 | `make report-data-nets`, `report-hold-crossings`, `report-hold-cells`, `report-clock-nets`, `report-clock-power` | Global-route estimates against sign-off extraction, hold buffers by launch and capture clock, hold buffers by stage, clock-net delays, clock power at TT by domain and part |
 | `make eco-sources`, `eco-synth`, `eco-bench` | Release 2.0: the patched copy of RTL, bench and model under `build/eco/src` (from `eco/*.patch`), its synthesis, and the counter-unit and top-level benches on the patched and the frozen RTL |
 | `make eco-layout`, `eco-signoff`, `eco-own-checks`, `eco-functional` | Release 2.0: the functional ECO on the release's final database (`flow/eco_functional*.tcl`), `signoff run signoff/auriga_ubd_eco.toml`, the own checks on the ECO's database, and all of them in order |
+| `make survivor-benches`, `survivor-proof-91` | The eight mutants that survived the sign-off command's draw (the same eight for releases 1.4 and 2.0): unit benches that catch survivors 7 and 95 on the mutated RTL and pass on the frozen RTL, induction proofs that survivors 1 and 96 (and 91, in its own ten-minute target) reach no port that a user reads, each with a control change that must be refuted, and survivors 17 and 105 argued unreachable without a proof. Survivor 111 is open. Table and reasons in [tests/survivors/README.rst](tests/survivors/README.rst) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and both modes' SDC of the final database into `build/handoff/$(RUN)`, each read back once |
 | `make check-clock-tree`, `check-utilization`, `check-vt-share`, `check-engine-depth` | Own checks on a database (`CLOCK_DATABASE=`, `DATABASE=`), each with a bad case under `tests/cases/` run by the matching `-cases` target |
 | `make check-netlist-reset`, `check-netlist-latency`, `check-scan-shift` | Own Icarus runs on a netlist (`NETLIST=`): four-state reset, frame latency, scan shift through every chain |
