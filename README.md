@@ -65,12 +65,16 @@ The table gives every target with its measured figure and the run that made it. 
   at twelve threads in run 27), since the detailed router visits every window of the die and held 27 GB at 20% of
   its first iteration when given routed nets to keep. This is the router's limit at this size.
 - Release 2.0 (saturating event counters, ID 0x55424402, as a functional ECO on release 1.4's layout) is not made.
+  Run 30 (`make signoff RUN=r30 NUM_CORES=12` in a clean clone of 2ce0166, 4 h 03 min in one go) rebuilt release
+  1.4 byte for byte (SIGNOFF PASS) and made the ECO on it. The ECO's sign-off failed on two checks, `routing` (33
+  corner-spacing violations on M2 and M3) and `drc` (five M2.S.6 and M3.S.6 markers), all between the ECO's new wires
+  and held release wires, which the held routing session does not check. Every other check passed on the ECO,
+  among them `equiv`, `rtl`, `frozen` (pins, pin order, outline, clock tree and placement unchanged), `bench`,
+  `gatesim`, `mutants`, `slack` and its targets (94 cells added, none moved or removed, 229 nets rerouted). The
+  fix (`flow/eco_functional_check.tcl`) runs the router's rule check on the spliced database and routes the held
+  nets in violation again. It was tried in trial run 31. Record: [runs/30_release_2_0_attempt.rst](runs/30_release_2_0_attempt.rst).
   Its patches, benches, sign-off configuration and ECO scripts are in `eco/` and `flow/eco_functional*.tcl`, and
-  the interface document gives its register behaviour beside release 1.x's. In trial run 29 the edit (94 cells in
-  former filler sites, none moved) routed with every other wire held and met setup, hold and slew in the ECO's
-  lists, and the sign-off command's equivalence and `[frozen]` checks passed on its final database
-  ([runs/29_functional_eco_trial.rst](runs/29_functional_eco_trial.rst)). The ECO's full sign-off and own checks
-  have not run, and `make signoff`, which now builds the ECO after the release, has not been run whole.
+  the interface document gives its register behaviour beside release 1.x's.
 
 ## Earlier releases
 
@@ -109,11 +113,11 @@ platform in `$FLOW_HOME`, Yosys with the slang front end, OpenROAD, Verilator an
 | `make cases` | Regenerates `tests/cases/` from the reference model in `model/` |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow/$(RUN)` |
 | `make cts`, `make route`, `make finish` | Clock trees with the project's clock script and the shift-mode hold stage (`make shift-hold`), routing and the final database, GDS included |
-| `make signoff` | Rebuilds every result from a clean checkout to GDS, runs `signoff run signoff/auriga_ubd.toml --record` and every own check below with its bad case (run 27), then the release 2.0 ECO on that database with its own sign-off and own checks (not yet run whole) |
+| `make signoff` | Rebuilds every result from a clean checkout to GDS, runs `signoff run signoff/auriga_ubd.toml --record` and every own check below with its bad case (run 27), then the release 2.0 ECO on that database with its own sign-off and own checks (run 30: release passed, ECO failed on corner spacing) |
 | `make eco`, `make eco-finish` | The post-route ECO stage on `5_2_route.odb` in one-corner list sessions and an edit session, writing `5_2_eco.odb`; fill and the final steps from it (both part of `make signoff`) |
 | `make report-data-nets`, `report-hold-crossings`, `report-hold-cells`, `report-clock-nets`, `report-clock-power` | Global-route estimates against sign-off extraction, hold buffers by launch and capture clock, hold buffers by stage, clock-net delays, clock power at TT by domain and part |
 | `make eco-sources`, `eco-synth`, `eco-bench` | Release 2.0: the patched copy of RTL, bench and model under `build/eco/src` (from `eco/*.patch`), its synthesis, and the counter-unit and top-level benches on the patched and the frozen RTL |
-| `make eco-layout`, `eco-signoff`, `eco-own-checks`, `eco-functional` | Release 2.0: the functional ECO on the release's final database (`flow/eco_functional*.tcl`), `signoff run signoff/auriga_ubd_eco.toml`, the own checks on the ECO's database, and all of them in order |
+| `make eco-layout`, `eco-signoff`, `eco-own-checks`, `eco-functional`, `eco-handoff` | Release 2.0: the functional ECO on the release's final database (`flow/eco_functional*.tcl`), `signoff run signoff/auriga_ubd_eco.toml`, the own checks on the ECO's database, all of them in order, and the ECO's hand-off views (written and read back as in `make handoff`, into `build/handoff/<run>_eco`) |
 | `make survivor-benches`, `survivor-proof-91` | The eight mutants that survived the sign-off command's draw (the same eight for releases 1.4 and 2.0): unit benches that catch survivors 7 and 95 on the mutated RTL and pass on the frozen RTL, induction proofs that survivors 1 and 96 (and 91, in its own ten-minute target) reach no port that a user reads, each with a control change that must be refuted, and survivors 17 and 105 argued unreachable without a proof. Survivor 111 is open. Table and reasons in [tests/survivors/README.rst](tests/survivors/README.rst) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and both modes' SDC of the final database into `build/handoff/$(RUN)`, each read back once |
 | `make check-clock-tree`, `check-utilization`, `check-vt-share`, `check-engine-depth` | Own checks on a database (`CLOCK_DATABASE=`, `DATABASE=`), each with a bad case under `tests/cases/` run by the matching `-cases` target |
