@@ -95,5 +95,9 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 utl::info FLW 860 [format "rule check of (%.2f %.2f) to (%.2f %.2f) um: %d violations at changed nets, %d held nets among them: %s; %d among held nets only" \
     [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [expr {$x2 / $dbu}] [expr {$y2 / $dbu}] $ours [llength $conflicts] $conflicts $others]
 
+# The clock tree is frozen, so a clock net is never freed.
+set clocks [lmap name $conflicts { expr {[[$block findNet $name] getSigType] eq "CLOCK" ? $name : [continue]} }]
+if {[llength $clocks]} { utl::error FLW 862 "clock nets in violation with changed nets, not freed: $clocks" }
+
 # A violation with no held net in it can't be mended by freeing one.
 if {$ours && ![llength $conflicts]} { utl::error FLW 861 "$ours violations at changed nets with no held net to free" }

@@ -255,8 +255,65 @@ Trial run 31
 Trial run 31 ran ``make eco-layout`` with the fix on a copy of run 30's release database (``build/flow/t31``, a
 clone of 0b9c671, twelve threads), beside the writing of this record.
 
-Its first result, the rule check after the second routing pass, equals run 30's (33 violations at changed
-nets, 31 held nets to free). The passes that follow were still running when this part of the record was written.
+The rule check's count at the changed nets fell with each pass, while the checked area grew with the long held
+nets that were freed:
+
+.. list-table:: Trial run 31, routing passes
+   :header-rows: 1
+
+   * - Pass
+     - Nets routed
+     - Router, held session
+     - Rule check, spliced database
+     - Route time, peak
+   * - 1
+     - 227
+     - 6 violations, 2 held nets
+     - not run
+     - 9.8 min, 8.5 GB
+   * - 2
+     - 229
+     - 0
+     - 33 at changed nets, 31 held nets
+     - 4.4 min, 6.1 GB
+   * - 3
+     - 260
+     - 0
+     - 22, 18 held nets
+     - 5.2 min, 6.5 GB
+   * - 4
+     - 278
+     - 0
+     - 13, 11 held nets
+     - 4.7 min, 6.8 GB
+   * - 5
+     - 289
+     - 0
+     - 4, 4 held nets
+     - 5.6 min, 6.6 GB
+   * - 6 (by hand)
+     - 293
+     - 0
+     - 6, 5 held nets, one of them a clock net
+     - 5.9 min, 6.5 GB
+
+``make eco-layout`` stopped after its limit of five passes, as it should with violations left. The rule check
+itself took up to 58 s and 17.6 GB once the area reached (33.17, 69.38) to (154.31, 174.77) um. The same check
+on the held session's own database finds nothing at all, not even the release's violations among held nets, so
+the router's checker leaves special wires out of these rules. Freeing held nets only moves the boundary, and
+each pass leaves fewer violations at it.
+
+A sixth pass, run by hand with the same scripts after the target had stopped, left six violations, and one of the
+held nets to free was a clock leaf net (``clknet_leaf_204_u_clkgen.clk_core_muxed``), which the frozen clock tree
+does not allow. The trial was stopped there, before the lists, fill and sign-off, since the passes no longer
+converged. The rule check now stops with an error rather than free a clock net (FLW-0862); on pass 6's database it
+did so.
+
+The next attempt should let the router see its neighbours' rules. In the held session, the nets near the edit can
+stay plain routed nets, with only the rest made special, and every plain net spliced back. Whether the detailed
+router then keeps their wires or routes them again, and at what cost in time and memory, has not been tried. The
+fallback that the ECO's plan allows, routing every net again from guides as the post-route ECO stage does, costs
+about 30 minutes and 25 GB, and moves every wire of the release.
 
 Not checked or open
 -------------------
