@@ -95,13 +95,52 @@ utl::info FLW 854 "$freed held nets freed to be routed again"
 # Held nets
 # ----------------------------------------------------------------------------
 
-set held 0
-set shapes 0
 set walker [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+
+# With FUNCTIONAL_NEAR_UM set, signal nets with a wire within that distance
+# of a changed net's pins stay plain routed nets, so that the router applies
+# every rule between them and the new wires, and they are spliced back with
+# the changed nets (FUNCTIONAL_STEM_near.txt). Clock nets are always held.
+set near {}
+if {[env_var_exists_and_non_empty FUNCTIONAL_NEAR_UM] && $::env(FUNCTIONAL_NEAR_UM) > 0} {
+  set margin [expr {round($::env(FUNCTIONAL_NEAR_UM) * [$block getDbUnitsPerMicron])}]
+  set pins {}
+  dict for {name net} $changed {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend pins [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getSigType] ne "SIGNAL"} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set hit 0
+    $walker begin $wire
+    while {!$hit && [$walker getNextPath $path]} {
+      while {!$hit && [$walker getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        foreach box $pins {
+          lassign $box x1 y1 x2 y2
+          if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} { set hit 1; break }
+        }
+      }
+    }
+    if {$hit} { dict set near [$net getName] $net }
+  }
+}
+set stream [open $::env(RESULTS_DIR)/${stem}_near.txt w]
+if {[dict size $near]} { puts $stream [join [dict keys $near] \n] }
+close $stream
+utl::info FLW 863 "[dict size $near] nets near the edit left as routed nets"
+
+set held 0
+set shapes 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} { continue }
+  if {[$net isSpecial] || [dict exists $changed [$net getName]] || [dict exists $near [$net getName]]} { continue }
   set wire [$net getWire]
   if {$wire eq "NULL"} { continue }
   set special [odb::dbSWire_create $net ROUTED]

@@ -47,6 +47,15 @@ if {[file exists $::env(RESULTS_DIR)/${stem}_freed.txt]} {
   lappend names {*}$freed
 }
 
+# nets near the edit that the routing session kept as routed nets
+if {[file exists $::env(RESULTS_DIR)/${stem}_near.txt]} {
+  set stream [open $::env(RESULTS_DIR)/${stem}_near.txt]
+  set near [lsearch -all -inline -not -exact [split [string trim [read $stream]] \n] ""]
+  close $stream
+  utl::info FLW 864 "[llength $near] nets near the edit copied too"
+  lappend names {*}$near
+}
+
 set total 0
 foreach name $names {
   set source_net [$routed_block findNet $name]
