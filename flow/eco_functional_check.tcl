@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 
 # Changed and freed nets
 set changed {}
-foreach list [list ${stem}_nets.txt ${stem}_freed.txt] {
+foreach list [list ${stem}_nets.txt ${stem}_freed.txt ${stem}_near.txt] {
   if {![file exists $::env(RESULTS_DIR)/$list]} { continue }
   set stream [open $::env(RESULTS_DIR)/$list]
   foreach name [split [string trim [read $stream]] \n] {

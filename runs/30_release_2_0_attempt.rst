@@ -309,11 +309,24 @@ does not allow. The trial was stopped there, before the lists, fill and sign-off
 converged. The rule check now stops with an error rather than free a clock net (FLW-0862); on pass 6's database it
 did so.
 
-The next attempt should let the router see its neighbours' rules. In the held session, the nets near the edit can
-stay plain routed nets, with only the rest made special, and every plain net spliced back. Whether the detailed
-router then keeps their wires or routes them again, and at what cost in time and memory, has not been tried. The
-fallback that the ECO's plan allows, routing every net again from guides as the post-route ECO stage does, costs
-about 30 minutes and 25 GB, and moves every wire of the release.
+Trial run 32
+------------
+
+Trial run 32 tried the other way on the same edit. In one held-session pass, the 8,324 signal nets with a wire
+within 1 um of the box around the changed nets' cells stayed plain routed nets (``FUNCTIONAL_NEAR_UM=1``, commit
+57d22d4), and every other net was held as before. The pass took 17.9 min and 10.4 GB. The router's violation count
+fell from 391 to 136 in four iterations and then stayed between 136 and 159 to its last iteration. It reported 354
+violations at the end, mostly end-of-line keep-out on M3, M4 and M6, against the held wires around those nets.
+After the splice (8,551 nets, 54,186 um of wire), the rule check found no violation at the 227 changed nets. It
+found 392 in the edit's area among the other nets, 25 of them shorts, against 66 in nearly the same area of run
+30's ECO (33 at changed nets, 33 among held nets). The router changed the nearby nets' wires, and met the same
+blindness at their outer edge, so this is worse, not a fix. (In that session the rule check had not yet been given
+the nearby nets' list, so it counted them as held.)
+
+The next attempt should let the router see its neighbours' rules in some other way. Leaving the nearby nets routed
+(trial run 32) moves the fault outwards and makes it worse. The fallback that the ECO's plan allows, routing every
+net again from guides as the post-route ECO stage does, costs about 30 minutes and 25 GB, and moves every wire of
+the release.
 
 Not checked or open
 -------------------

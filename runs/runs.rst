@@ -285,6 +285,26 @@ where the stage reached reports them.
      - 0 (global route)
      - release 0; ECO 33 corner-spacing violations at its wires (5 deck markers)
      - 22,430 release, 22,439 ECO (sign-off cell area)
+   * - 31 release 2.0 ECO routing with the rule check after each splice (trial, build folder ``t31``)
+     - 0b9c671
+     - edit and held routing; stopped after six passes, not converging
+     - not read
+     - not read
+     - 0
+     - not read
+     - not run
+     - 33, 22, 13, 4, 6 corner-spacing violations at the changed nets (router's rule check)
+     - not read
+   * - 32 release 2.0 ECO routing with the nearby nets left routed (trial, on ``t31``)
+     - 57d22d4
+     - one held-routing pass, splice and rule check
+     - not read
+     - not read
+     - 0
+     - not read
+     - not run
+     - 0 at the changed nets, 392 among the nearby nets (25 shorts)
+     - not read
 
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
@@ -299,7 +319,7 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-Run 30 is the first whole ``make signoff`` with the release 2.0 ECO, from a clean clone of 2ce0166: the release passed and the ECO failed on corner spacing at its new wires, so release 2.0 is not made, and trial run 31 tried the fix (Run 30 record). Trial runs 28 and 29 tried release 2.0's functional ECO on release 1.4's layout (Trial Run 28 and Trial Run 29 records). Run 27 is the release run of release 1.4, made by one ``make signoff`` from a clean clone of 5a8fa9f with
+Run 30 is the first whole ``make signoff`` with the release 2.0 ECO, from a clean clone of 2ce0166: the release passed and the ECO failed on corner spacing at its new wires, so release 2.0 is not made, and trial runs 31 and 32 tried two fixes, neither of which served (Run 30 record). Trial runs 28 and 29 tried release 2.0's functional ECO on release 1.4's layout (Trial Run 28 and Trial Run 29 records). Run 27 is the release run of release 1.4, made by one ``make signoff`` from a clean clone of 5a8fa9f with
 ``--record`` (Run 27 record). Run 24 was the first candidate of release 1.4, made by one ``make signoff`` from a clean clone of 4bd680b; sign-off failed
 on one slew pin that its ECO stage made, so it is not a release, and trial runs 25 and 26 tried the fix on its
 databases (Run 24 record). Run 22 is the release run of release 1.3, made by one ``make signoff`` from a clean clone of 0b22cf5 with

@@ -73,7 +73,7 @@ The table gives every target with its measured figure and the run that made it. 
   `gatesim`, `mutants`, `slack` and its targets (94 cells added, none moved or removed, 229 nets rerouted). The
   router's rule check on the spliced database (`flow/eco_functional_check.tcl`) now finds them and routes the
   held nets in violation again. In trial run 31 the count fell from 33 to 4 in five passes and then rose to 6 with
-  a clock net among them, so the trial was stopped: the held session must let the router see its neighbours. Record: [runs/30_release_2_0_attempt.rst](runs/30_release_2_0_attempt.rst).
+  a clock net among them, so the trial was stopped. Trial run 32, which left the nearby nets routed, was worse (392 violations among them, 25 shorts). The held session must let the router see its neighbours' rules in another way. Record: [runs/30_release_2_0_attempt.rst](runs/30_release_2_0_attempt.rst).
   Its patches, benches, sign-off configuration and ECO scripts are in `eco/` and `flow/eco_functional*.tcl`, and
   the interface document gives its register behaviour beside release 1.x's.
 
