@@ -100,18 +100,22 @@ set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 
 # With FUNCTIONAL_NEAR_UM set, signal nets with a wire within that distance
-# of a changed net's pins stay plain routed nets, so that the router applies
-# every rule between them and the new wires, and they are spliced back with
-# the changed nets (FUNCTIONAL_STEM_near.txt). Clock nets are always held.
+# of the box around the changed nets' cells stay plain routed nets, so that
+# the router applies every rule between them and the new wires, and they are
+# spliced back with the changed nets (FUNCTIONAL_STEM_near.txt). Clock nets
+# are always held.
 set near {}
 if {[env_var_exists_and_non_empty FUNCTIONAL_NEAR_UM] && $::env(FUNCTIONAL_NEAR_UM) > 0} {
   set margin [expr {round($::env(FUNCTIONAL_NEAR_UM) * [$block getDbUnitsPerMicron])}]
-  set pins {}
+  set x1 [set y1 1e12]
+  set x2 [set y2 -1e12]
   dict for {name net} $changed {
     foreach iterm [$net getITerms] {
       set box [[$iterm getInst] getBBox]
-      lappend pins [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      set x1 [expr {min($x1, [$box xMin] - $margin)}]
+      set y1 [expr {min($y1, [$box yMin] - $margin)}]
+      set x2 [expr {max($x2, [$box xMax] + $margin)}]
+      set y2 [expr {max($y2, [$box yMax] + $margin)}]
     }
   }
   foreach net [$block getNets] {
@@ -123,10 +127,7 @@ if {[env_var_exists_and_non_empty FUNCTIONAL_NEAR_UM] && $::env(FUNCTIONAL_NEAR_
     while {!$hit && [$walker getNextPath $path]} {
       while {!$hit && [$walker getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
-        foreach box $pins {
-          lassign $box x1 y1 x2 y2
-          if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} { set hit 1; break }
-        }
+        set hit [expr {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2}]
       }
     }
     if {$hit} { dict set near [$net getName] $net }
