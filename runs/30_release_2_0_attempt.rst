@@ -314,7 +314,7 @@ Trial run 32
 
 Trial run 32 tried the other way on the same edit. In one held-session pass, the 8,324 signal nets with a wire
 within 1 um of the box around the changed nets' cells stayed plain routed nets (``FUNCTIONAL_NEAR_UM=1``, commit
-57d22d4), and every other net was held as before. The pass took 17.9 min and 10.4 GB. The router's violation count
+61f6d9c), and every other net was held as before. The pass took 17.9 min and 10.4 GB. The router's violation count
 fell from 391 to 136 in four iterations and then stayed between 136 and 159 to its last iteration. It reported 354
 violations at the end, mostly end-of-line keep-out on M3, M4 and M6, against the held wires around those nets.
 After the splice (8,551 nets, 54,186 um of wire), the rule check found no violation at the 227 changed nets. It

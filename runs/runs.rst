@@ -296,7 +296,7 @@ where the stage reached reports them.
      - 33, 22, 13, 4, 6 corner-spacing violations at the changed nets (router's rule check)
      - not read
    * - 32 release 2.0 ECO routing with the nearby nets left routed (trial, on ``t31``)
-     - 57d22d4
+     - 61f6d9c
      - one held-routing pass, splice and rule check
      - not read
      - not read
