@@ -8,7 +8,8 @@ the session, and run in one go to its end at 14:21 (4 h 03 min). It rebuilt rele
 gave SIGNOFF PASS. The ECO's configuration gave SIGNOFF FAIL on two checks, ``routing`` and ``drc``, both on
 corner-to-corner spacing between the ECO's new wires and wires that were held from the release. Every other check
 of the ECO passed, among them ``equiv``, ``frozen``, ``bench``, ``gatesim``, ``mutants``, ``lvs``, ``slack`` and the
-ECO's own targets. Release 2.0 is therefore not made. The cause and a fix, tried on trial run 31, are below.
+ECO's own targets. Release 2.0 is therefore not made. The cause, and two fixes that were tried in trial runs 31 and 32 and did not
+serve, are below.
 
 Time line
 ---------
@@ -239,15 +240,16 @@ a plain net again:
    rule check of (34.56 129.70) to (82.99 174.77) um: 33 violations at changed nets,
    31 held nets among them: _003844_ _008144_ _008149_ ...; 33 among held nets only
 
-The 33 violations among held nets alone are in the release database too (the same check on it finds them), and
-the sign-off command's routing and deck checks pass the release, so they are not judged here. The trial run of
-29 had not run the routing or deck checks, so it did not show the fault.
+The same check on the release database, over part of that area ((30, 155) to (90, 175) um), finds 19 violations,
+against 47 on the ECO's. The sign-off command's routing and deck checks pass the release, so the router's checker
+counts more than they judge, and the violations among held nets alone are not taken up here. Trial run 29 had not
+run the routing or deck checks, so it did not show the fault.
 
-The fix (commit 0b9c671, ``flow/eco_functional_check.tcl``) runs that rule check on the spliced database over the
-changed nets' area and 2 um around it. Each held net in a violation with a changed or freed net is freed, and the
-routing pass is run again with it, up to five passes. A violation between changed nets alone stops the target,
-since freeing can't mend it. It does not make the held session see corner spacing, so each freed net can meet new
-neighbours, and the passes must converge.
+The first fix tried (commit 0b9c671, ``flow/eco_functional_check.tcl``) runs that rule check on the spliced
+database over the changed nets' area and 2 um around it. Each held net in a violation with a changed or freed net
+is freed, and the routing pass is run again with it, up to five passes. A violation between changed nets alone
+stops the target, since freeing can't mend it. It does not make the held session see corner spacing, so each freed
+net can meet new neighbours, and the passes must converge.
 
 Trial run 31
 ------------
