@@ -324,31 +324,52 @@ OWN_TARGETS = check-floorplan check-floorplan-cases check-utilization check-vt-s
 # don't need each other's results run side by side, each with its own log
 # under build/logs/$(RUN), within the machine's memory: the patched synthesis
 # beside the release flow, the ECO's layout beside the release's sign-off,
-# and the ECO's sign-off beside both sets of own checks.
+# and the ECO's sign-off beside both sets of own checks. The ECO's routing
+# holds about 25 GB (the post-route ECO stage's 25.3 GB in run 27); the
+# release's sign-off, at RELEASE_SIGNOFF_CORES beside it, held 16.4 GB at
+# eight cores (release 1.3's release run), so the two stay below the
+# machine's 47 GB. A sampler writes the memory in use every 10 s, with each
+# step's start and end, to build/logs/$(RUN)/memory.log.
 SIGNOFF_LOGS = $(CURDIR)/build/logs/$(RUN)
+RELEASE_SIGNOFF_CORES ?= 8
+SIGNOFF_MARK = echo "$$(date +%s) \# $$1" >> $(SIGNOFF_LOGS)/memory.log
 
 signoff: cases-current
 	$(MAKE) eco-sources
-	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; : > $(SIGNOFF_LOGS)/memory.log; \
+	mark() { $(SIGNOFF_MARK); }; \
+	{ while sleep 10; do \
+	      echo "$$(date +%s) $$(awk '/^MemTotal/ {t = $$2} /^MemAvailable/ {a = $$2} END {printf "%.1f GB", (t - a) / 1048576}' /proc/meminfo)"; \
+	  done >> $(SIGNOFF_LOGS)/memory.log; } & sampler=$$!; \
+	mark "flow and patched synthesis start"; \
 	$(MAKE) eco-synth > $(SIGNOFF_LOGS)/eco_synth.log 2>&1 & synth=$$!; \
-	{ $(MAKE) cts && $(ORFS) $(FLOW_RESULTS)/5_2_route.odb && $(MAKE) eco-finish; } || { wait $$synth; exit 1; }; \
-	signoff run signoff/auriga_ubd.toml -D run=$(RUN) -j $(NUM_CORES) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1 & \
+	{ $(MAKE) cts && $(ORFS) $(FLOW_RESULTS)/5_2_route.odb && $(MAKE) eco-finish; } || { wait $$synth; kill $$sampler; exit 1; }; \
+	mark "flow end, release sign-off start"; \
+	{ signoff run signoff/auriga_ubd.toml -D run=$(RUN) -j $(RELEASE_SIGNOFF_CORES) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	  code=$$?; mark "release sign-off end"; exit $$code; } & \
 	release=$$!; \
 	wait $$synth || { tail -n 20 $(SIGNOFF_LOGS)/eco_synth.log; status=1; }; \
+	mark "ECO layout start"; \
 	eco=0; [ $$status = 0 ] && { $(MAKE) eco-layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 || eco=1; }; \
+	mark "ECO layout end"; \
 	wait $$release || status=1; cat $(SIGNOFF_LOGS)/signoff.log; \
 	tail -n 40 $(SIGNOFF_LOGS)/eco_layout.log; [ $$eco = 0 ] || status=1; \
+	mark "own checks start"; \
 	{ $(MAKE) check-clock-tree CLOCK_DATABASE=$(FLOW_RESULTS)/4_cts.odb CLOCK_STAGE=cts || echo FAILED; \
 	  for target in $(OWN_TARGETS); do $(MAKE) $$target || echo FAILED; done; } > $(SIGNOFF_LOGS)/own.log 2>&1 & \
 	own=$$!; \
 	if [ $$eco = 0 ]; then \
 	    $(MAKE) eco-own-checks > $(SIGNOFF_LOGS)/eco_own.log 2>&1 & eco_own=$$!; \
+	    mark "ECO sign-off start"; \
 	    signoff run $(ECO_SIGNOFF) -D run=$(RUN) -j $(NUM_CORES) --record > $(SIGNOFF_LOGS)/eco_signoff.log 2>&1 || status=1; \
+	    mark "ECO sign-off end"; \
 	    wait $$eco_own || status=1; \
 	    cat $(SIGNOFF_LOGS)/eco_signoff.log; tail -n 20 $(SIGNOFF_LOGS)/eco_own.log; \
 	fi; \
 	wait $$own; grep -q "^FAILED" $(SIGNOFF_LOGS)/own.log && status=1; \
+	mark "own checks end"; kill $$sampler; \
 	grep -E "CHECK (PASSED|FAILED)|CHECK .*(PASS|FAIL)$$|^CASE|not reported|^FAILED" $(SIGNOFF_LOGS)/own.log; \
+	awk '$$3 == "GB" && $$2 > peak {peak = $$2} END {print "memory peak: " peak " GB"}' $(SIGNOFF_LOGS)/memory.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

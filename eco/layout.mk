@@ -11,56 +11,26 @@ LAYOUT_ECO_LOGS    = $(LAYOUT_ECO_WORK)/logs/asap7/auriga_ubd/base
 LAYOUT_ECO_LISTS   = $(LAYOUT_ECO_RESULTS)/lists
 LAYOUT_ECO_ROUNDS ?= 2
 
-# 1 routes every net again from new guides, should the held routing fail
-# on a database (flow/eco_functional_route.tcl, fallback).
-LAYOUT_ECO_FROM_GUIDES ?= 0
-
 LAYOUT_ECO_ORFS    = $(ORFS) WORK_HOME=$(LAYOUT_ECO_WORK)
 LAYOUT_ECO_TIME    = /usr/bin/time -a -o $(LAYOUT_ECO_LOGS)/5_eco_times.log -f "$$stem: %e s, peak %M kB"
 LAYOUT_ECO_STEP    = $(LAYOUT_ECO_TIME) $(LAYOUT_ECO_ORFS) run RUN_LOG_NAME_STEM=$$stem
 
 LAYOUT_ECO_SCRIPTS = flow/eco_functional.tcl flow/eco_functional_sites.tcl flow/eco_functional_route.tcl \
-                     flow/eco_functional_splice.tcl flow/eco_functional_check.tcl flow/eco_functional_repair.tcl flow/eco.tcl flow/eco_fill.tcl
+                     flow/eco_functional_repair.tcl flow/eco.tcl flow/eco_fill.tcl
 
-# Route and splice the edit named by $$base. A pass that leaves violations
-# against held nets frees those nets, and the next pass routes them again
-# with the changed nets. A clean pass is spliced, and the router's own rule
-# check of the spliced database (flow/eco_functional_check.tcl) frees the
-# held nets that break a rule against the new wires, which the held session
-# can't see. Up to LAYOUT_ECO_ROUTE_PASSES passes; a violation left after
-# the last stops the target.
-LAYOUT_ECO_ROUTE_PASSES ?= 5
-LAYOUT_ECO_ROUTE   = rm -f $(LAYOUT_ECO_RESULTS)/$${base}_freed.txt; pass=1; \
-                     while true; do \
-                         stem=$${base}_route_$$pass; \
-                         $(LAYOUT_ECO_STEP) RUN_SCRIPT=$(CURDIR)/flow/eco_functional_route.tcl \
-                             FUNCTIONAL_STEM=$$base FUNCTIONAL_FROM_GUIDES=$(LAYOUT_ECO_FROM_GUIDES) > /dev/null || exit 1; \
-                         grep -h "FLW-084[5-7]\|FLW-085[345]" $(LAYOUT_ECO_LOGS)/$$stem.log; \
-                         [ "$(LAYOUT_ECO_FROM_GUIDES)" = 1 ] && break; \
-                         conflicts=$(LAYOUT_ECO_RESULTS)/$${base}_conflicts.txt; \
-                         if [ ! -s $$conflicts ]; then \
-                             grep -q "FLW-0855\] 0 violations" $(LAYOUT_ECO_LOGS)/$$stem.log || \
-                                 { echo "eco-layout: routing of $$base left violations"; exit 1; }; \
-                             stem=$${base}_splice_$$pass; \
-                             $(LAYOUT_ECO_STEP) RUN_SCRIPT=$(CURDIR)/flow/eco_functional_splice.tcl \
-                                 FUNCTIONAL_STEM=$$base > /dev/null || exit 1; \
-                             grep -h "FLW-085[26]" $(LAYOUT_ECO_LOGS)/$$stem.log; \
-                             stem=$${base}_check_$$pass; \
-                             $(LAYOUT_ECO_STEP) RUN_SCRIPT=$(CURDIR)/flow/eco_functional_check.tcl \
-                                 FUNCTIONAL_STEM=$$base > /dev/null || \
-                                 { grep -h "FLW-08[56][0-9]" $(LAYOUT_ECO_LOGS)/$$stem.log; exit 1; }; \
-                             grep -h "FLW-0860" $(LAYOUT_ECO_LOGS)/$$stem.log | cut -c1-300; \
-                             [ -s $$conflicts ] || break; \
-                         fi; \
-                         [ $$pass -ge $(LAYOUT_ECO_ROUTE_PASSES) ] && \
-                             { echo "eco-layout: routing of $$base left violations after $$pass passes"; exit 1; }; \
-                         cat $$conflicts >> $(LAYOUT_ECO_RESULTS)/$${base}_freed.txt; \
-                         pass=$$((pass + 1)); \
-                     done
+# Route the edit named by $$base: every net again from new guides
+# (flow/eco_functional_route.tcl), which writes 5_2_eco.odb. About 15
+# minutes of global and 30 minutes and 25 GB of detailed routing at twelve
+# threads; a violation left stops the target.
+LAYOUT_ECO_ROUTE   = stem=$${base}_route; \
+                     $(LAYOUT_ECO_STEP) RUN_SCRIPT=$(CURDIR)/flow/eco_functional_route.tcl \
+                         FUNCTIONAL_STEM=$$base > /dev/null || \
+                         { grep -h "ERROR\|FLW-08[45][0-9]" $(LAYOUT_ECO_LOGS)/$$stem.log; exit 1; }; \
+                     grep -h "FLW-085[35]" $(LAYOUT_ECO_LOGS)/$$stem.log
 
 # The edit works on a copy of the release's final database in a flow folder
-# of its own. Only the nets that it changed are routed, with every other
-# wire held, and the result is read one corner and mode a session as in
+# of its own. Every net is then routed again from new guides, and the
+# result is read one corner and mode a session as in
 # 'make eco'. A slew or hold miss gets a repair round, routed the same way.
 # Fill and the final steps follow as in 'make eco-finish'. Each session's
 # time and peak memory go to 5_eco_times.log.

@@ -5,8 +5,8 @@
 
 # Run by 'make eco-layout' on 5_0_release.odb, a copy of the release's
 # 6_final.odb. Writes 5_1_functional.odb, its DEF and netlist, and the nets
-# whose wiring the edit changed (5_1_functional_nets.txt), which
-# eco_functional_route.tcl routes with every other wire held.
+# whose wiring the edit changed (5_1_functional_nets.txt). Those nets lose
+# their wires here; eco_functional_route.tcl then routes every net again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)

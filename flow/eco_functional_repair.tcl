@@ -7,8 +7,8 @@
 # routed edit shows a data pin over its slew limit or a negative hold slack.
 # Reads 5_2_eco.odb and the lists (FUNCTIONAL_LISTS), and writes
 # 5_2_repair<FUNCTIONAL_ROUND>.odb, its DEF and the nets to route, for
-# eco_functional_route.tcl. The repair cells take free sites as the edit's
-# cells do, so no other cell moves and every other wire is kept. The clock
+# eco_functional_route.tcl, which routes every net again. The repair cells
+# take free sites as the edit's cells do, so no other cell moves. The clock
 # tree is not the edit's to change: a clock pin in a list stops the repair.
 
 source $::env(SCRIPTS_DIR)/util.tcl
