@@ -323,15 +323,14 @@ OWN_TARGETS = check-floorplan check-floorplan-cases check-utilization check-vt-s
 # The release 2.0 ECO follows on the release's final database. Steps that
 # don't need each other's results run side by side, each with its own log
 # under build/logs/$(RUN), within the machine's memory: the patched synthesis
-# beside the release flow, the ECO's layout beside the release's sign-off,
-# and the ECO's sign-off beside both sets of own checks. The ECO's routing
-# holds about 25 GB (the post-route ECO stage's 25.3 GB in run 27); the
-# release's sign-off, at RELEASE_SIGNOFF_CORES beside it, held 16.4 GB at
-# eight cores (release 1.3's release run), so the two stay below the
-# machine's 47 GB. A sampler writes the memory in use every 10 s, with each
-# step's start and end, to build/logs/$(RUN)/memory.log.
+# beside the release flow, the release's own checks beside its sign-off, and
+# the ECO's own checks beside its sign-off. The ECO's layout runs alone: its
+# routing holds about 25 GB (25.3 GB in the post-route ECO stage of run 27),
+# and the release's sign-off held up to 21.7 GB beside it in run 30 (summed
+# from a process sampler), which together can pass the machine's 47 GB.
+# A sampler writes the memory in use every 10 s, with each step's start and
+# end, to build/logs/$(RUN)/memory.log.
 SIGNOFF_LOGS = $(CURDIR)/build/logs/$(RUN)
-RELEASE_SIGNOFF_CORES ?= 8
 SIGNOFF_MARK = echo "$$(date +%s) \# $$1" >> $(SIGNOFF_LOGS)/memory.log
 
 signoff: cases-current
@@ -344,26 +343,24 @@ signoff: cases-current
 	mark "flow and patched synthesis start"; \
 	$(MAKE) eco-synth > $(SIGNOFF_LOGS)/eco_synth.log 2>&1 & synth=$$!; \
 	{ $(MAKE) cts && $(ORFS) $(FLOW_RESULTS)/5_2_route.odb && $(MAKE) eco-finish; } || { wait $$synth; kill $$sampler; exit 1; }; \
-	mark "flow end, release sign-off start"; \
-	{ signoff run signoff/auriga_ubd.toml -D run=$(RUN) -j $(RELEASE_SIGNOFF_CORES) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
-	  code=$$?; mark "release sign-off end"; exit $$code; } & \
-	release=$$!; \
-	wait $$synth || { tail -n 20 $(SIGNOFF_LOGS)/eco_synth.log; status=1; }; \
-	mark "ECO layout start"; \
-	eco=0; [ $$status = 0 ] && { $(MAKE) eco-layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 || eco=1; }; \
-	mark "ECO layout end"; \
-	wait $$release || status=1; cat $(SIGNOFF_LOGS)/signoff.log; \
-	tail -n 40 $(SIGNOFF_LOGS)/eco_layout.log; [ $$eco = 0 ] || status=1; \
-	mark "own checks start"; \
+	mark "flow end; release sign-off and own checks start"; \
 	{ $(MAKE) check-clock-tree CLOCK_DATABASE=$(FLOW_RESULTS)/4_cts.odb CLOCK_STAGE=cts || echo FAILED; \
 	  for target in $(OWN_TARGETS); do $(MAKE) $$target || echo FAILED; done; } > $(SIGNOFF_LOGS)/own.log 2>&1 & \
 	own=$$!; \
+	signoff run signoff/auriga_ubd.toml -D run=$(RUN) -j $(NUM_CORES) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \
+	mark "release sign-off end"; cat $(SIGNOFF_LOGS)/signoff.log; \
+	synth_ok=1; wait $$synth || { tail -n 20 $(SIGNOFF_LOGS)/eco_synth.log; status=1; synth_ok=0; }; \
+	eco=1; if [ $$synth_ok = 1 ]; then \
+	    mark "ECO layout start"; \
+	    $(MAKE) eco-layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 && eco=0; \
+	    mark "ECO layout end"; tail -n 40 $(SIGNOFF_LOGS)/eco_layout.log; \
+	fi; [ $$eco = 0 ] || status=1; \
 	if [ $$eco = 0 ]; then \
 	    $(MAKE) eco-own-checks > $(SIGNOFF_LOGS)/eco_own.log 2>&1 & eco_own=$$!; \
-	    mark "ECO sign-off start"; \
+	    mark "ECO sign-off and own checks start"; \
 	    signoff run $(ECO_SIGNOFF) -D run=$(RUN) -j $(NUM_CORES) --record > $(SIGNOFF_LOGS)/eco_signoff.log 2>&1 || status=1; \
 	    mark "ECO sign-off end"; \
-	    wait $$eco_own || status=1; \
+	    wait $$eco_own || status=1; mark "ECO own checks end"; \
 	    cat $(SIGNOFF_LOGS)/eco_signoff.log; tail -n 20 $(SIGNOFF_LOGS)/eco_own.log; \
 	fi; \
 	wait $$own; grep -q "^FAILED" $(SIGNOFF_LOGS)/own.log && status=1; \
