@@ -325,6 +325,16 @@ found 392 in the edit's area among the other nets, 25 of them shorts, against 66
 blindness at their outer edge, so this is worse, not a fix. (In that session the rule check had not yet been given
 the nearby nets' list, so it counted them as held.)
 
+Where the held session stands
+-----------------------------
+
+Commit 393a0f4 took the held session out of main, since none of the three ways gave clean routing. The last
+versions of its scripts stand in commit 61f6d9c: ``flow/eco_functional_route.tcl`` (special-net holds, the freed
+nets and the nearby-net option), ``flow/eco_functional_splice.tcl`` (the new wires copied into the edit's
+database) and ``flow/eco_functional_check.tcl`` (the router's rule check after each splice, commits 0b9c671 and
+ed2368f), with the passes in that commit's ``eco/layout.mk``. From 393a0f4 on, the ECO routes every net again from
+new guides after the edit (run 33).
+
 The next attempt should let the router see its neighbours' rules in some other way. Leaving the nearby nets routed
 (trial run 32) moves the fault outwards and makes it worse. The fallback that the ECO's plan allows, routing every
 net again from guides as the post-route ECO stage does, costs about 30 minutes and 25 GB, and moves every wire of
