@@ -98,22 +98,17 @@ survivor-7:
 	echo "survivor 7, classifier: classifier_tb gives $$frozen on the frozen RTL, $$mutant on the mutant"; \
 	[ "$$frozen" = "BENCH PASS" ] && [ "$$mutant" = "BENCH FAIL" ]
 
-# Open: at 5.12 Msym/s the mutant changes the outer sample of about one
-# symbol in six, which moves no constellation of the bench. The frozen RTL
-# must pass, and the mutant run must end with a verdict.
+# Each symbol's four interpolator inputs are checked against the capture's
+# samples at index - 1 to index + 2, with the envelope and the symbol
+# positions worked out in the bench.
 survivor-111:
 	$(call survivor_copy,mutant111)
-	$(call survivor_bench,$(SURVIVOR_WORK)/frozen/classifier_tb,rtl,classifier_tb)
-	$(call survivor_bench,$(SURVIVOR_WORK)/mutant111/classifier_tb,$(SURVIVOR_WORK)/mutant111/rtl,classifier_tb)
-	@frozen=$$(cat $(SURVIVOR_WORK)/frozen/classifier_tb/verdict); \
-	mutant=$$(cat $(SURVIVOR_WORK)/mutant111/classifier_tb/verdict); \
-	case "$$mutant" in \
-	    "BENCH PASS") result="OPEN, not caught" ;; \
-	    "BENCH FAIL") result="caught" ;; \
-	    *) result="no verdict" ;; \
-	esac; \
-	echo "survivor 111, classifier: $$result, classifier_tb gives $$frozen on the frozen RTL, $$mutant on the mutant"; \
-	[ "$$frozen" = "BENCH PASS" ] && [ "$$result" != "no verdict" ]
+	$(call survivor_bench,$(SURVIVOR_WORK)/frozen/classifier_interp_tb,rtl,classifier_interp_tb)
+	$(call survivor_bench,$(SURVIVOR_WORK)/mutant111/classifier_interp_tb,$(SURVIVOR_WORK)/mutant111/rtl,classifier_interp_tb)
+	@frozen=$$(cat $(SURVIVOR_WORK)/frozen/classifier_interp_tb/verdict); \
+	mutant=$$(cat $(SURVIVOR_WORK)/mutant111/classifier_interp_tb/verdict); \
+	echo "survivor 111, classifier: classifier_interp_tb gives $$frozen on the frozen RTL, $$mutant on the mutant"; \
+	[ "$$frozen" = "BENCH PASS" ] && [ "$$mutant" = "BENCH FAIL" ]
 
 # ----------------------------------------------------------------------------
 # Proofs
