@@ -302,12 +302,63 @@ bench-lint:
 cases-current: cases
 	git diff --exit-code --stat -- tests/cases
 
-ci: cases-current bench-lint check-clock-power-cases check-eco-balance-cases
-	signoff run signoff/auriga_ubd.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) synth floorplan place
-	signoff run signoff/auriga_ubd.toml --early $(FLOW_RESULTS)/3_place.odb
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-cases
+# Source checks that run one after another beside the flow. The included
+# makefiles add their own.
+CI_CHECKS = bench-lint check-clock-power-cases check-eco-balance-cases
+
+# Checks whose time-outs leave little margin run after the sign-off command's
+# mutants, not beside them: a survivor proof that takes 75 s alone hit its
+# 120 s time-out beside them on a loaded machine.
+CI_TIMED_CHECKS =
+
+# Parts that don't need each other run side by side, each with its own log
+# and wall time under build/ci. Once the block is placed, 'make place' runs
+# beside the other checks of the placed block: it finds the placement done
+# and runs only its own check. A part that an earlier failure left out is
+# listed as not run, and fails CI like a failed one.
+CI_LOGS  = $(CURDIR)/build/ci
+
+# The sign-off command's source checks run during synthesis, which takes one
+# core, and CI_CHECKS, which take up to three. They get the rest.
+CI_JOBS := $(shell cores=$$(nproc); echo $$(( cores > 7 ? cores - 5 : 2 )))
+CI_PARTS = synth floorplan place place-check early check-floorplan check-floorplan-cases \
+           cases-current signoff $(CI_CHECKS) $(CI_TIMED_CHECKS)
+
+CI_PART  = part() { \
+               local name=$$1 start=$$(date +%s) result=passed; shift; \
+               "$$@" > $(CI_LOGS)/$$name.log 2>&1 < /dev/null || result=FAILED; \
+               printf "%-24s %6d s %6d s   %s\n" $$name $$((start - begin)) $$(($$(date +%s) - start)) $$result | \
+                   tee -a $(CI_LOGS)/times.log; \
+               [ $$result = passed ]; \
+           }
+
+ci:
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); begin=$$(date +%s); $(CI_PART); \
+	{ part synth $(MAKE) --no-print-directory synth && \
+	  part floorplan $(MAKE) --no-print-directory floorplan && \
+	  part place $(ORFS) place && \
+	  { part place-check $(MAKE) --no-print-directory place & \
+	    part early signoff run signoff/auriga_ubd.toml --early $(FLOW_RESULTS)/3_place.odb & \
+	    part check-floorplan $(MAKE) --no-print-directory check-floorplan & \
+	    part check-floorplan-cases $(MAKE) --no-print-directory check-floorplan-cases & \
+	    wait; }; } & \
+	{ part cases-current $(MAKE) --no-print-directory cases-current && \
+	  part signoff signoff run signoff/auriga_ubd.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS); \
+	  for target in $(CI_TIMED_CHECKS); do part $$target $(MAKE) --no-print-directory $$target; done; } & \
+	for target in $(CI_CHECKS); do part $$target $(MAKE) --no-print-directory $$target; done; \
+	wait; \
+	status=0; \
+	for name in $(CI_PARTS); do \
+	    if ! grep -q "^$$name " $(CI_LOGS)/times.log; then \
+	        printf "%-24s %20s%s\n" $$name "" "not run" >> $(CI_LOGS)/times.log; status=1; \
+	    elif grep -q "^$$name .*FAILED$$" $(CI_LOGS)/times.log; then \
+	        echo "---- $$name failed, end of build/ci/$$name.log"; tail -n 30 $(CI_LOGS)/$$name.log; status=1; \
+	    fi; \
+	done; \
+	printf "%-24s %6d s\n" total $$(($$(date +%s) - begin)) >> $(CI_LOGS)/times.log; \
+	grep "^SIGNOFF" $(CI_LOGS)/*.log | sed 's|^$(CI_LOGS)/||; s|\.log:|: |'; echo; \
+	printf "%-24s %8s %8s   %s\n" part start wall result; cat $(CI_LOGS)/times.log; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -427,7 +478,7 @@ include eco/eco.mk eco/bench.mk eco/layout.mk eco/checks.mk
 
 include tests/survivors.mk
 
-ci: survivor-benches
+CI_TIMED_CHECKS += survivor-benches
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -20,7 +20,7 @@ ECO_BENCH_FILES    = python3 -c 'import json, sys; design, bench = (json.load(op
 
 eco-bench: eco-counter-bench eco-top-bench
 
-ci: eco-counter-bench
+CI_CHECKS += eco-counter-bench
 
 # ----------------------------------------------------------------------------
 # Build and judge

@@ -89,7 +89,7 @@ eco-signoff: eco-sources-current
 eco-bench-signoff: eco-sources
 	signoff run $(ECO_SIGNOFF) --only design,bench --out build/eco/signoff_bench -j 2
 
-ci: eco-bench-signoff
+CI_CHECKS += eco-bench-signoff
 
 # One step after another, since each reads what the one before wrote. The
 # layout step (eco/layout.mk) ends with fill, routing and the final views.
