@@ -18,10 +18,10 @@ LAYOUT_ECO_STEP    = $(LAYOUT_ECO_TIME) $(LAYOUT_ECO_ORFS) run RUN_LOG_NAME_STEM
 LAYOUT_ECO_SCRIPTS = flow/eco_functional.tcl flow/eco_functional_sites.tcl flow/eco_functional_route.tcl \
                      flow/eco_functional_repair.tcl flow/eco.tcl flow/eco_fill.tcl
 
-# Route the edit named by $$base: every net again from new guides
-# (flow/eco_functional_route.tcl), which writes 5_2_eco.odb. About 15
-# minutes of global and 30 minutes and 25 GB of detailed routing at twelve
-# threads; a violation left stops the target.
+# Route the edit named by $$base: every net again from the guides that the
+# edit left (flow/eco_functional_route.tcl), which writes 5_2_eco.odb.
+# About 30 minutes and 25 GB of detailed routing at twelve threads; a
+# violation left stops the target.
 LAYOUT_ECO_ROUTE   = stem=$${base}_route; \
                      $(LAYOUT_ECO_STEP) RUN_SCRIPT=$(CURDIR)/flow/eco_functional_route.tcl \
                          FUNCTIONAL_STEM=$$base > /dev/null || \
@@ -29,8 +29,9 @@ LAYOUT_ECO_ROUTE   = stem=$${base}_route; \
                      grep -h "FLW-085[35]" $(LAYOUT_ECO_LOGS)/$$stem.log
 
 # The edit works on a copy of the release's final database in a flow folder
-# of its own. Every net is then routed again from new guides, and the
-# result is read one corner and mode a session as in
+# of its own. The nets that it changes get new guides, every other net keeps
+# the release's, and every net is routed again from them. The result is
+# read one corner and mode a session as in
 # 'make eco'. A slew or hold miss gets a repair round, routed the same way.
 # Fill and the final steps follow as in 'make eco-finish'. Each session's
 # time and peak memory go to 5_eco_times.log.

@@ -5,8 +5,9 @@
 
 # Run by 'make eco-layout' on 5_0_release.odb, a copy of the release's
 # 6_final.odb. Writes 5_1_functional.odb, its DEF and netlist, and the nets
-# whose wiring the edit changed (5_1_functional_nets.txt). Those nets lose
-# their wires here; eco_functional_route.tcl then routes every net again.
+# whose wiring the edit changed (5_1_functional_nets.txt). Those nets get
+# new guides and lose their wires here; eco_functional_route.tcl then
+# routes every net again from the guides.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -16,6 +17,11 @@ source $::env(FLOW_SCRIPTS)/eco_functional_sites.tcl
 read_db $::env(RESULTS_DIR)/5_0_release.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# The release's guides stay for every net that the edit leaves alone, as in
+# the post-route ECO stage; the nets that it changes get new ones.
+source $::env(FLOW_SCRIPTS)/ndr_layers.tcl
+global_route -start_incremental
 
 set id_before 0x55424401
 set id_after  0x55424402
@@ -595,6 +601,9 @@ foreach inst $added {
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
+
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -end_incremental
 
 # The changed nets lose their wires; eco_functional_route.tcl routes them.
 set names {}

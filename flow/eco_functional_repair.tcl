@@ -7,8 +7,9 @@
 # routed edit shows a data pin over its slew limit or a negative hold slack.
 # Reads 5_2_eco.odb and the lists (FUNCTIONAL_LISTS), and writes
 # 5_2_repair<FUNCTIONAL_ROUND>.odb, its DEF and the nets to route, for
-# eco_functional_route.tcl, which routes every net again. The repair cells
-# take free sites as the edit's cells do, so no other cell moves. The clock
+# eco_functional_route.tcl, which routes every net again from the guides.
+# The repair cells take free sites as the edit's cells do, so no other cell
+# moves. The clock
 # tree is not the edit's to change: a clock pin in a list stops the repair.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -21,6 +22,10 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set round $::env(FUNCTIONAL_ROUND)
 set stem  5_2_repair$round
+
+# Nets that the repair leaves alone keep their guides.
+source $::env(FLOW_SCRIPTS)/ndr_layers.tcl
+global_route -start_incremental
 
 # The flow's hold cells (HB*xp*) are on the don't-use list.
 set slew_buffer BUFx6f_ASAP7_75t_SL
@@ -123,6 +128,8 @@ global_connect
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 site_legalize $added
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -end_incremental
 
 set names {}
 foreach net [lsort -unique $changed] {

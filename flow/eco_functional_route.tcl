@@ -4,21 +4,23 @@
 # ----------------------------------------------------------------------------
 
 # Run by 'make eco-layout' on FUNCTIONAL_STEM.odb, an edit's database
-# (the edit itself or a repair round). Every signal and clock net loses its
-# detailed wires, the session routes every net globally from the start and
-# every wire again, as the post-route ECO stage (flow/eco.tcl) does after
-# each of its edits, and writes 5_2_eco.odb. No wire of the release is
-# kept: any wire may move. Pins, pin order, outline, clock-tree cells and
-# placement stay as the edit left them, which the sign-off's [frozen] holds.
+# (the edit itself or a repair round), whose guides the edit left: the
+# release's for every net it did not change, and new ones for those it did.
+# Every signal and clock net loses its detailed wires, and the session
+# routes them all again from the guides, as the post-route ECO stage
+# (flow/eco.tcl) does after each of its edits, and writes 5_2_eco.odb. Any
+# wire may move. Pins, pin order, outline, clock-tree cells and placement
+# stay as the edit left them, which the sign-off's [frozen] holds.
 #
 # Keeping the release's wires was tried first and left: the held nets were
 # special nets in a session of their own, and the router's rule check leaves
 # special wires out of corner spacing, so the spliced result broke M2 and M3
-# corner spacing at sign-off (the record of run 30 names the commits).
+# corner spacing at sign-off (the record of run 30 names the commits). New
+# guides for every net (trial run 33a) gave hold and slew misses that the
+# release's guides did not.
 #
-# Cost: on release 1.3 the post-route ECO stage's detailed routing took
-# about 30 minutes and 25 GB at twelve threads, after a global route of
-# about 15 minutes. A violation left by detailed routing stops the session.
+# Cost: detailed routing took about 30 minutes and 25 GB at twelve threads
+# in the post-route ECO stage. A violation left stops the session.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set stem $::env(FUNCTIONAL_STEM)
@@ -36,7 +38,7 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
   incr cleared
 }
-utl::info FLW 853 "$cleared nets to route from new guides"
+utl::info FLW 853 "$cleared nets to route from their guides"
 
 # The main routing's options, as detail_route.tcl gives them
 set arguments {}
@@ -49,7 +51,6 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 \
     -drc_report_iter_step 5 {*}$arguments
 

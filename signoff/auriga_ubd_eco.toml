@@ -29,9 +29,10 @@ reason = """\
 Pins, pin order and outline stay as released, so that the released abstract (LEF) still serves chip integration. \
 The clock tree stays because its insertion and window were closed on the released layout, and the change adds no register. \
 Placement stays so that timing off the changed logic is as signed off, and new cells go only where filler was. \
-Wires are not kept: after the edit every net is routed again from new guides, as the post-route ECO stage does, \
-since the router could not check new wires against held ones; any wire of the release may move, which costs \
-about 45 minutes and 25 GB of routing.\
+Wires are not kept: after the edit every net is routed again from its guides, the release's for the nets that \
+the edit leaves alone and new ones for the nets it changes, as the post-route ECO stage does, since the router \
+could not check new wires against held ones; any wire of the release may move, which costs about 40 minutes \
+and 25 GB of routing.\
 """
 
 # ----------------------------------------------------------------------------
