@@ -305,6 +305,36 @@ where the stage reached reports them.
      - not run
      - 0 at the changed nets, 392 among the nearby nets (25 shorts)
      - not read
+   * - 33 release 1.4 rebuilt and release 2.0 ECO (``make signoff``, build folder ``r33``), stopped
+     - e1b741a
+     - stopped at global route after trial 33a; ``1_2_yosys.v``, ``3_place.odb`` and ``4_cts.odb`` equal run 27's
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - 33a release 2.0 ECO routed from new guides for every net (trial, on ``t31``)
+     - 393a0f4
+     - ECO routing and lists, repair round started, stopped in its routing
+     - setup +22.0 at SS (ECO lists)
+     - met
+     - not read
+     - -9.8 ps at FF (ECO lists), 11 endpoints; 14 repair cells
+     - 0 (global route)
+     - 0 router violations
+     - not read
+   * - 34 release 2.0 ECO routed from the release's guides (trial, build folder ``t34``)
+     - 7f9c0e2
+     - ECO layout, its sign-off and own checks on release 1.4's database
+     - see record
+     - see record
+     - see record
+     - see record
+     - none (guides kept)
+     - see record
+     - see record
 
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
@@ -319,7 +349,7 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-Run 30 is the first whole ``make signoff`` with the release 2.0 ECO, from a clean clone of 2ce0166: the release passed and the ECO failed on corner spacing at its new wires, so release 2.0 is not made, and trial runs 31 and 32 tried two fixes, neither of which served (Run 30 record). Trial runs 28 and 29 tried release 2.0's functional ECO on release 1.4's layout (Trial Run 28 and Trial Run 29 records). Run 27 is the release run of release 1.4, made by one ``make signoff`` from a clean clone of 5a8fa9f with
+Run 33 started ``make signoff`` with the ECO routed again from new guides and was stopped in its flow when trial run 33a showed that this needs 14 repair cells against the ECO's goal of 94; trial run 34 kept the release's guides for the nets that the edit leaves alone and needed none (Runs 33 and 34 record). Run 30 is the first whole ``make signoff`` with the release 2.0 ECO, from a clean clone of 2ce0166: the release passed and the ECO failed on corner spacing at its new wires, so release 2.0 is not made, and trial runs 31 and 32 tried two fixes, neither of which served (Run 30 record). Trial runs 28 and 29 tried release 2.0's functional ECO on release 1.4's layout (Trial Run 28 and Trial Run 29 records). Run 27 is the release run of release 1.4, made by one ``make signoff`` from a clean clone of 5a8fa9f with
 ``--record`` (Run 27 record). Run 24 was the first candidate of release 1.4, made by one ``make signoff`` from a clean clone of 4bd680b; sign-off failed
 on one slew pin that its ECO stage made, so it is not a release, and trial runs 25 and 26 tried the fix on its
 databases (Run 24 record). Run 22 is the release run of release 1.3, made by one ``make signoff`` from a clean clone of 0b22cf5 with

@@ -119,7 +119,7 @@ platform in `$FLOW_HOME`, Yosys with the slang front end, OpenROAD, Verilator an
 | `make report-data-nets`, `report-hold-crossings`, `report-hold-cells`, `report-clock-nets`, `report-clock-power` | Global-route estimates against sign-off extraction, hold buffers by launch and capture clock, hold buffers by stage, clock-net delays, clock power at TT by domain and part |
 | `make eco-sources`, `eco-synth`, `eco-bench` | Release 2.0: the patched copy of RTL, bench and model under `build/eco/src` (from `eco/*.patch`), its synthesis, and the counter-unit and top-level benches on the patched and the frozen RTL |
 | `make eco-layout`, `eco-signoff`, `eco-own-checks`, `eco-functional`, `eco-handoff` | Release 2.0: the functional ECO on the release's final database (`flow/eco_functional*.tcl`), `signoff run signoff/auriga_ubd_eco.toml`, the own checks on the ECO's database, all of them in order, and the ECO's hand-off views (written and read back as in `make handoff`, into `build/handoff/<run>_eco`) |
-| `make survivor-benches`, `survivor-proof-91` | The eight mutants that survived the sign-off command's draw (the same eight for releases 1.4 and 2.0): unit benches that catch survivors 7 and 95 on the mutated RTL and pass on the frozen RTL, induction proofs that survivors 1 and 96 (and 91, in its own ten-minute target) reach no port that a user reads, each with a control change that must be refuted, and survivors 17 and 105 argued unreachable without a proof. Survivor 111 is open. Table and reasons in [tests/survivors/README.rst](tests/survivors/README.rst) |
+| `make survivor-benches`, `survivor-proof-91` | The eight mutants that survived the sign-off command's draw (the same eight for releases 1.4 and 2.0): unit benches that catch survivors 7, 95 and 111 on the mutated RTL and pass on the frozen RTL (111 by each symbol's interpolator inputs, checked against the capture's samples), induction proofs that survivors 1 and 96 (and 91, in its own ten-minute target) reach no port that a user reads, each with a control change that must be refuted, and survivors 17 and 105 argued unreachable without a proof. Table and reasons in [tests/survivors/README.rst](tests/survivors/README.rst) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and both modes' SDC of the final database into `build/handoff/$(RUN)`, each read back once |
 | `make check-clock-tree`, `check-utilization`, `check-vt-share`, `check-engine-depth` | Own checks on a database (`CLOCK_DATABASE=`, `DATABASE=`), each with a bad case under `tests/cases/` run by the matching `-cases` target |
 | `make check-netlist-reset`, `check-netlist-latency`, `check-scan-shift` | Own Icarus runs on a netlist (`NETLIST=`): four-state reset, frame latency, scan shift through every chain |
