@@ -408,6 +408,7 @@ signoff: cases-current
 	fi; [ $$eco = 0 ] || status=1; \
 	if [ $$eco = 0 ]; then \
 	    $(MAKE) eco-own-checks > $(SIGNOFF_LOGS)/eco_own.log 2>&1 & eco_own=$$!; \
+	    $(MAKE) --no-print-directory report-eco-wires > $(SIGNOFF_LOGS)/eco_wires.log 2>&1 || status=1; \
 	    mark "ECO sign-off and own checks start"; \
 	    signoff run $(ECO_SIGNOFF) -D run=$(RUN) -j $(NUM_CORES) --record > $(SIGNOFF_LOGS)/eco_signoff.log 2>&1 || status=1; \
 	    mark "ECO sign-off end"; \

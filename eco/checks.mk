@@ -64,3 +64,15 @@ eco-own-checks: eco-sources-current
 	echo "own checks on $(ECO_CHECK_DATABASE):"; \
 	cat $(ECO_CHECK_WORK)/summary.txt; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Wires against the release
+# ----------------------------------------------------------------------------
+
+# The nets whose wires differ between the release's final DEF and the
+# ECO's, signal and clock apart, and wire and vias by layer. The names go
+# to wires_changed.txt beside the ECO's database.
+.PHONY: report-eco-wires
+report-eco-wires:
+	python3 scripts/eco_wire_compare.py $(FLOW_RESULTS)/6_final.def $(LAYOUT_ECO_RESULTS)/6_final.def \
+	    --changed $(LAYOUT_ECO_RESULTS)/wires_changed.txt
