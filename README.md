@@ -65,17 +65,19 @@ The table gives every target with its measured figure and the run that made it. 
   at twelve threads in run 27), since the detailed router visits every window of the die and held 27 GB at 20% of
   its first iteration when given routed nets to keep. This is the router's limit at this size.
 - Release 2.0 (saturating event counters, ID 0x55424402, as a functional ECO on release 1.4's layout) is not made.
-  Run 30 (`make signoff RUN=r30 NUM_CORES=12` in a clean clone of 2ce0166, 4 h 03 min in one go) rebuilt release
-  1.4 byte for byte (SIGNOFF PASS) and made the ECO on it. The ECO's sign-off failed on two checks, `routing` (33
-  corner-spacing violations on M2 and M3) and `drc` (five M2.S.6 and M3.S.6 markers), all between the ECO's new wires
-  and held release wires, which the held routing session does not check. Every other check passed on the ECO,
-  among them `equiv`, `rtl`, `frozen` (pins, pin order, outline, clock tree and placement unchanged), `bench`,
-  `gatesim`, `mutants`, `slack` and its targets (94 cells added, none moved or removed, 229 nets rerouted). The
-  router's rule check on the spliced database (`flow/eco_functional_check.tcl`) now finds them and routes the
-  held nets in violation again. In trial run 31 the count fell from 33 to 4 in five passes and then rose to 6 with
-  a clock net among them, so the trial was stopped. Trial run 32, which left the nearby nets routed, was worse (392 violations among them, 25 shorts). The held session must let the router see its neighbours' rules in another way. Record: [runs/30_release_2_0_attempt.rst](runs/30_release_2_0_attempt.rst).
-  Its patches, benches, sign-off configuration and ECO scripts are in `eco/` and `flow/eco_functional*.tcl`, and
-  the interface document gives its register behaviour beside release 1.x's.
+  Run 30's ECO failed `routing` and `drc` on corner spacing between its new wires and wires held from the release
+  ([runs/30_release_2_0_attempt.rst](runs/30_release_2_0_attempt.rst)), so the ECO now routes every net again after
+  the edit, from the release's guides for the nets it leaves alone and new ones for the nets it changes (commit
+  7f9c0e2). On release 1.4's database (trial run 34) that passed every check of the ECO's sign-off but `record`,
+  which needs the `--record` rows that `make signoff` writes: 94 cells added, none moved or removed, `frozen`,
+  `routing` (0 violations), `drc`, `equiv`, `gatesim` and `slack` (setup +12.7 ps at SS, hold +5.7 ps) among them.
+  New guides for every net (trial run 33a) would have needed 14 repair cells and put clk_quarter at 442 ps, so
+  run 33, started with them, was stopped in its flow. On trial run 34 the clk_core port registers are 25.1 ps from
+  their mean at SS against 25, since the clock nets' wires were routed again. Release 2.0 needs one clean `make
+  signoff` (about 4 h 45 min), which must start a session. Record:
+  [runs/33_eco_route_from_guides.rst](runs/33_eco_route_from_guides.rst). Its patches, benches, sign-off
+  configuration and ECO scripts are in `eco/` and `flow/eco_functional*.tcl`, and the interface document gives its
+  register behaviour beside release 1.x's.
 
 ## Earlier releases
 
@@ -114,7 +116,7 @@ platform in `$FLOW_HOME`, Yosys with the slang front end, OpenROAD, Verilator an
 | `make cases` | Regenerates `tests/cases/` from the reference model in `model/` |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow/$(RUN)` |
 | `make cts`, `make route`, `make finish` | Clock trees with the project's clock script and the shift-mode hold stage (`make shift-hold`), routing and the final database, GDS included |
-| `make signoff` | Rebuilds every result from a clean checkout to GDS, runs `signoff run signoff/auriga_ubd.toml --record` and every own check below with its bad case (run 27), then the release 2.0 ECO on that database with its own sign-off and own checks (run 30: release passed, ECO failed on corner spacing) |
+| `make signoff` | Rebuilds every result from a clean checkout to GDS, runs `signoff run signoff/auriga_ubd.toml --record` and every own check below with its bad case (run 27), then the release 2.0 ECO on that database with its own sign-off and own checks, one after another for memory, with a memory log in `build/logs/<run>` (run 30: release passed, ECO failed on corner spacing; since then the ECO is routed from guides, trial run 34) |
 | `make eco`, `make eco-finish` | The post-route ECO stage on `5_2_route.odb` in one-corner list sessions and an edit session, writing `5_2_eco.odb`; fill and the final steps from it (both part of `make signoff`) |
 | `make report-data-nets`, `report-hold-crossings`, `report-hold-cells`, `report-clock-nets`, `report-clock-power` | Global-route estimates against sign-off extraction, hold buffers by launch and capture clock, hold buffers by stage, clock-net delays, clock power at TT by domain and part |
 | `make eco-sources`, `eco-synth`, `eco-bench` | Release 2.0: the patched copy of RTL, bench and model under `build/eco/src` (from `eco/*.patch`), its synthesis, and the counter-unit and top-level benches on the patched and the frozen RTL |
