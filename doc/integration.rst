@@ -400,3 +400,41 @@ at the east port                                          clk_quarter cycles    
 Engine SRAM read to write-back                            At most 9 clk_core       8 clk_core cycles
                                                           cycles
 ========================================================= ======================== ==================================
+
+11 Release 2.0
+==============
+
+Release 2.0 changes two things that a driver can see, as the Auriga-UBD Interface gives them: the ID register reads
+0x55424402, and the four event counters hold at 0xFFFF instead of wrapping to 0. It is made as a functional ECO on
+release 1.4's final database. The edit adds 94 cells in former filler sites (for each counter a 16-input all-ones
+detect, a full term and one OR2 a bit, and for ID a tie cell and an AND2), and moves or removes no cell. Every net
+is then routed again from the release's guides, and the changed nets from new ones. No port, pin or outline
+changes, and the clock tree keeps its cells.
+
+Release 2.0 is not released yet. The figures in this section come from trial run 34, which made the ECO of commit
+7f9c0e2 on release 1.4's final database and wrote its views with ``make eco-handoff RUN=t34`` (HANDOFF PASSED).
+They preview the release run's and will be replaced by them.
+
+The table compares each view of trial run 34 with release 1.4's (run 27).
+
+========================== ==========================================================================================
+View                       Against release 1.4
+========================== ==========================================================================================
+``auriga_ubd.lef``         Identical
+``pin_table.rst``          Identical
+``auriga_ubd_func.sdc``    Every delay and every constraint identical. Each port group's budget refers to another
+``auriga_ubd_shift.sdc``   register (``-reference_pin``), the one nearest the clock's mean arrival, which moved when
+                           the clock nets were routed again (``snapshot_copy[29]`` for ``snapshot_copy[28]`` in the
+                           AHB group, for example)
+Liberty, SS / TT / FF      232 of the 238 signal pins have an arc that changed. The largest change is on
+                           ``hrdata[1]``, whose clock-to-output is up to 23.3 / 15.3 / 10.8 ps later, through ID's
+                           new AND2. Every other arc moved by at most 7.6 / 5.8 / 5.6 ps, either way. Cell area rose
+                           by 8.9 um2
+Netlist, SPEF, GDS         Changed: 94 cells added and 69,385 nets routed again
+========================== ==========================================================================================
+
+The ECO's sign-off on trial run 34 passed every check but ``record``, which needs the rows that the release run
+writes. Setup is met by 12.7 ps at SS in functional mode (16.5 ps in release 1.4) and hold by 5.7 ps (6.2 ps), on
+the same paths. The clock window is 62.6 ps at SS and 56.7 ps at FF, and clk_quarter's insertion is 418.2 ps. The
+clk_core port registers are 25.1 ps from their mean at SS, 0.1 ps over the project's goal of 25 ps and within the
+sign-off limit of 50 ps, because the clock nets' wires were routed again while the tree stayed frozen.
