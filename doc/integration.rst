@@ -434,7 +434,7 @@ Netlist, SPEF, GDS         Changed: 94 cells added and 69,385 nets routed again
 ========================== ==========================================================================================
 
 The ECO's sign-off on trial run 34 passed every check but ``record``, which needs the rows that the release run
-writes. Setup is met by 12.7 ps at SS in functional mode (16.5 ps in release 1.4) and hold by 5.7 ps (6.2 ps), on
-the same paths. The clock window is 62.6 ps at SS and 56.7 ps at FF, and clk_quarter's insertion is 418.2 ps. The
+writes. Setup is met by 12.7 ps at SS in functional mode (16.5 ps in release 1.4), on the same path, and hold by 5.7 ps
+in shift mode at FF (6.2 ps), on another path. The clock window is 62.6 ps at SS and 56.7 ps at FF, and clk_quarter's insertion is 418.2 ps. The
 clk_core port registers are 25.1 ps from their mean at SS, 0.1 ps over the project's goal of 25 ps and within the
 sign-off limit of 50 ps, because the clock nets' wires were routed again while the tree stayed frozen.
