@@ -375,7 +375,7 @@ OWN_TARGETS = check-floorplan check-floorplan-cases check-utilization check-vt-s
 # don't need each other's results run side by side, each with its own log
 # under build/logs/$(RUN), within the machine's memory: the patched synthesis
 # beside the release flow, the release's own checks beside its sign-off, and
-# the ECO's own checks beside its sign-off. The ECO's layout runs alone: its
+# the ECO's own checks and hand-off views beside its sign-off. The ECO's layout runs alone: its
 # routing holds about 25 GB (25.3 GB in the post-route ECO stage of run 27),
 # and the release's sign-off held up to 21.7 GB beside it in run 30 (summed
 # from a process sampler), which together can pass the machine's 47 GB.
@@ -408,12 +408,14 @@ signoff: cases-current
 	fi; [ $$eco = 0 ] || status=1; \
 	if [ $$eco = 0 ]; then \
 	    $(MAKE) eco-own-checks > $(SIGNOFF_LOGS)/eco_own.log 2>&1 & eco_own=$$!; \
+	    $(MAKE) eco-handoff > $(SIGNOFF_LOGS)/eco_handoff.log 2>&1 & eco_handoff=$$!; \
 	    $(MAKE) --no-print-directory report-eco-wires > $(SIGNOFF_LOGS)/eco_wires.log 2>&1 || status=1; \
 	    mark "ECO sign-off and own checks start"; \
 	    signoff run $(ECO_SIGNOFF) -D run=$(RUN) -j $(NUM_CORES) --record > $(SIGNOFF_LOGS)/eco_signoff.log 2>&1 || status=1; \
 	    mark "ECO sign-off end"; \
 	    wait $$eco_own || status=1; mark "ECO own checks end"; \
-	    cat $(SIGNOFF_LOGS)/eco_signoff.log; tail -n 20 $(SIGNOFF_LOGS)/eco_own.log; \
+	    wait $$eco_handoff || status=1; mark "ECO hand-off views end"; \
+	    cat $(SIGNOFF_LOGS)/eco_signoff.log; tail -n 20 $(SIGNOFF_LOGS)/eco_own.log; tail -n 1 $(SIGNOFF_LOGS)/eco_handoff.log; \
 	fi; \
 	wait $$own; grep -q "^FAILED" $(SIGNOFF_LOGS)/own.log && status=1; \
 	mark "own checks end"; kill $$sampler; \
