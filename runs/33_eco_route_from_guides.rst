@@ -278,13 +278,30 @@ against 25, 0.8 ps more than in release 1.4. Their latest register arrives at 39
 change (``frozen`` passed), but 1,091 of the 1,355 clock nets' wires were routed again, and that moved it. The
 tree is frozen, so this miss is listed, not mended.
 
+The same build, with its own output folders, then went through the steps that the release run will take after
+``make signoff``:
+
+.. code-block:: text
+
+   --record   N/A   record   17 figures were written to runs/signoff.csv, not compared
+              SIGNOFF PASS auriga_ubd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+              27.5 min, 17.3 GB
+   --release  PASS  record   19 of 19 items passed
+              SIGNOFF PASS auriga_ubd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+              29.9 min, 17.6 GB
+
+With both names in one file, ``--record`` added 17 rows under ``auriga_ubd_eco`` after release 1.4's 17 rows under
+``auriga_ubd`` and left those as they were, and ``--release`` compared the ECO's figures with its own rows only.
+Those rows stay in trial run 34's clone and are not committed. ``make eco-handoff RUN=t34`` wrote and read back
+every view (HANDOFF PASSED); the integration notes compare them with release 1.4's.
+
 Not checked or open
 -------------------
 
 - Release 2.0 is not made. Its clean ``make signoff`` (about 2 h 54 min of flow, 34 min of release sign-off, 42 min
   of ECO layout and 35 min of ECO sign-off, one after another) must start a session.
-- Trial run 34 is a trial: its release database is a copy of run 30's, and its ECO sign-off ran without
-  ``--record``. Its figures preview the clean run's and do not replace them.
+- Trial run 34 is a trial: its release database is a copy of run 30's, not a flow of its own. Its figures and its
+  SIGNOFF PASS preview the clean run's and do not replace them, and its ``--record`` rows are not committed.
 - The clk_core port registers miss their goal on trial run 34's ECO by 0.1 ps at SS. The clock tree is frozen for
   the ECO, so this stays a listed miss beside clk_core's insertion.
 - Trial run 33a's repair round and its second lists were not run to the end.

@@ -112,7 +112,7 @@ platform in `$FLOW_HOME`, Yosys with the slang front end, OpenROAD, Verilator an
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): committed cases equal to the model's, lint, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad input, the bad inputs of the clock power breakdown and the ECO balance plan, release 2.0's counter-unit bench (`make eco-counter-bench`) and patched design and bench (`make eco-bench-signoff`), and the answers to the surviving mutants (`make survivor-benches`). The flow, the sign-off command's source checks and the small checks run side by side, each with its log and wall time in `build/ci` (28 min in a local `.ci/run` on a loaded machine, against 31 min one after another) |
+| `make ci` | The test command (`.ci/run` calls it): committed cases equal to the model's, lint, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad input, the bad inputs of the clock power breakdown and the ECO balance plan, release 2.0's counter-unit bench (`make eco-counter-bench`) and patched design and bench (`make eco-bench-signoff`), and the answers to the surviving mutants (`make survivor-benches`). The flow, the sign-off command's source checks and the small checks run side by side, each with its log and wall time in `build/ci` (24.7 min in a local `.ci/run` of 746b351 beside a sign-off run, against 31 min one after another; the flow lane is the critical path) |
 | `make cases` | Regenerates `tests/cases/` from the reference model in `model/` |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow/$(RUN)` |
 | `make cts`, `make route`, `make finish` | Clock trees with the project's clock script and the shift-mode hold stage (`make shift-hold`), routing and the final database, GDS included |
