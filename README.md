@@ -68,9 +68,9 @@ The table gives every target with its measured figure and the run that made it. 
   Run 30's ECO failed `routing` and `drc` on corner spacing between its new wires and wires held from the release
   ([runs/30_release_2_0_attempt.rst](runs/30_release_2_0_attempt.rst)), so the ECO now routes every net again after
   the edit, from the release's guides for the nets it leaves alone and new ones for the nets it changes (commit
-  7f9c0e2). On release 1.4's database (trial run 34) that passed every check of the ECO's sign-off but `record`,
-  which needs the `--record` rows that `make signoff` writes: 94 cells added, none moved or removed, `frozen`,
-  `routing` (0 violations), `drc`, `equiv`, `gatesim` and `slack` (setup +12.7 ps at SS, hold +5.7 ps) among them.
+  7f9c0e2). On a copy of release 1.4's database (trial run 34) the ECO's sign-off gave SIGNOFF PASS with
+  `--record` and again with `--release`: 94 cells added, none moved or removed, `frozen`, `routing` (0
+  violations), `drc`, `equiv`, `gatesim` and `slack` (setup +12.7 ps at SS, hold +5.7 ps) among its checks.
   New guides for every net (trial run 33a) would have needed 14 repair cells and put clk_quarter at 442 ps, so
   run 33, started with them, was stopped in its flow. On trial run 34 the clk_core port registers are 25.1 ps from
   their mean at SS against 25, since the clock nets' wires were routed again. Release 2.0 needs one clean `make
