@@ -18,7 +18,7 @@ Run 33 was ``make signoff RUN=r33 NUM_CORES=12`` in a clean clone of commit e1b7
 commit the ECO layout runs alone after the release sign-off, since the release sign-off summed to 21.7 GB in run 30
 (the sign-off command's own process 9.4 GB, a routing tile 7.1 GB, power 2.6 GB, from a process sampler) and the
 ECO's routing holds about 25 GB. ``make signoff`` writes the memory in use every 10 s, with each step's start and
-end, to ``build/logs/<run>/memory.log``. A first start of 393a0f4 at 16:41 was stopped after 20 s, before that
+end, to ``build/logs/<run>/memory.log``. A first start of 393a0f4 at 16:41 was stopped after about 30 s, before that
 change.
 
 The run was stopped at 17:29, in global routing, when trial run 33a had shown what its ECO would do. Up to then it
