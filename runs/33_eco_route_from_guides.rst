@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Runs 33 and 34: Release 2.0 ECO Routed From Guides
-=================================================
+==================================================
 
 Run 30's ECO failed sign-off on corner spacing between new wires and wires held from the release, so the held
 routing session left main in commit 393a0f4 and the ECO's only routing became the plan's fallback: every net routed
