@@ -241,14 +241,119 @@ survivor-proof-91:
 	[ $$proof = proved ] && [ "$$control" = refuted ]
 
 # ----------------------------------------------------------------------------
-# Argued, not proved
+# Survivor 17
 # ----------------------------------------------------------------------------
 
-# The reason for each stands in the README. Only the patch is checked.
+# The mutant takes the frozen copy's twiddle products and bin squares, which
+# the miter justifies. The window coefficients stay logic (-norom), because
+# as a ROM their read would be registered apart from sample_position, and
+# that register would be free in the induction step.
+SURVIVOR_CHANNELIZER_FILES = rtl/channelizer.sv rtl/fft_sdf_stage.sv rtl/fft_twiddle.sv
+SURVIVOR_CHANNELIZER_CUT   = $(foreach part,u_twiddle.rounded_re u_twiddle.rounded_im square_re square_im,\
+                                 connect -set u_mutant.$(part) u_frozen.$(part);)
+SURVIVOR_CHANNELIZER_PROOF = read_slang $(SURVIVOR_CHANNELIZER_FILES) $(1)/channelizer_mutant.sv \
+                                 $(SURVIVOR_TESTS)/channelizer_miter.sv --top channelizer_miter; \
+                             hierarchy -top channelizer_miter; proc; flatten; $(SURVIVOR_CHANNELIZER_CUT) \
+                             memory -norom -nordff; opt -full; \
+                             sat -tempinduct -set-init-zero -maxsteps 2 -prove differ 0 -prove limit_differ 0 \
+                                 -prove state_differ 0 -prove order_fault 0 -prove range_fault 0
+SURVIVOR_CHANNELIZER_PORTS = read_slang $(SURVIVOR_CHANNELIZER_FILES) $(1)/channelizer_mutant.sv \
+                                 $(SURVIVOR_TESTS)/channelizer_miter.sv --top channelizer_miter; \
+                             hierarchy -top channelizer_miter; proc; flatten; $(SURVIVOR_CHANNELIZER_CUT) \
+                             memory -norom -nordff; opt -full; \
+                             sat -tempinduct -set-init-zero -maxsteps 3 -prove differ 0
+
+# The relation control subtracts the half LSB in the rounding of the real
+# part, so a bin with a real part of 0 reads -1. Its first bin leaves the
+# pipeline some twenty cycles after the start, beyond a short base case, so
+# it is refuted on the limited words. The port control resets bin_index to
+# 1, and only the port comparison is proved on it.
 survivor-17:
 	$(call survivor_copy,mutant17)
-	@echo "survivor 17, channelizer: argued unreachable, not proved"
+	$(call survivor_copy,visible17)
+	$(call survivor_copy,visible17_port)
+	$(call survivor_miter,$(SURVIVOR_WORK)/proof17,mutant17,channelizer)
+	$(call survivor_miter,$(SURVIVOR_WORK)/proof17/control,visible17,channelizer)
+	$(call survivor_miter,$(SURVIVOR_WORK)/proof17/port,visible17_port,channelizer)
+	-$(SURVIVOR_YOSYS) $(SURVIVOR_WORK)/proof17/proof.log \
+	    -p "$(call SURVIVOR_CHANNELIZER_PROOF,$(SURVIVOR_WORK)/proof17)" > /dev/null
+	-$(SURVIVOR_YOSYS) $(SURVIVOR_WORK)/proof17/control/proof.log \
+	    -p "$(call SURVIVOR_CHANNELIZER_PROOF,$(SURVIVOR_WORK)/proof17/control)" > /dev/null
+	-$(SURVIVOR_YOSYS) $(SURVIVOR_WORK)/proof17/port/proof.log \
+	    -p "$(call SURVIVOR_CHANNELIZER_PORTS,$(SURVIVOR_WORK)/proof17/port)" > /dev/null
+	@proof=undecided; control="not refuted"; port="not refuted"; \
+	grep -q -F '$(SURVIVOR_PROOF_DONE)' $(SURVIVOR_WORK)/proof17/proof.log && proof=proved; \
+	grep -q -F '$(SURVIVOR_PROOF_FAIL)' $(SURVIVOR_WORK)/proof17/control/proof.log && control=refuted; \
+	grep -q -F '$(SURVIVOR_PROOF_FAIL)' $(SURVIVOR_WORK)/proof17/port/proof.log && port=refuted; \
+	echo "survivor 17, channelizer: $$proof equal at the ports, relation control $$control, port control $$port"; \
+	[ $$proof = proved ] && [ "$$control" = refuted ] && [ "$$port" = refuted ]
 
+# ----------------------------------------------------------------------------
+# Survivor 105
+# ----------------------------------------------------------------------------
+
+# The proof covers the whole engine, as for survivor 91, so
+# survivor-proof-105 runs it on its own.
 survivor-105:
 	$(call survivor_copy,mutant105)
-	@echo "survivor 105, fft_engine: argued unreachable, not proved"
+	$(call survivor_copy,visible105)
+	@echo "survivor 105, fft_engine: proof not run here, make survivor-proof-105 runs it"
+
+.PHONY: survivor-proof-105
+
+# best_value and the CORDIC's data registers are left out of the register
+# pairs. The miter relates them to best_score instead.
+SURVIVOR_CORDIC_DATA := x y angle subtract x_term y_term angle_term x_carry y_carry angle_carry
+SURVIVOR_105_UNPAIRED := best_value $(addprefix u_cordic.,$(SURVIVOR_CORDIC_DATA))
+
+SURVIVOR_105_PROOF = read_slang -I $(1) $(SURVIVOR_ENGINE_FILES) $(1)/fft_engine_mutant.sv \
+                         $(SURVIVOR_TESTS)/fft_engine_105_miter.sv --top fft_engine_105_miter; \
+                     hierarchy -top fft_engine_105_miter; proc; flatten; $(SURVIVOR_ENGINE_CUT) memory; opt -full; \
+                     sat -tempinduct -set-init-zero -maxsteps $(2) -prove differ 0 -prove store_differ 0 \
+                         -prove state_differ 0 -prove value_differ 0 -prove phase_differ 0 -prove sequence_differ 0
+
+# register pairs from the flop list that survivor_engine_registers writes
+define survivor_engine_105_registers
+	$(call survivor_engine_registers,$(1))
+	sed 's|^[^/]*/||' $(1)/flops.txt | grep -E '^[A-Za-z_]' | sed -E 's/^([A-Za-z_][A-Za-z0-9_]*)\[[0-9]+\]$$/\1/' | sort -u | \
+	    grep -v -x -F $(foreach name,$(SURVIVOR_105_UNPAIRED),-e $(name)) | \
+	    awk 'BEGIN { printf "  assign state_differ = 1\047b0" } \
+	         { printf "\n                      || (u_frozen.%s != u_mutant.%s)", $$0, $$0 } \
+	         END { print ";" }' > $(1)/fft_engine_105_registers.svh
+	test $$(grep -c 'u_frozen' $(1)/fft_engine_105_registers.svh) -gt 100
+endef
+
+# the port comparison alone, for the control that reaches a port
+SURVIVOR_105_PORTS = read_slang -I $(1) $(SURVIVOR_ENGINE_FILES) $(1)/fft_engine_mutant.sv \
+                         $(SURVIVOR_TESTS)/fft_engine_105_miter.sv --top fft_engine_105_miter; \
+                     hierarchy -top fft_engine_105_miter; proc; flatten; $(SURVIVOR_ENGINE_CUT) memory; opt -full; \
+                     sat -tempinduct -set-init-zero -maxsteps 3 -prove differ 0
+
+# The relation control loads best_score with 1 in DIVIDE, so a burst whose
+# windows all score 1 or less reports the phase of a zero vector instead of
+# 0. That shows at the port only at the burst's end, but its registers
+# differ from the fifth step after the start, so it is given six. The port
+# control resets eng_rd_addr to 1, as survivor 91's does, and only the port
+# comparison is proved on it.
+survivor-proof-105:
+	$(call survivor_copy,mutant105)
+	$(call survivor_copy,visible105)
+	$(call survivor_copy,visible91)
+	$(call survivor_miter,$(SURVIVOR_WORK)/proof105,mutant105,fft_engine)
+	$(call survivor_miter,$(SURVIVOR_WORK)/proof105/control,visible105,fft_engine)
+	$(call survivor_miter,$(SURVIVOR_WORK)/proof105/port,visible91,fft_engine)
+	$(call survivor_engine_105_registers,$(SURVIVOR_WORK)/proof105)
+	cp $(SURVIVOR_WORK)/proof105/fft_engine_105_registers.svh $(SURVIVOR_WORK)/proof105/control/
+	cp $(SURVIVOR_WORK)/proof105/fft_engine_105_registers.svh $(SURVIVOR_WORK)/proof105/port/
+	-timeout $(SURVIVOR_ENGINE_TIMEOUT) yosys -q -l $(SURVIVOR_WORK)/proof105/proof.log \
+	    -p "$(call SURVIVOR_105_PROOF,$(SURVIVOR_WORK)/proof105,2)" > /dev/null
+	-timeout $(SURVIVOR_ENGINE_TIMEOUT) yosys -q -l $(SURVIVOR_WORK)/proof105/control/proof.log \
+	    -p "$(call SURVIVOR_105_PROOF,$(SURVIVOR_WORK)/proof105/control,6)" > /dev/null
+	-timeout $(SURVIVOR_ENGINE_TIMEOUT) yosys -q -l $(SURVIVOR_WORK)/proof105/port/proof.log \
+	    -p "$(call SURVIVOR_105_PORTS,$(SURVIVOR_WORK)/proof105/port)" > /dev/null
+	@proof=undecided; control="not refuted"; port="not refuted"; \
+	grep -q -F '$(SURVIVOR_PROOF_DONE)' $(SURVIVOR_WORK)/proof105/proof.log && proof=proved; \
+	grep -q -F '$(SURVIVOR_PROOF_FAIL)' $(SURVIVOR_WORK)/proof105/control/proof.log && control=refuted; \
+	grep -q -F '$(SURVIVOR_PROOF_FAIL)' $(SURVIVOR_WORK)/proof105/port/proof.log && port=refuted; \
+	echo "survivor 105, fft_engine: $$proof equal at the ports, relation control $$control, port control $$port"; \
+	[ $$proof = proved ] && [ "$$control" = refuted ] && [ "$$port" = refuted ]
