@@ -411,11 +411,12 @@ detect, a full term and one OR2 a bit, and for ID a tie cell and an AND2), and m
 is then routed again from the release's guides, and the changed nets from new ones. No port, pin or outline
 changes, and the clock tree keeps its cells.
 
-Release 2.0 is not released yet. The figures in this section come from trial run 34, which made the ECO of commit
-7f9c0e2 on release 1.4's final database and wrote its views with ``make eco-handoff RUN=t34`` (HANDOFF PASSED).
-They preview the release run's and will be replaced by them.
+The figures in this section come from run 35, the release run, whose ECO wrote its views with ``make eco-handoff
+RUN=r35`` (HANDOFF PASSED, every view read back). Its views equal those of trial run 34, which made the same ECO on
+the same database, byte for byte but for the dates in the GDS and the SPEF, so the comparisons below, made on
+trial run 34's views, hold for run 35's.
 
-The table compares each view of trial run 34 with release 1.4's (run 27).
+The table compares each view of run 35's ECO with release 1.4's (run 27).
 
 ========================== ==========================================================================================
 View                       Against release 1.4
@@ -433,8 +434,9 @@ Liberty, SS / TT / FF      232 of the 238 signal pins have an arc that changed. 
 Netlist, SPEF, GDS         Changed: 94 cells added and 69,385 nets routed again
 ========================== ==========================================================================================
 
-The ECO's sign-off on trial run 34 passed every check but ``record``, which needs the rows that the release run
-writes. Setup is met by 12.7 ps at SS in functional mode (16.5 ps in release 1.4), on the same path, and hold by 5.7 ps
-in shift mode at FF (6.2 ps), on another path. The clock window is 62.6 ps at SS and 56.7 ps at FF, and clk_quarter's insertion is 418.2 ps. The
-clk_core port registers are 25.1 ps from their mean at SS, 0.1 ps over the project's goal of 25 ps and within the
-sign-off limit of 50 ps, because the clock nets' wires were routed again while the tree stayed frozen.
+The ECO's sign-off in run 35 gave SIGNOFF PASS, and ``--release`` on the same build passed too. Setup is met by
+12.7 ps at SS in functional mode (16.5 ps in release 1.4), on the same path, and hold by 5.7 ps in shift mode at FF
+(6.2 ps), on another path. The clock window is 62.6 ps at SS and 56.7 ps at FF, and clk_quarter's insertion is
+418.2 ps. The clk_core port registers are 25.1 ps from their mean at SS, 0.1 ps over the project's goal of 25 ps
+and within the sign-off limit of 50 ps, because the clock nets' wires were routed again while the tree stayed
+frozen.

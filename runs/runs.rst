@@ -335,6 +335,16 @@ where the stage reached reports them.
      - none (guides kept)
      - see record
      - see record
+   * - 35 release 2.0: release 1.4 rebuilt and its ECO (``make signoff``, build folder ``r35``)
+     - 3c8fc1c
+     - release and ECO: GDS and sign-off, SIGNOFF PASS on both, ``--release`` on the ECO (release databases equal to run 27's, ECO's to trial run 34's)
+     - +16.5 release, +12.7 ECO (sign-off, extracted, func SS)
+     - met
+     - 0
+     - met in both modes at every corner (+6.2 release, +5.7 ECO)
+     - 0 (global route)
+     - 0 router violations, 0 deck markers, both configurations
+     - 22,430 release, 22,439 ECO (sign-off cell area)
 
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
@@ -349,7 +359,7 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-Run 33 started ``make signoff`` with the ECO routed again from new guides and was stopped in its flow when trial run 33a showed that this needs 14 repair cells against the ECO's goal of 94; trial run 34 kept the release's guides for the nets that the edit leaves alone and needed none (Runs 33 and 34 record). Run 30 is the first whole ``make signoff`` with the release 2.0 ECO, from a clean clone of 2ce0166: the release passed and the ECO failed on corner spacing at its new wires, so release 2.0 is not made, and trial runs 31 and 32 tried two fixes, neither of which served (Run 30 record). Trial runs 28 and 29 tried release 2.0's functional ECO on release 1.4's layout (Trial Run 28 and Trial Run 29 records). Run 27 is the release run of release 1.4, made by one ``make signoff`` from a clean clone of 5a8fa9f with
+Run 35 is the release run of release 2.0, made by one ``make signoff`` from a clean clone of 3c8fc1c with ``--record`` on both configurations and ``--release`` on the ECO's (Run 35 record). Run 33 started ``make signoff`` with the ECO routed again from new guides and was stopped in its flow when trial run 33a showed that this needs 14 repair cells against the ECO's goal of 94; trial run 34 kept the release's guides for the nets that the edit leaves alone and needed none (Runs 33 and 34 record). Run 30 is the first whole ``make signoff`` with the release 2.0 ECO, from a clean clone of 2ce0166: the release passed and the ECO failed on corner spacing at its new wires, so release 2.0 was not made in that run, and trial runs 31 and 32 tried two fixes, neither of which served (Run 30 record). Trial runs 28 and 29 tried release 2.0's functional ECO on release 1.4's layout (Trial Run 28 and Trial Run 29 records). Run 27 is the release run of release 1.4, made by one ``make signoff`` from a clean clone of 5a8fa9f with
 ``--record`` (Run 27 record). Run 24 was the first candidate of release 1.4, made by one ``make signoff`` from a clean clone of 4bd680b; sign-off failed
 on one slew pin that its ECO stage made, so it is not a release, and trial runs 25 and 26 tried the fix on its
 databases (Run 24 record). Run 22 is the release run of release 1.3, made by one ``make signoff`` from a clean clone of 0b22cf5 with
