@@ -107,9 +107,14 @@ database at the same thread count:
    6_final.v            db8ce8e226b2 db8ce8e226b2
 
 ``6_final.spef`` differs only in its date line, and ``6_final.gds`` only in the dates of its library and of its 230
-structures. No net differs. The picture marks the 94 cells in red.
+structures. No net differs. The pictures mark the 94 cells in red, on the whole die and on the corner where they lie.
 
 .. image:: 35_eco_cells.png
+
+.. image:: 35_eco_cells_zoom.png
+
+They and the README's layout picture were made from run 35's ECO DEF by ``scripts/eco_cells_picture.py`` (the zoom
+with ``-rd window=25,135,100,175 -rd grow=0.3``) and ``scripts/layout_picture.py``.
 
 The wire report (``make report-eco-wires``) against release 1.4's final DEF:
 
