@@ -71,8 +71,9 @@ sign-off figures of both releases are in `runs/signoff.csv`, written by its `--r
 - The ECO's routing is not incremental: after the edit every net is routed again from its guides (32 min and
   25.5 GB at twelve threads in run 35). Run 30's attempt to keep the release's wires failed on corner spacing
   ([runs/30_release_2_0_attempt.rst](runs/30_release_2_0_attempt.rst)).
-- CI is above its aim of 20 minutes: 21.6 min (1,297 s) at the last landing. The flow lane (synthesis, placement
-  and the placement check) is the critical path, and none of it was changed.
+- CI is above its aim of 20 minutes: 21.6 min (1,297 s) at the previous landing, and 22.9 min in a local
+  `.ci/run` of b5f3c42 (clean clone, empty HOME, nothing beside it). The flow lane (synthesis 6.2 min, placement
+  12.1 min and the placement check 2.4 min) is the critical path, and none of it was changed.
 
 ## Earlier releases
 
