@@ -360,6 +360,16 @@ ci:
 	printf "%-24s %8s %8s   %s\n" part start wall result; cat $(CI_LOGS)/times.log; \
 	exit $$status
 
+# Rate and constellation of full-length 5.12 Msym/s bursts in the model, on
+# one core, written to build/study: with the stimulus's balanced symbols, then
+# with independent ones. Run the script with --count for another number of
+# bursts.
+.PHONY: burst-study
+
+burst-study:
+	python3 model/burst_study.py --symbols balanced
+	python3 model/burst_study.py --symbols independent
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -371,7 +381,7 @@ OWN_TARGETS = check-floorplan check-floorplan-cases check-utilization check-vt-s
               check-engine-depth check-own-cases check-clock-tree check-clock-tree-cases report-clock-nets report-hold-cells \
               check-netlist-reset check-netlist-latency check-scan-shift check-netlist-cases
 
-# The release 2.0 ECO follows on the release's final database. Steps that
+# The release 2.1 ECO follows on the release's final database. Steps that
 # don't need each other's results run side by side, each with its own log
 # under build/logs/$(RUN), within the machine's memory: the patched synthesis
 # beside the release flow, the release's own checks beside its sign-off, and
@@ -470,7 +480,7 @@ check-own-cases:
 	done
 
 # ----------------------------------------------------------------------------
-# Release 2.0: functional ECO on the released layout
+# Release 2.1: functional ECO on the released layout
 # ----------------------------------------------------------------------------
 
 include eco/eco.mk eco/bench.mk eco/layout.mk eco/checks.mk

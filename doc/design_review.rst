@@ -192,18 +192,21 @@ typical corner only.
        covered by ``+test=shared_bin``.
      - Open
    * - W2
-     - The C42 metrics of 16-QAM and 64-QAM overlap for bursts of 70 to 200 symbols, so some of them are
-       reported with the other constellation.
+     - The C42 metrics of 16-QAM and 64-QAM overlap at every length up to the 336 symbols of a full capture, so
+       some bursts are reported with the other constellation: 34 of 160 clean full-length 5.12 Msym/s bursts of
+       independent symbols in the model.
      - medium
      - None yet.
-     - No bench case. The case generator only checks that each case burst is read correctly.
+     - No bench case. The case generator only checks that each case burst is read correctly. ``make
+       burst-study`` gives the share in the model.
      - Open
    * - W3
-     - In short bursts the engine can take a peak of the envelope floor over a weak 5.12 Msym/s line and report a
-       wrong rate.
+     - The engine can take a peak of the envelope floor over a weak 5.12 Msym/s line and report a wrong rate, in
+       full captures too (1 of 160 clean full-length bursts in the model).
      - medium
      - None yet.
-     - No bench case. ``+test=short_burst`` covers short bursts whose rate is read correctly.
+     - No bench case. ``+test=short_burst`` covers short bursts whose rate is read correctly. ``make
+       burst-study`` gives the share in the model.
      - Open
    * - C1
      - With three lanes the first synthesis gave 162,540 cells against the planned 52,000 (Run 01). The

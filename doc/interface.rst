@@ -11,8 +11,12 @@ and observed through a 32-bit AHB-Lite slave at its north edge. This document gi
 for the default build, with LANES = 2 and eight channels. The design behind them is described in the Auriga-UBD
 Specification.
 
-Every value at the ports is specified exactly, except the cycle in which an unconfirmed lane is released
-(section 6.4).
+Every value at the ports is specified exactly, with two exceptions. The cycle in which a lane is released,
+unconfirmed or by its report, is not specified, so a start within a few frames of a release may or may not get
+that lane (section 6.4). Values that rest on the NCO
+table, the monitor's cosine and sine entries, the channel-filter taps and the engine's twiddles follow from the
+Auriga-UBD Specification only to the tolerance of its description, because those tables are described there but
+not listed.
 
 2 Ports
 =======
@@ -87,9 +91,11 @@ ports, whether it is asserted alone or with the other.
      - While asserted
      - After the release
    * - ``rst_core_n``
-     - ``fe_valid`` is ignored, and ``bp_valid`` and ``rpt_valid`` are 0. A report that was offered and not taken
-       is withdrawn, and the queued reports, the captures and the counts are lost. The AHB port keeps working
-       (section 9).
+     - ``fe_valid`` is ignored. ``bp_valid`` and ``rpt_valid`` are 0 from the fifth rising ``clk_core`` edge that
+       samples the pin low (edge F + 4 of the Auriga-UBD Specification, section 5.1), so a bin or a report can
+       still be presented at that edge, and a report taken there or earlier is complete. A report that was offered
+       and not taken is withdrawn, and the queued reports, the captures and the counts are lost. The AHB port
+       keeps working (section 9).
      - The first ``fe_valid`` sample, even in the first cycle, is sample 0 of frame 0. Delayed samples from before
        it read as zero. Registers keep their values and are reloaded into the core. The counters start from 0.
    * - ``hresetn``
@@ -194,13 +200,15 @@ Each stored sample i gives a power word e\ :sub:`i` = (I\ :sub:`i`\ :sup:`2` + Q
 is 17 bits unsigned. The sum of e\ :sub:`i` over stored samples 24 to 87, or to the end of a shorter capture, is
 shifted right by 6 and compared with the lane's confirm threshold. If it is below the threshold the capture is
 unconfirmed. The lane is then released as soon as the window is complete, without a report, and
-COUNT_UNCONFIRMED is increased by one. Otherwise the lane waits for the engine from the end of its capture.
+COUNT_UNCONFIRMED is increased by one. Otherwise the lane waits for the engine from the end of its capture, and it
+is released when the classifier writes its report into the queue (section 6.5).
 
 The window closes with stored sample 87, delayed frame Fs + 63. That sample leaves the DDC about 66 frames after
 frame Fs + 63 entered the west port, 32 for the delay line and 34 for the filters' group delay, so an unconfirmed
-lane is released about 131 frames (8.4 us) after its start frame. The exact clk_core cycle is not specified. A
-start that arrives within a few frames of the release may or may not find the lane free. The testbench's cases
-are built so that their outputs do not depend on it.
+lane is released about 131 frames (8.4 us) after its start frame. The exact clk_core cycle is not specified, and
+neither is the cycle in which a start reaches the allocator or the classifier releases a lane, relative to the
+ports. A start within a few frames of a lane's release, unconfirmed or by its report, may or may not get that
+lane. The testbench's cases are built so that their outputs do not depend on it.
 
 6.5 Analysis
 ------------
@@ -218,7 +226,8 @@ whose power exceeds a quarter of the window power at the capture's mean. It deci
 normalized C42 alone (Auriga-UBD Specification, section 2.3). Fewer than 64 symbols between those windows, or a
 metric below 0.25, give constellation 0. Rates of 0.64 Msym/s and below give at most 42 symbols in 1,024 samples,
 so they never get a constellation. The classifier releases the lane when it writes the report into the four-entry
-queue, and waits with the lane while the queue is full.
+queue, and waits with the lane while the queue is full. The report on offer at the port is one of the four
+entries and counts in the queue level.
 
 7 Report Link
 =============
@@ -316,7 +325,8 @@ their frozen copies.
 The counters and STATUS[6:0] are read from a snapshot of the core's values. The slave requests a snapshot, copies
 it when the core acknowledges, and requests the next one when the acknowledge has fallen. With hclk at 200 MHz and
 clk_core at 1 GHz this four-phase handshake takes a snapshot every six hclk cycles, so a value read is at most
-about nine hclk cycles old. No snapshot is taken while the core is in reset, and reads then return the last one.
+about nine hclk cycles old. No snapshot is taken while the core is in reset, so reads return the last snapshot
+from the assertion of ``rst_core_n`` until the first snapshot after the release.
 The snapshot registers have no reset. The counters are 16 bits wide and are cleared by the core reset only. From
 release 2.0 a counter that has reached 0xFFFF holds there, so that a host that polls slowly reads an overflow as all
 ones; in release 1.x it wraps to 0. Each counts one event, as below.
@@ -360,7 +370,7 @@ Register          Bits     Field                Meaning
 ================= ======== ==================== =====================================================================
 CTRL              [0]      enable               0 stops all start events
 STATUS            [2:0]    lane busy            One bit per lane in bits 0 and 1, bit 2 reads 0
-STATUS            [6:4]    queue level          Reports waiting in the queue, 0 to 4
+STATUS            [6:4]    queue level          Reports in the queue, the one on offer included, 0 to 4
 STATUS            [8]      reload               Shadow reload in flight
 BIN_THRESH        [15:0]   on                   Occupancy on threshold
 BIN_THRESH        [31:16]  off                  Occupancy off threshold
@@ -410,9 +420,9 @@ order is free.
        read's address phase waits with it. A read-only or unmapped address reads as it would without the write,
        and a STATUS read behind any write returns bit 8 as 1.
    * - AHB writes during a core reset
-     - Writes land at once, and the reload that they need starts after the core has left reset. A reload that was
-       already in flight when the core reset began holds every write until the core has left reset and
-       acknowledged it.
+     - Writes land at once, and the reload that they need starts after the core has left reset. A reload that is
+       in flight when the core reset begins is acknowledged within one round trip (20 ns), loaded or not, so it
+       holds a write for at most that long. The reload after the release carries every register.
    * - Register write and a start of the same channel in the same frame
      - The order is free. The lane copies either the old or the new values.
    * - Register write during a capture
@@ -453,4 +463,5 @@ order is free.
    * - Counter event and a snapshot
      - The order is free. The event is counted in that snapshot or the next.
    * - Core reset while a report is offered
-     - ``rpt_valid`` falls without a transfer, and the report is not counted.
+     - ``rpt_valid`` falls at edge F + 4 (section 3) without a transfer, and the report is not counted. A report
+       taken at that edge or earlier is complete.

@@ -106,8 +106,8 @@ bin-power stream carries P, not the smoothed power.
 The channel monitor serves channels 0 to 7 in order in every frame, two clk_quarter cycles each, with one mixer,
 one squarer and filter states kept in rings. Each channel takes the steps below.
 
-1. It takes the FFT output of the bin nearest its center, b = ((CH_FREQ + 2\ :sup:`19`) >> 20) mod 16, without
-   the 2 lowest bits of re and im.
+1. It takes the bin word of the table above for the bin nearest its center, b = ((CH_FREQ + 2\ :sup:`19`) >> 20)
+   mod 16, with re and im each shifted right by 2.
 2. A mixer removes the channel's offset from that bin's center. Its 20-bit phase accumulator advances by
    CH_FREQ[19:0] every frame. The top 6 bits address a 64-entry cosine and sine table (a 16-entry quarter wave
    with 128 = 1.0), and the product (re + j im)(cos - j sin) is rounded to 15 bits (>> 7).
@@ -165,7 +165,11 @@ pair forms the products of two symmetric tap pairs, so a frame covers the 32 dis
 keeps its last 63 half-band samples for I and for Q in two rings of 32 words of 14 bits.
 
 The output is labelled with the frame at its center, so the group delay of 34 frames is compensated and stored
-sample i of a capture is delayed frame Fs - 24 + i. The gain from input to output is about 15 at the center, so a
+sample i of a capture is delayed frame Fs - 24 + i. It is computed from the wideband samples up to
+16 (Fs + 10 + i) + 15, and the impulse response of the chain is centered 550 samples before that one (14 in the
+CIC, 40 in the half-band and 496 in the channel filter), so stored sample i stands for wideband sample
+16 (Fs - 24 + i) + 9, counted from sample 0 after the core reset. The timing phase is measured from that instant
+of stored sample 0. The gain from input to output is about 15 at the center, so a
 full-scale tone at the peak of the passband gives about 31,600 and stays inside 16 bits (model). The model gives the
 figures below for the whole chain (``python3 model/ddc.py``). The rejection is the output power of the wanted
 channel over that of a neighbour one channel width away, both SC-QAM at the widest rate of the width (roll-off
@@ -350,8 +354,12 @@ clk_quarter                      clk_half                         Taken at the c
 ---------------------
 
 hclk is asynchronous to the other clocks. Its crossings are the only ones that pass synchronizers, and each of
-them moves bundled data that is held stable from before its request until after its acknowledge. Only the request
-and the acknowledge are synchronized, each through two stages. The data paths are bounded by a maximum delay
+them moves bundled data that is held stable from before its request until after its acknowledge, and neither reset
+changes the data while the other side can still act on a request or acknowledge in flight. In a core reset no
+snapshot is taken, and a reload request is acknowledged without a load, so the core takes the register file only
+within 4 ns of the hclk edge that launches a request, before any later hclk edge (one that clears the register
+file in an ``hresetn`` included) can change it. Only the request and the acknowledge are synchronized, each
+through two stages. The data paths are bounded by a maximum delay
 shorter than the two destination cycles of the synchronizer and have no hold check, with the reason written
 beside the constraint.
 
@@ -362,6 +370,8 @@ Configuration shadow        hclk to clk_core   Full reload after every register 
 Counters and STATUS         clk_core to hclk   Periodic snapshot
 ``rst_core_n``              pin to clk_core    Two-stage reset synchronizer in ``clkgen``
 =========================== ================== =========================================================================
+
+hclk may stop while the core runs. Reloads and snapshots resume when it restarts.
 
 One round trip of a handshake, from the hclk edge that launches a request to the hclk edge that acts on its
 acknowledge, takes at most four hclk cycles (20 ns). The core side takes at most 4 ns (two synchronizer stages,
@@ -416,12 +426,13 @@ Reset          Minimum                          Reason it is long enough
                                                 for the last 32 of them, which are 16 clk_half and 8 clk_quarter
                                                 edges. One edge clears every control register, and registers
                                                 without reset are qualified by reset valid bits, so every pipeline
-                                                is cleared. The 39 ns also exceed one round trip (20 ns), so a
-                                                request or acknowledge that either side launched before the
-                                                assertion has arrived, and has been discarded, before the
-                                                release. They also exceed the three hclk cycles (15 ns) in which
-                                                the hclk side sees the core reset through its synchronizer and
-                                                holds back the reload.
+                                                is cleared. The 39 ns also exceed one round trip (20 ns). A reload
+                                                in flight at the assertion has therefore been acknowledged without
+                                                a load, and hclk has copied the snapshot on an acknowledge from
+                                                before the assertion, or missed it, before the release. They also
+                                                exceed the three hclk cycles (15 ns) in which the hclk side sees
+                                                the core reset through its synchronizer and holds back the
+                                                reload.
 ``hresetn``    4 hclk cycles low                One hclk edge clears the AHB slave and the register file. Four
                                                 cycles (20 ns) equal one round trip, so an acknowledge that the
                                                 core launched before the assertion reaches hclk inside the reset
@@ -440,11 +451,12 @@ Reset          Own side                                                 Other si
 ``rst_core_n`` Captures, the engine, the classifier, the report queue,  The register file keeps its values and the
                the monitor and detector states, the counters and the    AHB port keeps working. Writes land, and no
                frame count are cleared. The delay line restarts empty.  reload starts until the core has left reset.
-               The configuration shadow returns to the defaults until   A write that meets a reload already in
-               the reload that follows the release is acknowledged.     flight waits until the core has left reset
-                                                                        and acknowledged it. Counter and STATUS
-                                                                        reads return the last snapshot until the
-                                                                        first one after the release.
+               The configuration shadow returns to the defaults until   A reload already in flight is acknowledged
+               the reload that follows the release is acknowledged. No  within one round trip, loaded or not, so a
+               snapshot is taken, and a reload request is acknowledged  write that meets it waits at most that
+               without a load.                                          long. Counter and STATUS reads return the
+                                                                        last snapshot until the first one after
+                                                                        the release.
 ``hresetn``    The register file returns to its defaults and the        The core follows the defaults once the reload
                snapshot handshake restarts. The snapshot copy keeps     is acknowledged. No start is raised, and each
                its value. A full reload follows the release.            channel in a burst raises its end event
@@ -549,7 +561,8 @@ Total, before the mean division                                                 
 =============================================================================== =================
 
 The remaining 870 cycles must hold the mean division and any wait for the classifier to take the result. The
-workload run measures the sustained figure as ``burst_cycles`` (section 11).
+workload run measures the interval between reports as ``burst_cycles`` (section 11), which holds the engine's
+time with the classifier's difference between two bursts.
 
 8.5 Classifier
 --------------
@@ -799,7 +812,8 @@ Bench workload run              ``+test=workload``
 The corners are SS for setup and hold, and TT and FF for hold, with 5% OCV. The testbench prints two figures.
 ``FIGURE burst_cycles N`` comes from the workload run, where N is the longest interval in clk_core cycles between
 consecutive report transfers with ``rpt_ready`` high, counted only where the second capture ended within 1,024
-clk_core cycles of the first and so waited for the engine.
+clk_core cycles of the first and so waited for the engine. It holds the engine's time for the second burst plus
+the classifier's time for it less that for the first.
 ``FIGURE frame_latency N`` comes from every run that streams frames, with N in clk_quarter cycles, and a run fails
 if any frame differs from 27. The runs cover all four alignments of ``fe_valid`` and a core reset in mid-stream.
 
@@ -834,10 +848,13 @@ The weaknesses below were found while the design was built. Each is open, and no
   aliases onto that channel and can raise a false start. The lane's confirmation, which uses the DDC's channel
   filter, then releases the capture as unconfirmed. Meanwhile the lane is busy for about 131 frames, and further
   starts can be dropped.
-* The C42 metrics of 16-QAM and 64-QAM overlap for bursts of 70 to 200 symbols, so some of those bursts are
-  reported with the other constellation.
-* In short bursts the engine can take a peak of the envelope floor over a weak 5.12 Msym/s line, so the rate is
-  reported wrong.
+* The C42 metrics of 16-QAM and 64-QAM overlap at every length up to the 336 symbols of a full capture, so some
+  bursts are reported with the other constellation. In the model, 34 of 160 clean 5.12 Msym/s bursts of
+  independent symbols that filled the capture were, with a metric spread of about 31 (in 1/1,024) against about
+  25 between each class mean and the level of 649. Of 160 such bursts whose symbols use every point equally
+  often, 2 were (``make burst-study``).
+* The engine can take a peak of the envelope floor over a weak 5.12 Msym/s line, so the rate is reported wrong.
+  This happens in full captures too: 1 of the 160 balanced bursts above was reported as rate 4.
 
 The implementation miss below stands in release 1.4 (run 27) and in the project's pending list, beside the
 figures of releases 1.1 (run 13), 1.2 (run 19) and 1.3 (run 22). Section 10.3 gives clk_core's insertion as a

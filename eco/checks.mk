@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # checks.mk
-# Release 2.0 own checks on the ECO's layout
+# Release 2.1 own checks on the ECO's layout
 # ----------------------------------------------------------------------------
 
 .PHONY: eco-own-checks

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.mk
-# Release 2.0 sources, synthesis and sign-off
+# Release 2.1 sources, synthesis and sign-off
 # ----------------------------------------------------------------------------
 
 .PHONY: eco-sources eco-sources-current eco-inputs eco-synth eco-signoff eco-bench-signoff eco-functional

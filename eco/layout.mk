@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # layout.mk
-# Release 2.0 functional ECO on the layout
+# Release 2.1 functional ECO on the layout
 # ----------------------------------------------------------------------------
 
 .PHONY: eco-layout eco-layout-edit eco-layout-route eco-layout-finish

@@ -1,10 +1,10 @@
-Release 2.0 reference model change, applied by make to the copy of the
+Release 2.1 reference model change, applied by make to the copy of the
 model under build/ (patch -p1 from the project's root), before the copy
 writes its own cases; model/ itself stays as frozen.
 - auriga_ubd: each of the four event counters holds at 0xFFFF instead of
   wrapping (COUNTER_MAX). The model has no ID register.
 - make_cases: counts.hex gets an eighth line, the COUNT_REPORTS value,
-  which the release 2.0 bench compares in place of the number of report
+  which the release 2.1 bench compares in place of the number of report
   words on the fourth line.
 --- a/model/auriga_ubd.py
 +++ b/model/auriga_ubd.py

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco_functional.tcl
-# Release 2.0 counter and ID edit on the released layout
+# Release 2.1 counter, ID and handshake edit on the released layout
 # ----------------------------------------------------------------------------
 
 # Run by 'make eco-layout' on 5_0_release.odb, a copy of the release's
@@ -32,6 +32,8 @@ set full_cell     AND3x4_ASAP7_75t_R
 set force_cell    OR2x2_ASAP7_75t_R
 set tie_cell      TIEHIx1_ASAP7_75t_R
 set gate_cell     AND2x2_ASAP7_75t_R
+set inverter_cell INVx1_ASAP7_75t_R
+set nand_cell     NAND2x1_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -387,6 +389,163 @@ utl::info FLW 815 "ID decode (data_address != 0): $decode_nets"
 set decode_net [$block findNet [lindex $decode_nets 0]]
 
 # ----------------------------------------------------------------------------
+# Handshakes in a core reset
+# ----------------------------------------------------------------------------
+
+set snapshot_bits {}
+set handshake {}
+set handshake_patterns [dict create \
+    snapshot_acknowledge {^u_ahb_regs\.u_status_crossing\.snapshot_acknowledge\$} \
+    snapshot_request     {^u_ahb_regs\.u_status_crossing\.u_snapshot_request_sync\.(q|stage_last)\$} \
+    reload_acknowledge   {^u_ahb_regs\.u_config_shadow\.reload_acknowledge\$} \
+    reload_request       {^u_ahb_regs\.u_config_shadow\.u_request_sync\.(q|stage_last)\$}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_ahb_regs\.u_status_crossing\.snapshot\\?\[([0-9]+)\\?\]} $name - bit]} {
+    dict set snapshot_bits $bit $inst
+    continue
+  }
+  dict for {role pattern} $handshake_patterns {
+    if {[regexp $pattern $name]} { dict lappend handshake $role $inst }
+  }
+}
+if {[dict size $snapshot_bits] != 69} {
+  utl::error FLW 860 "[dict size $snapshot_bits] snapshot registers found, 69 expected"
+}
+dict for {role pattern} $handshake_patterns {
+  if {![dict exists $handshake $role] || [llength [dict get $handshake $role]] != 1} {
+    utl::error FLW 860 "$role: one register expected, found '[expr {[dict exists $handshake $role] ? [dict get $handshake $role] : {}}]'"
+  }
+  dict set handshake $role [lindex [dict get $handshake $role] 0]
+}
+set core_reset [dict get $counters dropped reset]
+
+# Every output net of each register in the values array, by the register's
+# state (QN nets take its complement)
+proc set_register {values_name inst state} {
+  upvar 1 $values_name values
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} { continue }
+    set pin [[$term getMTerm] getName]
+    set values([[$term getNet] getName]) [expr {[string match QN* $pin] ? !$state : $state}]
+  }
+}
+
+# Value of a register's D pin for a dict of register states by instance
+proc next_state {inst states} {
+  array set values {}
+  dict for {name state} $states { set_register values [$::block findInst $name] $state }
+  return [net_value [[$inst findITerm D] getNet] values]
+}
+
+# A scan flop's SI pin is the chain's, not a functional load.
+proc functional_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} { continue }
+    if {[[[$term getInst] getMaster] isSequential] && [[$term getMTerm] getName] eq "SI"} { continue }
+    lappend loads $term
+  }
+  return $loads
+}
+
+# Random states of the registers in a D pin's cone, with the named ones
+# set as given
+proc cone_states {registers seed fixed} {
+  expr {srand($seed)}
+  set states {}
+  foreach name $registers { dict set states $name [expr {rand() < 0.5}] }
+  dict for {name state} $fixed { dict set states $name $state }
+  return $states
+}
+
+set snapshot_request_name     [[dict get $handshake snapshot_request] getName]
+set snapshot_acknowledge_name [[dict get $handshake snapshot_acknowledge] getName]
+set reload_request_name       [[dict get $handshake reload_request] getName]
+set reload_acknowledge_name   [[dict get $handshake reload_acknowledge] getName]
+set core_reset_name           [$core_reset getName]
+
+# Snapshot bit before the edit: it loads its source on the first cycle of a
+# request (request and no acknowledge) and holds otherwise. The loaded value
+# of every sample, taken out of reset, is kept for the check after the edit.
+set snapshot_samples {}
+dict for {bit inst} $snapshot_bits {
+  lassign [fanin_cone [list [[$inst findITerm D] getNet]]] gates registers
+  set registers [dict keys $registers]
+  foreach name [list [$inst getName] $snapshot_request_name $snapshot_acknowledge_name] {
+    if {[lsearch -exact $registers $name] < 0} { utl::error FLW 861 "snapshot\[$bit\]: its next state does not read $name" }
+  }
+  for {set seed 0} {$seed < 8} {incr seed} {
+    set load [cone_states $registers [expr {1000 * $bit + $seed}] \
+        [list $snapshot_request_name 1 $snapshot_acknowledge_name 0 $core_reset_name 0 [$inst getName] 0]]
+    set loaded [next_state $inst $load]
+    dict set load [$inst getName] 1
+    if {[next_state $inst $load] != $loaded} { utl::error FLW 862 "snapshot\[$bit\]: a load depends on the held value" }
+    dict lappend snapshot_samples $bit [list $load $loaded]
+    foreach {request acknowledge} {0 0 0 1 1 1} {
+      foreach held {0 1} {
+        set states [dict merge $load [list $snapshot_request_name $request $snapshot_acknowledge_name $acknowledge \
+            [$inst getName] $held]]
+        if {[next_state $inst $states] != $held} {
+          utl::error FLW 862 "snapshot\[$bit\]: not held with request $request and acknowledge $acknowledge"
+        }
+      }
+    }
+  }
+}
+utl::info FLW 863 "snapshot: [dict size $snapshot_bits] registers load on a request and hold otherwise, as released"
+
+# The snapshot acknowledge reads the gated request after the edit, and must
+# keep its next state in every state of its cone.
+set snapshot_acknowledge [dict get $handshake snapshot_acknowledge]
+lassign [fanin_cone [list [[$snapshot_acknowledge findITerm D] getNet]]] gates registers
+set acknowledge_registers [lsort -unique [concat [dict keys $registers] [list $core_reset_name]]]
+if {[llength $acknowledge_registers] > 12} {
+  utl::error FLW 864 "snapshot acknowledge: [llength $acknowledge_registers] registers in its cone, at most 12 expected"
+}
+set acknowledge_cases {}
+for {set index 0} {$index < (1 << [llength $acknowledge_registers])} {incr index} {
+  set states {}
+  set position 0
+  foreach name $acknowledge_registers {
+    dict set states $name [expr {($index >> $position) & 1}]
+    incr position
+  }
+  lappend acknowledge_cases [list $states [next_state $snapshot_acknowledge $states]]
+}
+
+# Reload acknowledge before the edit: cleared by the core reset and without
+# a request. Every state of its cone is tried when it is small enough.
+set reload_acknowledge [dict get $handshake reload_acknowledge]
+lassign [fanin_cone [list [[$reload_acknowledge findITerm D] getNet]]] gates registers
+set reload_registers [dict keys $registers]
+foreach name [list $reload_request_name $reload_acknowledge_name $core_reset_name] {
+  if {[lsearch -exact $reload_registers $name] < 0} { utl::error FLW 864 "reload acknowledge: its next state does not read $name" }
+}
+if {[llength $reload_registers] > 12} {
+  utl::error FLW 864 "reload acknowledge: [llength $reload_registers] registers in its cone, at most 12 expected"
+}
+set reload_cases {}
+for {set index 0} {$index < (1 << [llength $reload_registers])} {incr index} {
+  set states {}
+  set position 0
+  foreach name $reload_registers {
+    dict set states $name [expr {($index >> $position) & 1}]
+    incr position
+  }
+  set next [next_state $reload_acknowledge $states]
+  set running [next_state $reload_acknowledge [dict merge $states [list $core_reset_name 0]]]
+  if {$next != ([dict get $states $core_reset_name] ? 0 : $running)} {
+    utl::error FLW 865 "reload acknowledge: not cleared by the core reset before the edit"
+  }
+  if {$next && ![dict get $states $reload_request_name]} {
+    utl::error FLW 865 "reload acknowledge: set without a request before the edit"
+  }
+  lappend reload_cases [list $states $running]
+}
+utl::info FLW 866 "reload acknowledge: [llength $reload_registers] registers in its cone, cleared by the core reset, as released"
+
+# ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
@@ -505,6 +664,53 @@ for {set bit 0} {$bit < 32} {incr bit} {
   move_term $term $gated
 }
 
+# Handshakes
+# The snapshot must not load in a core reset. Its request is gated at the
+# synchronizer's output: every functional load of the QN net there moves to
+# QN OR reset (an INV and a NAND2 with a copy of the reset's QN), so the
+# load enable and the acknowledge, already cleared by the reset, both see
+# no request while the core is in reset.
+#
+# The reload acknowledge must follow the request in a core reset: its D
+# pin takes the released next state OR (request AND reset), a NOR2 of the
+# two QN nets into an OR2.
+#
+# Each takes the copy of the reset with the fewest buffers from rst_core
+# among those driven within 20 um of the register, as the counters do.
+proc reset_near {reset inst} {
+  lassign [[$inst findITerm D] getAvgXY] found x y
+  set chosen ""
+  dict for {name copy} [reset_copies $reset] {
+    lassign $copy net depth
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set distance [expr {hypot($driver_x - $x, $driver_y - $y) / $::dbu}]
+    if {$distance > 20} { continue }
+    if {$chosen eq "" || $depth < $chosen_depth || ($depth == $chosen_depth && $distance < $chosen_distance)} {
+      set chosen $net
+      set chosen_depth $depth
+      set chosen_distance $distance
+    }
+  }
+  if {$chosen eq ""} { utl::error FLW 867 "[$inst getName]: no copy of the core reset within 20 um" }
+  utl::info FLW 867 [format "%s: reset from %s, %d buffers from rst_core, %.1f um away" \
+      [$inst getName] [$chosen getName] $chosen_depth $chosen_distance]
+  return $chosen
+}
+
+set snapshot_request [dict get $handshake snapshot_request]
+set request_qn [qn_net $snapshot_request]
+set request_loads [functional_loads $request_qn]
+set reset_net [reset_near $core_reset $snapshot_request]
+set request_net [add_cell $inverter_cell eco_snapshot_request [list A $request_qn]]
+set held_net [add_cell $nand_cell eco_snapshot_request_reset [list A $request_net B $reset_net]]
+foreach term $request_loads { move_term $term $held_net }
+
+set reset_net [reset_near $core_reset $reload_acknowledge]
+set answer_net [add_cell $half_cell eco_reload_acknowledge_reset \
+    [list A [qn_net [dict get $handshake reload_request]] B $reset_net]]
+set d_term [$reload_acknowledge findITerm D]
+move_term $d_term [add_cell $force_cell eco_reload_acknowledge_next [list A [$d_term getNet] B $answer_net]]
+
 # ----------------------------------------------------------------------------
 # Checks on the edited netlist
 # ----------------------------------------------------------------------------
@@ -536,6 +742,44 @@ foreach case $read_cases {
   }
 }
 utl::info FLW 825 [format "ID reads 0x%08X, %d other reads unchanged" $id_after [llength $read_cases]]
+
+dict for {bit samples} $snapshot_samples {
+  set inst [dict get $snapshot_bits $bit]
+  foreach sample $samples {
+    lassign $sample load loaded
+    foreach {request acknowledge} {0 0 0 1 1 0 1 1} {
+      foreach reset {0 1} {
+        foreach held {0 1} {
+          set states [dict merge $load [list $snapshot_request_name $request $snapshot_acknowledge_name $acknowledge \
+              $core_reset_name $reset [$inst getName] $held]]
+          set expected [expr {($request && !$acknowledge && !$reset) ? $loaded : $held}]
+          if {[next_state $inst $states] != $expected} {
+            utl::error FLW 868 "snapshot\[$bit\] after the edit: request $request, acknowledge $acknowledge, reset $reset, held $held"
+          }
+        }
+      }
+    }
+  }
+}
+utl::info FLW 868 "snapshot: [dict size $snapshot_bits] registers load on a request outside a core reset and hold otherwise"
+
+foreach case $acknowledge_cases {
+  lassign $case states next
+  if {[next_state $snapshot_acknowledge $states] != $next} {
+    utl::error FLW 868 "snapshot acknowledge after the edit: states $states, next state changed"
+  }
+}
+utl::info FLW 868 "snapshot acknowledge: next state unchanged in [llength $acknowledge_cases] states"
+
+foreach case $reload_cases {
+  lassign $case states running
+  set request [dict get $states $reload_request_name]
+  set expected [expr {$request && ([dict get $states $core_reset_name] || $running)}]
+  if {[next_state $reload_acknowledge $states] != $expected} {
+    utl::error FLW 869 "reload acknowledge after the edit: states $states, expected $expected"
+  }
+}
+utl::info FLW 869 "reload acknowledge: follows the request in a core reset, as released outside it ([llength $reload_cases] states)"
 
 # ----------------------------------------------------------------------------
 # Placement

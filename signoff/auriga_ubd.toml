@@ -109,4 +109,4 @@ reason = "four-phase request and acknowledge of the shadow reload and the status
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_regs.reg_*", "u_ahb_regs.u_status_crossing.snapshot"]
-reason = "register file held while a reload request is up; snapshot held while its request is up"
+reason = "register file held while a reload request is unacknowledged, except that hresetn clears it; snapshot held while its acknowledge is up, except in a core reset, which clears the acknowledge so that the snapshot follows the cleared counters"

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # auriga_ubd_eco.toml
-# Sign-off configuration for the release 2.0 functional ECO
+# Sign-off configuration for the release 2.1 functional ECO
 # ----------------------------------------------------------------------------
 
 include  = "signoff/auriga_ubd.limits.toml"
@@ -128,19 +128,20 @@ reason = "four-phase request and acknowledge of the shadow reload and the status
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_regs.reg_*", "u_ahb_regs.u_status_crossing.snapshot"]
-reason = "register file held while a reload request is up; snapshot held while its request is up"
+reason = "register file held while a reload request is unacknowledged, and taken by the core only within 4 ns of the request's launch, since a core reset acknowledges without a load; snapshot held while its acknowledge is up and through a core reset, in which it does not load"
 
 # ----------------------------------------------------------------------------
 # ECO plan
 # ----------------------------------------------------------------------------
 
 # Each counter takes a 16-input all-ones detect (4 OR4, 2 NOR2), a full term
-# (AND3) and one OR2 for each bit, and ID a tie and an AND2: 94 cells, placed
-# where filler stood, with no start cell moved or removed. Filler has no
-# signal pin and is not counted.
+# (AND3) and one OR2 for each bit, ID a tie and an AND2, the snapshot request
+# an INV and a NAND2, and the reload acknowledge a NOR2 and an OR2: 98 cells,
+# placed where filler stood, with no start cell moved or removed. Filler has
+# no signal pin and is not counted.
 [[goal]]
 figure = "cells_added"
-max    = 94
+max    = 98
 
 [[goal]]
 figure = "cells_moved"
