@@ -13,10 +13,9 @@ Specification.
 
 Every value at the ports is specified exactly, with two exceptions. The cycle in which a lane is released,
 unconfirmed or by its report, is not specified, so a start within a few frames of a release may or may not get
-that lane (section 6.4). Values that rest on the NCO
-table, the monitor's cosine and sine entries, the channel-filter taps and the engine's twiddles follow from the
-Auriga-UBD Specification only to the tolerance of its description, because those tables are described there but
-not listed.
+that lane (section 6.4). Values that rest on the NCO table, the monitor's cosine and sine entries, the
+channel-filter taps and the engine's twiddles follow from the Auriga-UBD Specification only to the tolerance of
+its description, because those tables are described there but not listed.
 
 2 Ports
 =======

@@ -13,7 +13,7 @@ import pya
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 def_file = globals()["def"]
-prefixes = tuple(globals().get("prefix", "eco_saturate_,eco_id_").split(","))
+prefixes = tuple(globals().get("prefix", "eco_saturate_,eco_id_,eco_snapshot_,eco_reload_").split(","))
 
 # Added cells from the DEF's component list
 placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
