@@ -110,16 +110,17 @@ platform in `$FLOW_HOME`, Yosys with the slang front end, OpenROAD, Verilator an
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): committed cases equal to the model's, lint, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad input, the bad inputs of the clock power breakdown and the ECO balance plan, release 2.0's counter-unit bench (`make eco-counter-bench`) and patched design and bench (`make eco-bench-signoff`), and the answers to the surviving mutants (`make survivor-benches`). The flow, the sign-off command's source checks and the small checks run side by side, each with its log and wall time in `build/ci` (24.7 min in a local `.ci/run` of 746b351 beside a sign-off run, against 31 min one after another; the flow lane is the critical path) |
+| `make ci` | The test command (`.ci/run` calls it): committed cases equal to the model's, lint, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad input, the bad inputs of the clock power breakdown and the ECO balance plan, release 2.1's counter and shadow unit benches (`make eco-counter-bench`) and patched design and bench (`make eco-bench-signoff`), and the answers to the surviving mutants (`make survivor-benches`). The flow, the sign-off command's source checks and the small checks run side by side, each with its log and wall time in `build/ci` (24.7 min in a local `.ci/run` of 746b351 beside a sign-off run, against 31 min one after another; the flow lane is the critical path) |
 | `make cases` | Regenerates `tests/cases/` from the reference model in `model/` |
+| `make burst-study` | The model's rate and constellation for 160 clean full-length 5.12 Msym/s bursts, with the stimulus's balanced symbols and with independent ones, into `build/study` (about 35 s), for the Specification's section 12 |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow/$(RUN)` |
 | `make cts`, `make route`, `make finish` | Clock trees with the project's clock script and the shift-mode hold stage (`make shift-hold`), routing and the final database, GDS included |
 | `make signoff` | Rebuilds every result from a clean checkout to GDS, runs `signoff run signoff/auriga_ubd.toml --record` and every own check below with its bad case, then the release 2.0 ECO on that database with its own sign-off, own checks, hand-off views and wire report, one step after another for memory, with a memory log in `build/logs/<run>` (run 35) |
 | `make eco`, `make eco-finish` | The post-route ECO stage on `5_2_route.odb` in one-corner list sessions and an edit session, writing `5_2_eco.odb`; fill and the final steps from it (both part of `make signoff`) |
 | `make report-data-nets`, `report-hold-crossings`, `report-hold-cells`, `report-clock-nets`, `report-clock-power` | Global-route estimates against sign-off extraction, hold buffers by launch and capture clock, hold buffers by stage, clock-net delays, clock power at TT by domain and part |
-| `make eco-sources`, `eco-synth`, `eco-bench` | Release 2.0: the patched copy of RTL, bench and model under `build/eco/src` (from `eco/*.patch`), its synthesis, and the counter-unit and top-level benches on the patched and the frozen RTL |
-| `make eco-layout`, `eco-signoff`, `eco-own-checks`, `eco-functional`, `eco-handoff` | Release 2.0: the functional ECO on the release's final database (`flow/eco_functional*.tcl`), `signoff run signoff/auriga_ubd_eco.toml`, the own checks on the ECO's database, all of them in order, and the ECO's hand-off views (written and read back as in `make handoff`, into `build/handoff/<run>_eco`) |
-| `make survivor-benches`, `survivor-proof-91`, `survivor-proof-105` | The eight mutants that survived the sign-off command's draw (the same eight for releases 1.4 and 2.0): unit benches that catch survivors 7, 95 and 111 on the mutated RTL and pass on the frozen RTL, and induction proofs that survivors 1, 17 and 96 (and 91 and 105, in targets of their own of about ten and twelve minutes) reach no port that a user reads, each with a control change that must be refuted. Table and reasons in [tests/survivors/README.rst](tests/survivors/README.rst) |
+| `make eco-sources`, `eco-synth`, `eco-bench` | Release 2.1: the patched copy of RTL, bench and model under `build/eco/src` (from `eco/*.patch`), its synthesis, and the counter, shadow and top-level benches on the patched and the frozen RTL, where each release 2.1 check must fail with its own line |
+| `make eco-layout`, `eco-signoff`, `eco-own-checks`, `eco-functional`, `eco-handoff` | Release 2.1: the functional ECO on the release's final database (`flow/eco_functional*.tcl`), `signoff run signoff/auriga_ubd_eco.toml`, the own checks on the ECO's database, all of them in order, and the ECO's hand-off views (written and read back as in `make handoff`, into `build/handoff/<run>_eco`) |
+| `make survivor-benches`, `survivor-proof-91`, `survivor-proof-105` | The eight mutants that survived the sign-off command's draw (the same eight for releases 1.4, 2.0 and 2.1): unit benches that catch survivors 7, 95 and 111 on the mutated RTL and pass on the frozen RTL, and induction proofs that survivors 1, 17 and 96 (and 91 and 105, in targets of their own of about ten and twelve minutes) reach no port that a user reads, each with a control change that must be refuted. Table and reasons in [tests/survivors/README.rst](tests/survivors/README.rst) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and both modes' SDC of the final database into `build/handoff/$(RUN)`, each read back once |
 | `make check-clock-tree`, `check-utilization`, `check-vt-share`, `check-engine-depth` | Own checks on a database (`CLOCK_DATABASE=`, `DATABASE=`), each with a bad case under `tests/cases/` run by the matching `-cases` target |
 | `make check-netlist-reset`, `check-netlist-latency`, `check-scan-shift` | Own Icarus runs on a netlist (`NETLIST=`): four-state reset, frame latency, scan shift through every chain |
