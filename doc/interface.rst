@@ -390,12 +390,12 @@ plus COUNT_UNCONFIRMED modulo 2\ :sup:`16`.
 
 The table below gives the values in which the releases differ, so that a driver can tell them apart by ID.
 
-========================================= ============== ==============
-Item                                      Release 1.x    Release 2.0
-========================================= ============== ==============
+========================================= ============== ==================
+Item                                      Release 1.x    Release 2.0, 2.1
+========================================= ============== ==================
 ID                                        0x55424401     0x55424402
 Counter at 0xFFFF, after one more event   0x0000         0xFFFF
-========================================= ============== ==============
+========================================= ============== ==================
 
 9 Requests That Meet
 ====================
