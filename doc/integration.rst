@@ -401,42 +401,28 @@ Engine SRAM read to write-back                            At most 9 clk_core    
                                                           cycles
 ========================================================= ======================== ==================================
 
-11 Release 2.0
+11 Release 2.1
 ==============
 
-Release 2.0 changes two things that a driver can see, as the Auriga-UBD Interface gives them: the ID register reads
-0x55424402, and the four event counters hold at 0xFFFF instead of wrapping to 0. It is made as a functional ECO on
-release 1.4's final database. The edit adds 94 cells in former filler sites (for each counter a 16-input all-ones
-detect, a full term and one OR2 a bit, and for ID a tie cell and an AND2), and moves or removes no cell. Every net
-is then routed again from the release's guides, and the changed nets from new ones. No port, pin or outline
-changes, and the clock tree keeps its cells.
+Release 2.1 changes what a driver can see in three places, as the Auriga-UBD Interface gives them: the ID register
+reads 0x55424402, the four event counters hold at 0xFFFF instead of wrapping to 0 (both from release 2.0), and
+counter and STATUS reads return the last snapshot through a core reset, while a write that meets a reload in
+flight at a core reset waits at most one round trip. It is made as one functional ECO on the release's final
+database. The edit adds 98 cells in former filler sites (for each counter a 16-input all-ones detect, a full term
+and one OR2 a bit, for ID a tie cell and an AND2, for the snapshot request an INV and a NAND2, and for the reload
+acknowledge a NOR2 and an OR2), and moves or removes no cell. Every net is then routed again from the release's
+guides, and the changed nets from new ones. No port, pin or outline changes, and the clock tree keeps its cells.
 
-The figures in this section come from run 35, the release run, whose ECO wrote its views with ``make eco-handoff
-RUN=r35`` (HANDOFF PASSED, every view read back). Its views equal those of trial run 34, which made the same ECO on
-the same database, byte for byte but for the dates in the GDS and the SPEF, so the comparisons below, made on
-trial run 34's views, hold for run 35's.
+The figures in this section come from run 36, the release run, whose ECO wrote its views with ``make eco-handoff
+RUN=r36`` (HANDOFF PASSED, every view read back). Sign-off's ``frozen`` check found no change to pins, pin order or outline against run 36's
+release database, whose pins are release 1.4's, because its stages up to placement equal run 27's byte for byte.
+Release 2.0's views (run 35) differed from release 1.4's in the Liberty arcs: ``hrdata[1]`` was up to 23.3, 15.3
+and 10.8 ps later at SS, TT and FF, through ID's AND2, and every other arc moved by at most 7.6 ps either way.
+Release 2.1's views were not compared arc by arc with either, since neither release's views are kept on this
+machine.
 
-The table compares each view of run 35's ECO with release 1.4's (run 27).
-
-========================== ==========================================================================================
-View                       Against release 1.4
-========================== ==========================================================================================
-``auriga_ubd.lef``         Identical
-``pin_table.rst``          Identical
-``auriga_ubd_func.sdc``    Every delay and every constraint identical. Each port group's budget refers to another
-``auriga_ubd_shift.sdc``   register (``-reference_pin``), the one nearest the clock's mean arrival, which moved when
-                           the clock nets were routed again (``snapshot_copy[29]`` for ``snapshot_copy[28]`` in the
-                           AHB group, for example)
-Liberty, SS / TT / FF      232 of the 238 signal pins have an arc that changed. The largest change is on
-                           ``hrdata[1]``, whose clock-to-output is up to 23.3 / 15.3 / 10.8 ps later, through ID's
-                           new AND2. Every other arc moved by at most 7.6 / 5.8 / 5.6 ps, either way. Cell area rose
-                           by 8.9 um2
-Netlist, SPEF, GDS         Changed: 94 cells added and 69,385 nets routed again
-========================== ==========================================================================================
-
-The ECO's sign-off in run 35 gave SIGNOFF PASS, and ``--release`` on the same build passed too. Setup is met by
-12.7 ps at SS in functional mode (16.5 ps in release 1.4), on the same path, and hold by 5.7 ps in shift mode at FF
-(6.2 ps), on another path. The clock window is 62.6 ps at SS and 56.7 ps at FF, and clk_quarter's insertion is
-418.2 ps. The clk_core port registers are 25.1 ps from their mean at SS, 0.1 ps over the project's goal of 25 ps
-and within the sign-off limit of 50 ps, because the clock nets' wires were routed again while the tree stayed
-frozen.
+The ECO's sign-off in run 36 gave SIGNOFF PASS (``--release`` was not run). Setup is met by 13.2 ps at SS in
+functional mode, and hold by 6.7 ps in shift mode at FF. The clock window is 64.0 ps at SS and 56.6 ps at FF, and clk_quarter's insertion
+is 419.2 ps. The clk_core port registers are 25.2 ps from their mean at SS, over the project's goal of 25 ps
+and within the sign-off limit of 50 ps. Run 36's release database, whose tree stage took the other of its two
+orders, reads 26.0 ps there.

@@ -858,7 +858,9 @@ The weaknesses below were found while the design was built. Each is open, and no
 
 The implementation miss below stands in release 1.4 (run 27) and in the project's pending list, beside the
 figures of releases 1.1 (run 13), 1.2 (run 19) and 1.3 (run 22). Section 10.3 gives clk_core's insertion as a
-listed miss of the structure. In release 1.4 the window and the divided clocks' insertions are met.
+listed miss of the structure. In release 1.4 the window and the divided clocks' insertions are met. Release 2.1
+(run 36, the ECO's final database) reads 64.0 / 56.6 ps for the window, 415.1 ps for clk_core and 407.6 / 419.2 ps
+for clk_half and clk_quarter.
 
 =============================================== =============== ==================== ==================== ==================== ====================
 Figure                                          Target          Run 13 final         Run 19 final         Run 22 final         Run 27 final

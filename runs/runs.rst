@@ -345,6 +345,16 @@ where the stage reached reports them.
      - 0 (global route)
      - 0 router violations, 0 deck markers, both configurations
      - 22,430 release, 22,439 ECO (sign-off cell area)
+   * - 36 release 2.1: release database and its ECO with the handshake mend (``make signoff``, build folder ``r36``)
+     - e4f7d11
+     - release and ECO: GDS and sign-off, SIGNOFF PASS on both (release database on run 24's tree order, not run 27's)
+     - +13.6 release, +13.2 ECO (sign-off, extracted, func SS)
+     - met
+     - 0
+     - met in both modes at every corner (+4.7 release, +6.7 ECO)
+     - 0 (global route)
+     - 0 router violations, 0 deck markers, both configurations
+     - 22,430 release, 22,439 ECO (sign-off cell area)
 
 Runs 04 and 05 give the clk_core figures of the placement check, the flow
 after the tree and sign-off on the routed GDS respectively, and the hold
@@ -359,7 +369,7 @@ flow on the recomputed outline. Its placement check gave clk_core WNS
 before this record; the DDC and lane split that followed targets the groups
 that failed in run 02.
 
-Run 35 is the release run of release 2.0, made by one ``make signoff`` from a clean clone of 3c8fc1c with ``--record`` on both configurations and ``--release`` on the ECO's (Run 35 record). Run 33 started ``make signoff`` with the ECO routed again from new guides and was stopped in its flow when trial run 33a showed that this needs 14 repair cells against the ECO's goal of 94; trial run 34 kept the release's guides for the nets that the edit leaves alone and needed none (Runs 33 and 34 record). Run 30 is the first whole ``make signoff`` with the release 2.0 ECO, from a clean clone of 2ce0166: the release passed and the ECO failed on corner spacing at its new wires, so release 2.0 was not made in that run, and trial runs 31 and 32 tried two fixes, neither of which served (Run 30 record). Trial runs 28 and 29 tried release 2.0's functional ECO on release 1.4's layout (Trial Run 28 and Trial Run 29 records). Run 27 is the release run of release 1.4, made by one ``make signoff`` from a clean clone of 5a8fa9f with
+Run 36 is the release run of release 2.1, made by one ``make signoff`` of e4f7d11 with ``--record`` on both configurations, on flow stages built just before it from the same flow inputs (Run 36 record). Run 35 is the release run of release 2.0, made by one ``make signoff`` from a clean clone of 3c8fc1c with ``--record`` on both configurations and ``--release`` on the ECO's (Run 35 record). Run 33 started ``make signoff`` with the ECO routed again from new guides and was stopped in its flow when trial run 33a showed that this needs 14 repair cells against the ECO's goal of 94; trial run 34 kept the release's guides for the nets that the edit leaves alone and needed none (Runs 33 and 34 record). Run 30 is the first whole ``make signoff`` with the release 2.0 ECO, from a clean clone of 2ce0166: the release passed and the ECO failed on corner spacing at its new wires, so release 2.0 was not made in that run, and trial runs 31 and 32 tried two fixes, neither of which served (Run 30 record). Trial runs 28 and 29 tried release 2.0's functional ECO on release 1.4's layout (Trial Run 28 and Trial Run 29 records). Run 27 is the release run of release 1.4, made by one ``make signoff`` from a clean clone of 5a8fa9f with
 ``--record`` (Run 27 record). Run 24 was the first candidate of release 1.4, made by one ``make signoff`` from a clean clone of 4bd680b; sign-off failed
 on one slew pin that its ECO stage made, so it is not a release, and trial runs 25 and 26 tried the fix on its
 databases (Run 24 record). Run 22 is the release run of release 1.3, made by one ``make signoff`` from a clean clone of 0b22cf5 with
